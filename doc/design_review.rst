@@ -1,0 +1,175 @@
+=============
+Design review
+=============
+
+The plan of Ananas-SAR was reviewed twice before design work, by readers who
+had no part in it and worked concrete cases through it. Findings R1 to R14
+come from the first review and S1 to S5 from the second. Every finding below
+has been fixed in the specification. A serious finding breaks function,
+throughput or a sign-off target, and a minor one costs margin or leaves a
+case untested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Core sinks at 550 ps and divided sinks at about 660 ps leave a 110 ps
+       gap against the 100 ps launch and capture limit. With RVT divider
+       cells the divided insertion is about 720 ps, over the 714 ps cap.
+     - Divider on an early tap at the pin, divider and bypass mux in SLVT,
+       matched trunks on M6 and M7, partition divided trees built 105 ps
+       shorter than the core tree. Means balanced, 40 ps planned gap.
+     - flat clock report at SS and FF from the first clock tree run
+   * - R2
+     - serious
+     - ``div_align`` captured by divider flip-flops on the early tap misses
+       setup by about 60 ps, and counter outputs feeding ``clk_phase`` miss
+       hold by about 230 ps at SS.
+     - ``div_align`` sampled on the balanced tree, counter loaded one cycle
+       later with the phase advanced, ``clk_phase`` from a shadow counter on
+       the balanced tree.
+     - flat clock report, review run (align)
+   * - R3
+     - serious
+     - A 16-page reservation per open staging needs 160 to 224 pages for two
+       interleaved QPs per channel at 4 KB and 1 KB MTU, against 128. Every
+       FIRST is refused and throughput collapses. One slow QP holding the
+       guarantee starves the others.
+     - Reservation per fragment from the IPv4 length, unused part returned at
+       the fragment end, each page released when read, guarantee for the
+       oldest open staging only.
+     - workload run, review run (space), Murphi protocol model
+   * - R4
+     - serious
+     - A 4 KB packet with a bad ICRC at 1 KB MTU has sent three good pieces
+       before the verdict, so inverting the last ICRC cannot stop the
+       corrupt data.
+     - Piece in flight stomped, SEG_ERROR with the IB PSN so that the QP
+       manager fences the QP. Only a one-piece packet is stated as fully
+       contained.
+     - review run (segmenter)
+   * - R5
+     - serious
+     - A flush during a 4 KB send frees pages that are still being read. They
+       are handed to another channel and overwritten, and later freed a
+       second time.
+     - Flush at the next fragment boundary, only the open staging released,
+       closed stagings freed by the sender alone. Page map with a sticky
+       double release bit.
+     - review run (flush), Murphi protocol model
+   * - R6
+     - serious
+     - With a toggle handshake, ``presetn`` alone after a write leaves request
+       and acknowledge unequal and the core performs a phantom write. A
+       request pending across ``rst_core_n`` runs against reset registers.
+     - Replaced by the four-phase handshake of S2.
+     - resets run, review run (apb)
+   * - R7
+     - serious
+     - A LAST followed at once by the next FIRST of the same QP reads the row
+       before the LAST has decided, so two messages merge or pages leak.
+     - The decision takes the whole row through a bypass from the previous
+       decision on the same QP. A fragment opens or appends only after its
+       QP's previous fragment decided, its words waiting in the alignment
+       FIFO.
+     - Murphi pipeline model, review run (reassembler)
+   * - R8
+     - minor
+     - A ``div_align`` load at another phase shortens a clk_div4 phase to
+       2.82 ns.
+     - Load only in reset. Out of reset the counter realigns by holding,
+       which only stretches a phase.
+     - review run (align), divided outputs checked at every divided edge
+   * - R9
+     - minor
+     - Separate reset synchronizers per domain enter reset 2 to 8 cycles
+       apart, and ``qp_in_ready`` is still 1 while the core is in reset.
+     - One synchronizer on clk_core, divided resets derived at a fixed
+       ``clk_phase``, every ready gated by one flag.
+     - resets run
+   * - R10
+     - minor
+     - Drops for a full pool reported as sequence errors cause an immediate
+       go-back-N resend into the same full pool.
+     - Own no_space reason, answered with an RNR NAK.
+     - review run (space)
+   * - R11
+     - minor
+     - The read latency counted the partition's own output register, and
+       a prefetch of latency plus eight words is one word short.
+     - t+4 port to port, t+5 in the input register, prefetch of at least 14
+       words.
+     - latency check at the partition ports in the testbench, workload run
+   * - R12
+     - minor
+     - Throughput was measured only at 64 bytes, the easiest case. 129-byte
+       stagings leave 12% headroom under the bank rotation.
+     - Workload at 64 B, 129 B, 1 KB and 4 KB, both MTUs, two QPs per
+       channel, figure taken as the lowest.
+     - workload run, ``FIGURE line_rate_pct``
+   * - R13
+     - minor
+     - The partition area undercounted flip-flops (the FIFOs alone are about
+       3,700).
+     - Estimate of 11,000 to 13,000 flip-flops and 6,000 um2, outline
+       105 x 102 um, die 476 x 238 um, replaced by the first synthesis.
+     - first synthesis cell and area report
+   * - R14
+     - minor
+     - In shift mode the bypass skips the divider flip-flop, so the divided
+       trees run early and chains that cross trees fail hold.
+     - Chains ordered by tree, lockup latch at each crossing.
+     - scan shift simulation, shift-mode hold at SS and FF
+   * - S1
+     - serious
+     - An InfiniBand packet resent after a NAK was renumbered with new RoCEv2
+       PSNs, which the far end takes as new data or as out of order.
+     - Expected IB PSN per QP. A step back is accepted only after a SEG_PSN
+       record restores the packet's first RoCEv2 PSN. Any other unexpected
+       PSN is dropped and reported with IB_PSN_ERROR.
+     - review run (segmenter)
+   * - S2
+     - serious
+     - After a reset of one side the two halves of the APB handshake could
+       disagree, so a reset could cause an access or replay one.
+     - Four-phase handshake, request and acknowledge reset to 0. The front
+       end clears its request when it sees the core in reset and answers
+       ``apb_pslverr``. Minimum reset lengths cover the return to 0 on both
+       sides.
+     - resets run, review run (apb)
+   * - S3
+     - serious
+     - After a flush the QP manager could reload the row while an old closed
+       staging was still queued, which then left with the new row's header
+       fields. Nothing told the manager when the old traffic had gone.
+     - FLUSH_DONE on ``qp_out`` after the QP's last closed staging has been
+       sent. Records for the row are rejected until then. Header fields
+       captured at close.
+     - review run (flush), Murphi protocol model
+   * - S4
+     - serious
+     - A fragment the reassembler had already accepted, when resent, was
+       reported out of order, and the neighbor's NAK restarted go-back-N
+       for data it had delivered.
+     - PSNs compared modulo 2\ :sup:`24`, a fragment behind the expected PSN
+       reported with the duplicate reason, which the neighbor acknowledges.
+     - review run (reassembler), Murphi protocol model
+   * - S5
+     - serious
+     - Closed stagings waiting for the sender stayed charged to a class, and
+       grants checked only the class counters. With QPs A and B interleaving
+       4 KB messages at 1 KB MTU on every channel, B's last fragment is
+       refused while A waits to be sent, and a grant could promise pages
+       that closed stagings still hold.
+     - Only open stagings other than each channel's oldest are charged to
+       the 64 shared pages, closed stagings to neither class, and a grant
+       needs pages that are actually free. The worked case peaks at exactly
+       128 pages and runs at line rate.
+     - workload run, Murphi protocol model

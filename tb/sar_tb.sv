@@ -1,0 +1,1786 @@
+`timescale 1ns / 1ps
+
+module sar_tb;
+  import sar_tb_pkg::*;
+
+  localparam int CH = 4;
+  localparam int ROWS = sar_pkg::QP_COUNT;
+  localparam int STREAMS = 2 * CH;
+
+  // reset and alignment figures of the specification
+  localparam int ALIGN_PHASE = 0;
+  localparam int CORE_RESET_CYCLES = 48;
+  localparam int APB_RESET_CYCLES = 7;
+  localparam int RESET_ENTRY_CYCLES = 12;
+  localparam int RESET_EXIT_CYCLES = 24;
+
+  localparam int MAX_ERRORS = 25;
+
+  // ports
+
+  logic clk_core = 0;
+  logic pclk = 0;
+  logic rst_core_n = 0;
+  logic presetn = 0;
+  logic div_align = 0;
+
+  logic [CH*128-1:0] link_rx_data = '0;
+  logic [CH-1:0] link_rx_valid = '0;
+  logic [CH-1:0] link_rx_sop = '0;
+  logic [CH-1:0] link_rx_eop = '0;
+  logic [CH*4-1:0] link_rx_empty = '0;
+  logic [CH-1:0] link_rx_error = '0;
+  wire [CH-1:0] link_rx_ready;
+
+  wire [CH*128-1:0] link_tx_data;
+  wire [CH-1:0] link_tx_valid;
+  wire [CH-1:0] link_tx_sop;
+  wire [CH-1:0] link_tx_eop;
+  wire [CH*4-1:0] link_tx_empty;
+  logic [CH-1:0] link_tx_ready = '0;
+
+  logic [CH*256-1:0] mac_rx_data = '0;
+  logic [CH-1:0] mac_rx_valid = '0;
+  logic [CH-1:0] mac_rx_sop = '0;
+  logic [CH-1:0] mac_rx_eop = '0;
+  logic [CH*5-1:0] mac_rx_empty = '0;
+  logic [CH-1:0] mac_rx_error = '0;
+  wire [CH-1:0] mac_rx_ready;
+
+  wire [CH*256-1:0] mac_tx_data;
+  wire [CH-1:0] mac_tx_valid;
+  wire [CH-1:0] mac_tx_sop;
+  wire [CH-1:0] mac_tx_eop;
+  wire [CH*5-1:0] mac_tx_empty;
+  logic [CH-1:0] mac_tx_ready = '0;
+
+  logic [CH*96-1:0] qp_in_record = '0;
+  logic [CH-1:0] qp_in_valid = '0;
+  wire [CH-1:0] qp_in_ready;
+  wire [CH*96-1:0] qp_out_record;
+  wire [CH-1:0] qp_out_valid;
+  logic [CH-1:0] qp_out_ready = '0;
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  ananas_sar dut (
+    .clk_core     (clk_core),
+    .pclk         (pclk),
+    .rst_core_n   (rst_core_n),
+    .presetn      (presetn),
+    .div_align    (div_align),
+    .link_rx_data (link_rx_data),
+    .link_rx_valid(link_rx_valid),
+    .link_rx_sop  (link_rx_sop),
+    .link_rx_eop  (link_rx_eop),
+    .link_rx_empty(link_rx_empty),
+    .link_rx_error(link_rx_error),
+    .link_rx_ready(link_rx_ready),
+    .link_tx_data (link_tx_data),
+    .link_tx_valid(link_tx_valid),
+    .link_tx_sop  (link_tx_sop),
+    .link_tx_eop  (link_tx_eop),
+    .link_tx_empty(link_tx_empty),
+    .link_tx_ready(link_tx_ready),
+    .mac_rx_data  (mac_rx_data),
+    .mac_rx_valid (mac_rx_valid),
+    .mac_rx_sop   (mac_rx_sop),
+    .mac_rx_eop   (mac_rx_eop),
+    .mac_rx_empty (mac_rx_empty),
+    .mac_rx_error (mac_rx_error),
+    .mac_rx_ready (mac_rx_ready),
+    .mac_tx_data  (mac_tx_data),
+    .mac_tx_valid (mac_tx_valid),
+    .mac_tx_sop   (mac_tx_sop),
+    .mac_tx_eop   (mac_tx_eop),
+    .mac_tx_empty (mac_tx_empty),
+    .mac_tx_ready (mac_tx_ready),
+    .qp_in_record (qp_in_record),
+    .qp_in_valid  (qp_in_valid),
+    .qp_in_ready  (qp_in_ready),
+    .qp_out_record(qp_out_record),
+    .qp_out_valid (qp_out_valid),
+    .qp_out_ready (qp_out_ready),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // bench state
+
+  sar_model model = new;
+
+
+  real period_ns = 0.9411765;
+  string test_name = "workload";
+  int seed = 1;
+  int unsigned cycle;
+  int unsigned watchdog_cycles = 400000;
+
+  int phase;
+  logic clk_div2 = 0;
+  logic clk_div4 = 0;
+  bit aligned;
+  int align_quiet;
+  int unsigned core_reset_age;
+  bit discard_outputs;
+  bit inputs_held;
+
+  bit counter_checked[COUNTERS];
+
+  // drivers
+  packet link_rx_current[CH];
+  int link_rx_offset[CH];
+  bit link_rx_fire[CH];
+  packet mac_rx_current[CH];
+  int mac_rx_offset[CH];
+  bit mac_rx_fire[CH];
+  int unsigned mac_rx_start_cycle[CH];
+  int unsigned mac_rx_end_cycle[CH];
+  bit qp_in_fire[CH];
+  int unsigned qp_in_accepted[CH];
+  int rx_bubble_percent;
+  bit mac_rx_paced;
+  real mac_rx_next_start[CH];
+  int tx_ready_percent = 100;
+  int link_tx_ready_percent = 100;
+
+  // monitors and scoreboards
+  bytes_t link_tx_buffer[CH];
+  bit link_tx_open[CH];
+  bytes_t mac_tx_buffer[CH];
+  bit mac_tx_open[CH];
+  bit [95:0] qp_out_seen[CH][$];
+  int unsigned link_tx_packets[CH];
+  int unsigned mac_tx_frames[CH];
+  bit qp_out_lenient;
+  int unsigned deliveries[STREAMS][$];
+  int delivery_bytes[STREAMS][$];
+
+  // previous samples for the protocol and alignment checks
+  logic [CH*256+CH*3+CH*5+CH-1:0] div2_signature;
+  logic [CH*96+CH+CH-1:0] div4_signature;
+  bit [CH-1:0] link_tx_stalled;
+  bit [CH-1:0] mac_tx_stalled;
+  bit [CH-1:0] qp_out_stalled;
+  logic [127+6:0] link_tx_held[CH];
+  logic [255+7:0] mac_tx_held[CH];
+  logic [95:0] qp_out_held[CH];
+
+  // reporting
+
+  function automatic void error(string text);
+    model.error(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%t %s", $realtime, text);
+  endfunction
+
+  // clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      clk_core = 1;
+      #(period_ns / 2.0);
+      clk_core = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #3.217;
+    forever begin
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+      #5.0;
+    end
+  end
+
+  initial begin : watchdog
+    forever begin
+      @(posedge clk_core);
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog at cycle %0d in test %s (%0d errors)", cycle, test_name, model.errors);
+        $finish;
+      end
+    end
+  end
+
+  // core engine: inputs change at 0.2 of a core period after the edge and
+  // transfers are decided at 0.7, so no sample races an edge
+
+  initial begin : engine
+    forever begin
+      @(posedge clk_core);
+      cycle++;
+      advance_divider();
+      if (!rst_core_n)
+        core_reset_age++;
+      else
+        core_reset_age = 0;
+      if (align_quiet > 0)
+        align_quiet--;
+
+      #(period_ns * 0.2);
+      for (int c = 0; c < CH; c++) begin
+        drive_link_rx(c);
+        link_tx_ready[c] = ($urandom_range(99) < tx_ready_percent) && ($urandom_range(99) < link_tx_ready_percent);
+      end
+      if (phase == 0 || phase == 2)
+        for (int c = 0; c < CH; c++) begin
+          drive_mac_rx(c);
+          mac_tx_ready[c] = ($urandom_range(99) < tx_ready_percent);
+        end
+      if (phase == 0)
+        for (int c = 0; c < CH; c++) begin
+          drive_qp_in(c);
+          qp_out_ready[c] = ($urandom_range(99) < tx_ready_percent);
+        end
+
+      #(period_ns * 0.5);
+      for (int c = 0; c < CH; c++) begin
+        link_rx_fire[c] = link_rx_valid[c] && link_rx_ready[c];
+        sample_link_tx(c);
+      end
+      if (phase == 1 || phase == 3)
+        for (int c = 0; c < CH; c++) begin
+          mac_rx_fire[c] = mac_rx_valid[c] && mac_rx_ready[c];
+          if (mac_rx_fire[c] && mac_rx_sop[c])
+            mac_rx_start_cycle[c] = cycle;
+          if (mac_rx_fire[c] && mac_rx_eop[c])
+            mac_rx_end_cycle[c] = cycle;
+          sample_mac_tx(c);
+        end
+      if (phase == 3)
+        for (int c = 0; c < CH; c++) begin
+          qp_in_fire[c] = qp_in_valid[c] && qp_in_ready[c];
+          if (qp_in_fire[c])
+            qp_in_accepted[c]++;
+          sample_qp_out(c);
+        end
+      check_reset_quiet();
+      check_divided_edges();
+    end
+  end
+
+  // bench divider: the core cycle that starts on the edge sampling div_align
+  // takes ALIGN_PHASE, otherwise the phase counts up
+
+  function automatic void advance_divider();
+    if (div_align) begin
+      if (aligned && phase != (ALIGN_PHASE + 3) % 4)
+        align_quiet = 16;
+      phase = ALIGN_PHASE;
+      aligned = 1;
+    end else begin
+      phase = (phase + 1) % 4;
+    end
+    clk_div2 = (phase == 0 || phase == 2);
+    clk_div4 = (phase == 0 || phase == 1);
+  endfunction
+
+  // drivers
+
+  function automatic void drive_link_rx(int c);
+    int remaining;
+    bit bubble = 0;
+    if (link_rx_fire[c]) begin
+      link_rx_fire[c] = 0;
+      link_rx_offset[c] += 16;
+      if (link_rx_offset[c] >= link_rx_current[c].data.size())
+        link_rx_current[c] = null;
+      bubble = ($urandom_range(99) < rx_bubble_percent);
+    end
+    if (link_rx_current[c] == null && model.link_rx_queue[c].size() > 0 && !inputs_held && !bubble) begin
+      link_rx_current[c] = model.link_rx_queue[c].pop_front();
+      link_rx_offset[c] = 0;
+    end
+    if (link_rx_current[c] == null || bubble) begin
+      link_rx_valid[c] = 0;
+      link_rx_sop[c] = 0;
+      link_rx_eop[c] = 0;
+      link_rx_error[c] = 0;
+      link_rx_empty[c*4 +: 4] = '0;
+      return;
+    end
+    remaining = link_rx_current[c].data.size() - link_rx_offset[c];
+    link_rx_valid[c] = 1;
+    link_rx_sop[c] = (link_rx_offset[c] == 0);
+    link_rx_eop[c] = (remaining <= 16);
+    link_rx_empty[c*4 +: 4] = (remaining <= 16) ? 4'(16 - remaining) : 4'd0;
+    link_rx_error[c] = (remaining <= 16) && link_rx_current[c].error;
+    link_rx_data[c*128 +: 128] = link_rx_current[c].word(link_rx_offset[c], 16)[255:128];
+  endfunction
+
+  function automatic void drive_mac_rx(int c);
+    int remaining;
+    bit bubble = 0;
+    if (mac_rx_fire[c]) begin
+      mac_rx_fire[c] = 0;
+      mac_rx_offset[c] += 32;
+      if (mac_rx_offset[c] >= mac_rx_current[c].data.size())
+        mac_rx_current[c] = null;
+      bubble = ($urandom_range(99) < rx_bubble_percent);
+    end
+    if (mac_rx_current[c] == null && model.mac_rx_queue[c].size() > 0 && !inputs_held && !bubble &&
+        (!mac_rx_paced || real'(cycle) >= mac_rx_next_start[c])) begin
+      mac_rx_current[c] = model.mac_rx_queue[c].pop_front();
+      mac_rx_offset[c] = 0;
+      if (mac_rx_next_start[c] < real'(cycle) - 4.0)
+        mac_rx_next_start[c] = real'(cycle);
+      mac_rx_next_start[c] += real'(mac_rx_current[c].data.size() + 24) / (12.5 * period_ns);
+    end
+    if (mac_rx_current[c] == null || bubble) begin
+      mac_rx_valid[c] = 0;
+      mac_rx_sop[c] = 0;
+      mac_rx_eop[c] = 0;
+      mac_rx_error[c] = 0;
+      mac_rx_empty[c*5 +: 5] = '0;
+      return;
+    end
+    remaining = mac_rx_current[c].data.size() - mac_rx_offset[c];
+    mac_rx_valid[c] = 1;
+    mac_rx_sop[c] = (mac_rx_offset[c] == 0);
+    mac_rx_eop[c] = (remaining <= 32);
+    mac_rx_empty[c*5 +: 5] = (remaining <= 32) ? 5'(32 - remaining) : 5'd0;
+    mac_rx_error[c] = (remaining <= 32) && mac_rx_current[c].error;
+    mac_rx_data[c*256 +: 256] = mac_rx_current[c].word(mac_rx_offset[c], 32);
+  endfunction
+
+  function automatic void drive_qp_in(int c);
+    if (qp_in_fire[c]) begin
+      qp_in_fire[c] = 0;
+      void'(model.qp_in_queue[c].pop_front());
+    end
+    if (model.qp_in_queue[c].size() > 0 && !inputs_held) begin
+      qp_in_valid[c] = 1;
+      qp_in_record[c*96 +: 96] = model.qp_in_queue[c][0];
+    end else begin
+      qp_in_valid[c] = 0;
+      qp_in_record[c*96 +: 96] = '0;
+    end
+  endfunction
+
+  // monitors
+
+  function automatic string describe(bytes_t data);
+    return $sformatf("%0d bytes, head %s", data.size(), hex_string(data, 0, 64));
+  endfunction
+
+  function automatic int first_difference(bytes_t a, bytes_t b);
+    int n = (a.size() < b.size()) ? a.size() : b.size();
+    for (int i = 0; i < n; i++)
+      if (a[i] != b[i])
+        return i;
+    if (a.size() != b.size())
+      return n;
+    return -1;
+  endfunction
+
+  function automatic void drop_front(string port, int c);
+    if (port == "link_tx")
+      void'(model.link_tx_expect[c].pop_front());
+    else
+      void'(model.mac_tx_expect[c].pop_front());
+  endfunction
+
+  function automatic void compare_packet(string port, int c, bytes_t seen);
+    packet p;
+    int at;
+    while ((port == "link_tx" ? model.link_tx_expect[c].size() : model.mac_tx_expect[c].size()) > 0) begin
+      p = (port == "link_tx") ? model.link_tx_expect[c][0] : model.mac_tx_expect[c][0];
+      at = first_difference(p.data, seen);
+      if (at < 0) begin
+        drop_front(port, c);
+        if (p.stream >= 0) begin
+          deliveries[p.stream].push_back(cycle);
+          delivery_bytes[p.stream].push_back(p.wire_bytes);
+        end
+        return;
+      end
+      if (!p.optional) begin
+        drop_front(port, c);
+        error($sformatf("%s channel %0d: %s differs at byte %0d (seen %0d bytes, expected %0d)\n  seen     %s\n  expected %s",
+                        port, c, p.label, at, seen.size(), p.data.size(),
+                        hex_string(seen, (at / 16) * 16, 48), hex_string(p.data, (at / 16) * 16, 48)));
+        return;
+      end
+      drop_front(port, c);
+    end
+    error($sformatf("%s channel %0d: unexpected packet, %s", port, c, describe(seen)));
+  endfunction
+
+  function automatic void sample_link_tx(int c);
+    logic [127:0] word = link_tx_data[c*128 +: 128];
+    int count;
+    logic [127+6:0] now = {word, link_tx_sop[c], link_tx_eop[c], link_tx_empty[c*4 +: 4]};
+
+    if (rst_core_n && !discard_outputs && link_tx_stalled[c] && (!link_tx_valid[c] || now != link_tx_held[c]))
+      error($sformatf("link_tx channel %0d: valid or data changed before the transfer", c));
+    link_tx_stalled[c] = link_tx_valid[c] && !link_tx_ready[c];
+    link_tx_held[c] = now;
+    if (!(link_tx_valid[c] && link_tx_ready[c]))
+      return;
+    if (discard_outputs || !rst_core_n) begin
+      link_tx_open[c] = 0;
+      link_tx_buffer[c].delete();
+      return;
+    end
+
+    if (link_tx_sop[c]) begin
+      if (link_tx_open[c])
+        error($sformatf("link_tx channel %0d: sop inside a packet", c));
+      link_tx_buffer[c].delete();
+      link_tx_open[c] = 1;
+    end else if (!link_tx_open[c]) begin
+      error($sformatf("link_tx channel %0d: word without sop", c));
+      return;
+    end
+    count = link_tx_eop[c] ? 16 - int'(link_tx_empty[c*4 +: 4]) : 16;
+    for (int i = 0; i < count; i++)
+      link_tx_buffer[c].push_back(word[127-8*i -: 8]);
+    if (link_tx_eop[c]) begin
+      link_tx_open[c] = 0;
+      link_tx_packets[c]++;
+      compare_packet("link_tx", c, link_tx_buffer[c]);
+    end
+  endfunction
+
+  function automatic void sample_mac_tx(int c);
+    logic [255:0] word = mac_tx_data[c*256 +: 256];
+    int count;
+    logic [255+7:0] now = {word, mac_tx_sop[c], mac_tx_eop[c], mac_tx_empty[c*5 +: 5]};
+
+    if (rst_core_n && !discard_outputs && mac_tx_stalled[c] && (!mac_tx_valid[c] || now != mac_tx_held[c]))
+      error($sformatf("mac_tx channel %0d: valid or data changed before the transfer", c));
+    mac_tx_stalled[c] = mac_tx_valid[c] && !mac_tx_ready[c];
+    mac_tx_held[c] = now;
+    if (!(mac_tx_valid[c] && mac_tx_ready[c]))
+      return;
+    if (discard_outputs || !rst_core_n) begin
+      mac_tx_open[c] = 0;
+      mac_tx_buffer[c].delete();
+      return;
+    end
+
+    if (mac_tx_sop[c]) begin
+      if (mac_tx_open[c])
+        error($sformatf("mac_tx channel %0d: sop inside a frame", c));
+      mac_tx_buffer[c].delete();
+      mac_tx_open[c] = 1;
+    end else if (!mac_tx_open[c]) begin
+      error($sformatf("mac_tx channel %0d: beat without sop", c));
+      return;
+    end
+    count = mac_tx_eop[c] ? 32 - int'(mac_tx_empty[c*5 +: 5]) : 32;
+    for (int i = 0; i < count; i++)
+      mac_tx_buffer[c].push_back(word[255-8*i -: 8]);
+    if (mac_tx_eop[c]) begin
+      mac_tx_open[c] = 0;
+      mac_tx_frames[c]++;
+      compare_packet("mac_tx", c, mac_tx_buffer[c]);
+    end
+  endfunction
+
+  function automatic void sample_qp_out(int c);
+    bit [95:0] value = qp_out_record[c*96 +: 96];
+    bit found = 0;
+    int row;
+
+    if (rst_core_n && !discard_outputs && qp_out_stalled[c] && (!qp_out_valid[c] || value != qp_out_held[c]))
+      error($sformatf("qp_out channel %0d: valid or record changed before the transfer", c));
+    qp_out_stalled[c] = qp_out_valid[c] && !qp_out_ready[c];
+    qp_out_held[c] = value;
+    if (!(qp_out_valid[c] && qp_out_ready[c]) || discard_outputs || !rst_core_n)
+      return;
+
+    qp_out_seen[c].push_back(value);
+    row = int'(value[91:87]);
+
+    // a flush is done only after every closed staging of its row has left
+    if (value[95:92] == OUT_FLUSH_DONE) begin
+      for (int i = model.link_tx_expect[c].size() - 1; i >= 0; i--)
+        if (model.link_tx_expect[c][i].row == row) begin
+          if (model.link_tx_expect[c][i].optional)
+            model.link_tx_expect[c].delete(i);
+          else
+            error($sformatf("qp_out channel %0d: FLUSH_DONE for row %0d before its staging %s left",
+                            c, row, model.link_tx_expect[c][i].label));
+        end
+    end
+
+    foreach (model.qp_out_expect[c][i])
+      if (model.qp_out_expect[c][i].value == value) begin
+        model.qp_out_expect[c].delete(i);
+        found = 1;
+        break;
+      end
+    if (!found && !qp_out_lenient)
+      error($sformatf("qp_out channel %0d: unexpected record %024x (%s)", c, value, record_text(value)));
+  endfunction
+
+  // port checks: quiet in reset, divided outputs change only on the bench's divided edges
+
+  function automatic void check_reset_quiet();
+    if (rst_core_n || core_reset_age < RESET_ENTRY_CYCLES)
+      return;
+    if (link_rx_ready != 0 || mac_rx_ready != 0 || qp_in_ready != 0)
+      error($sformatf("ready in core reset: link_rx %b mac_rx %b qp_in %b", link_rx_ready, mac_rx_ready, qp_in_ready));
+    if (link_tx_valid != 0 || mac_tx_valid != 0 || qp_out_valid != 0)
+      error($sformatf("valid in core reset: link_tx %b mac_tx %b qp_out %b", link_tx_valid, mac_tx_valid, qp_out_valid));
+  endfunction
+
+  function automatic void check_divided_edges();
+    logic [CH*256+CH*3+CH*5+CH-1:0] div2_now = {mac_tx_data, mac_tx_valid, mac_tx_sop, mac_tx_eop, mac_tx_empty, mac_rx_ready};
+    logic [CH*96+CH+CH-1:0] div4_now = {qp_out_record, qp_out_valid, qp_in_ready};
+    bit checking = aligned && align_quiet == 0;
+    if (checking && (phase == 1 || phase == 3) && div2_now != div2_signature)
+      error($sformatf("clk_div2 outputs changed in core phase %0d: the bench divider is not aligned with the block's", phase));
+    if (checking && phase != 0 && div4_now != div4_signature)
+      error($sformatf("clk_div4 outputs changed in core phase %0d: the bench divider is not aligned with the block's", phase));
+    div2_signature = div2_now;
+    div4_signature = div4_now;
+  endfunction
+
+  // test steps run at 0.1 of a core period, ahead of the drivers
+
+  task automatic step(int n = 1);
+    repeat (n) @(posedge clk_core);
+    #(period_ns * 0.1);
+  endtask
+
+  task automatic step_to_phase(int target);
+    do
+      step();
+    while (phase != target);
+  endtask
+
+  // apb master: drives 1 ns after the pclk edge and samples 1 ns before the next
+
+  bit apb_busy;
+
+  event apb_start;
+  event apb_finish;
+  bit apb_request_write;
+  bit apb_request_at_once;
+  bit [11:0] apb_request_address;
+  bit [31:0] apb_request_wdata;
+  bit [31:0] apb_result_data;
+  bit apb_result_slverr;
+  bit apb_result_done;
+  int unsigned apb_done_cycle;
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, output bit done,
+                            input bit at_once = 0);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_wdata = wdata;
+    apb_request_at_once = at_once;
+    -> apb_start;
+    @(apb_finish);
+    rdata = apb_result_data;
+    slverr = apb_result_slverr;
+    done = apb_result_done;
+  endtask
+
+  // one copy of the bus sequence serves every access
+  initial begin : apb_server
+    forever begin
+      @(apb_start);
+      apb_sequence(apb_request_write, apb_request_address, apb_request_wdata, apb_result_data,
+                   apb_result_slverr, apb_result_done, apb_request_at_once);
+      -> apb_finish;
+    end
+  end
+
+  task automatic apb_sequence(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit slverr, output bit done,
+                              input bit at_once);
+    int waited = 0;
+    done = 0;
+    rdata = '0;
+    slverr = 0;
+    if (!at_once) begin
+      @(posedge pclk);
+      #1.0;
+    end
+    if (!presetn)
+      return;
+    apb_busy = 1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #1.0;
+    if (!presetn) begin
+      apb_psel = 0;
+      apb_busy = 0;
+      return;
+    end
+    apb_penable = 1;
+    forever begin
+      #8.0;
+      if (!presetn)
+        break;
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        done = 1;
+        apb_done_cycle = cycle;
+        @(posedge pclk);
+        #1.0;
+        break;
+      end
+      if (++waited > 400) begin
+        error($sformatf("apb: no pready within 400 pclk cycles at address %03x", address));
+        break;
+      end
+      @(posedge pclk);
+      #1.0;
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_access(1, address, value, rdata, slverr, done);
+    if (!done || slverr)
+      error($sformatf("apb write %03x = %08x: done %0d pslverr %0d", address, value, done, slverr));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] value);
+    bit slverr;
+    bit done;
+    apb_access(0, address, '0, value, slverr, done);
+    if (!done || slverr)
+      error($sformatf("apb read %03x: done %0d pslverr %0d", address, done, slverr));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      error($sformatf("register %03x (%s): read %08x, expected %08x", address, what, value, expected));
+  endtask
+
+  // reference model: segmenter
+
+
+
+
+
+
+
+  // reference model: reassembler
+
+
+
+
+  // queue pair rows
+
+
+
+  task automatic wait_records();
+    int guard = 0;
+    while (model.qp_in_queue[0].size() + model.qp_in_queue[1].size() + model.qp_in_queue[2].size() + model.qp_in_queue[3].size() > 0) begin
+      step();
+      if (++guard > 20000) begin
+        error("qp_in records not accepted");
+        return;
+      end
+    end
+    step(24);
+  endtask
+
+  // configuration
+
+  task automatic configure();
+    model.cfg.src_mac = {$urandom, $urandom};
+    model.cfg.src_ip = $urandom;
+    model.cfg.ttl = 8'($urandom);
+    model.cfg.tos = 8'($urandom);
+    model.cfg.slid = 16'($urandom);
+    model.cfg.vl = 4'($urandom);
+    apb_write(A_CONTROL, 32'h0);
+    apb_write(A_SRC_MAC_HI, {16'd0, model.cfg.src_mac[47:32]});
+    apb_write(A_SRC_MAC_LO, model.cfg.src_mac[31:0]);
+    apb_write(A_SRC_IP, model.cfg.src_ip);
+    apb_write(A_IP_CONFIG, {16'd0, model.cfg.tos, model.cfg.ttl});
+    apb_write(A_IB_CONFIG, {12'd0, model.cfg.vl, model.cfg.slid});
+    apb_write(A_CONTROL, 32'hF);
+  endtask
+
+  function automatic void clear_expectations();
+    for (int c = 0; c < CH; c++) begin
+      model.link_rx_queue[c].delete();
+      model.mac_rx_queue[c].delete();
+      model.qp_in_queue[c].delete();
+      link_rx_current[c] = null;
+      mac_rx_current[c] = null;
+      link_rx_fire[c] = 0;
+      mac_rx_fire[c] = 0;
+      qp_in_fire[c] = 0;
+      link_rx_valid[c] = 0;
+      mac_rx_valid[c] = 0;
+      qp_in_valid[c] = 0;
+      model.link_tx_expect[c].delete();
+      model.mac_tx_expect[c].delete();
+      model.qp_out_expect[c].delete();
+      link_tx_open[c] = 0;
+      mac_tx_open[c] = 0;
+      qp_out_seen[c].delete();
+      for (int k = 0; k < COUNTERS; k++)
+        model.expected_count[c][k] = 0;
+      for (int r = 0; r < ROWS; r++) begin
+        model.rows[c][r].valid = 0;
+        model.stage_open[c][r] = 0;
+        model.stage_data[c][r].delete();
+      end
+    end
+    link_tx_stalled = '0;
+    mac_tx_stalled = '0;
+    qp_out_stalled = '0;
+  endfunction
+
+  // reset with a div_align pulse at the given phase of the old alignment
+  task automatic core_reset(int cycles, int pulse_phase, bit with_apb = 1);
+    rst_core_n = 0;
+    if (with_apb)
+      presetn = 0;
+    discard_outputs = 1;
+    inputs_held = 1;
+    step(4);
+    clear_expectations();
+    step_to_phase(pulse_phase);
+    div_align = 1;
+    step();
+    div_align = 0;
+    while (core_reset_age < cycles)
+      step();
+    rst_core_n = 1;
+    if (with_apb)
+      presetn = 1;
+    discard_outputs = 0;
+    inputs_held = 0;
+  endtask
+
+  task automatic wait_ready();
+    int guard = 0;
+    while (!(&link_rx_ready && &mac_rx_ready && &qp_in_ready)) begin
+      step();
+      if (++guard > 2000) begin
+        error($sformatf("readys not up after reset: link_rx %b mac_rx %b qp_in %b", link_rx_ready, mac_rx_ready, qp_in_ready));
+        return;
+      end
+    end
+  endtask
+
+  bit [31:0] pool_free_idle;
+
+  task automatic bring_up(bit load_all = 1, bit set_registers = 1);
+    core_reset(80, $urandom_range(3));
+    wait_ready();
+    apb_expect(A_ID, ID_VALUE, "ID");
+    if (set_registers)
+      configure();
+    if (load_all)
+      for (int c = 0; c < CH; c++)
+        for (int r = 0; r < ROWS; r++) begin
+          model.random_row(c, r);
+          model.load_row(c, r);
+        end
+    wait_records();
+    step(64);
+    apb_read(A_POOL_FREE, pool_free_idle);
+    if (pool_free_idle != 128)
+      error($sformatf("POOL_FREE %0d when idle after reset, expected 128", pool_free_idle));
+  endtask
+
+  // draining and final checks
+
+  function automatic bit inputs_idle();
+    for (int c = 0; c < CH; c++)
+      if (model.link_rx_queue[c].size() || model.mac_rx_queue[c].size() || model.qp_in_queue[c].size() ||
+          link_rx_current[c] != null || mac_rx_current[c] != null || qp_in_valid[c])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 20000, int settle = 200);
+    int guard = 0;
+    while (!(inputs_idle() && model.outputs_done())) begin
+      step();
+      if (++guard > limit) begin
+        model.report_missing();
+        return;
+      end
+    end
+    step(settle);
+    model.report_missing();
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    for (int c = 0; c < CH; c++)
+      for (int k = 0; k < COUNTERS; k++)
+        if (counter_checked[k]) begin
+          apb_read(counter_address(c, k), value);
+          if (value != 32'(model.expected_count[c][k]))
+            error($sformatf("counter channel %0d event %0d: %0d, expected %0d", c, k, value, model.expected_count[c][k]));
+        end
+  endtask
+
+  task automatic check_pool_idle();
+    bit [31:0] value;
+    step(64);
+    apb_read(A_POOL_FREE, value);
+    if (value != pool_free_idle)
+      error($sformatf("POOL_FREE %0d after the traffic drained, %0d when idle after reset", value, pool_free_idle));
+    apb_read(A_STATUS, value);
+    if (value[1])
+      error("STATUS.double_release set");
+  endtask
+
+  task automatic clear_counters();
+    for (int c = 0; c < CH; c++)
+      for (int k = 0; k < COUNTERS; k++) begin
+        apb_write(counter_address(c, k), 32'h0);
+        model.expected_count[c][k] = 0;
+      end
+  endtask
+
+  // traffic tasks
+
+
+
+
+
+
+
+
+
+  // workload
+
+  task automatic test_workload();
+    int sizes[4] = '{64, 129, 1024, 4096};
+    real lowest = 1.0e9;
+    string lowest_case = "";
+    real bytes_per_cycle = 12.5 * period_ns;
+
+    watchdog_cycles = 200000;
+    bring_up();
+    mac_rx_paced = 1;
+
+    for (int m = 0; m < 2; m++)
+      for (int s = 0; s < 4; s++) begin
+        int size = sizes[s];
+        int count = (size <= 129) ? 64 : (size == 1024) ? 8 : 4;
+        int ra = (4 * m + s) * 2 % ROWS;
+        int rb = ra + 1;
+
+        for (int c = 0; c < CH; c++) begin
+          model.rows[c][ra].mtu_4k = 1'(m);
+          model.rows[c][rb].mtu_4k = 1'(m);
+          model.load_row(c, ra);
+          model.load_row(c, rb);
+        end
+        wait_records();
+        for (int st = 0; st < STREAMS; st++) begin
+          deliveries[st].delete();
+          delivery_bytes[st].delete();
+        end
+
+        for (int c = 0; c < CH; c++) begin
+          for (int i = 0; i < count; i++) begin
+            model.ib_message(c, ra, size, 2 * i, 2 * c);
+            model.ib_message(c, rb, size, 2 * i + 1, 2 * c);
+          end
+          model.roce_pair(c, ra, rb, size, count, 0, 2 * c + 1);
+        end
+        drain(40000, 100);
+
+        for (int st = 0; st < STREAMS; st++) begin
+          int n = deliveries[st].size();
+          int skip = n / 4;
+          real bytes = 0;
+          real percent;
+          if (n != 2 * count || n - 1 - skip < 2) begin
+            error($sformatf("stream %0d at %0d bytes, mtu %0d: %0d messages delivered of %0d", st, size, m ? 4096 : 1024, n, 2 * count));
+            continue;
+          end
+          for (int i = skip + 1; i < n; i++)
+            bytes += delivery_bytes[st][i];
+          percent = 100.0 * bytes / (real'(deliveries[st][n - 1] - deliveries[st][skip]) * bytes_per_cycle);
+          note($sformatf("rate channel %0d %s, %0d bytes at mtu %0d: %0.1f %%", st / 2,
+                         st % 2 ? "mac_rx to link_tx" : "link_rx to mac_tx", size, m ? 4096 : 1024, percent));
+          if (percent < lowest) begin
+            lowest = percent;
+            lowest_case = $sformatf("channel %0d stream %0d, %0d bytes, mtu %0d", st / 2, st % 2, size, m ? 4096 : 1024);
+          end
+        end
+      end
+
+    check_counters();
+    check_pool_idle();
+    note($sformatf("lowest rate %0.1f %% (%s)", lowest, lowest_case));
+    $display("FIGURE line_rate_pct %0.1f", lowest);
+  endtask
+
+  // resets
+
+
+  task automatic reload_after_reset();
+    for (int c = 0; c < CH; c++)
+      for (int r = 0; r < 2; r++) begin
+        model.random_row(c, r);
+        model.load_row(c, r);
+      end
+  endtask
+
+  task automatic check_unknown_counts();
+    bit [31:0] value;
+    for (int c = 0; c < CH; c++) begin
+      apb_read(counter_address(c, K_UNKNOWN), value);
+      if (value != 32'(model.expected_count[c][K_UNKNOWN]))
+        error($sformatf("unknown counter channel %0d: %0d, expected %0d", c, value, model.expected_count[c][K_UNKNOWN]));
+    end
+  endtask
+
+  // an apb access in the first pclk cycle after the reset; an error
+  // response is allowed only while the core may still be in reset
+  task automatic apb_first_access(bit core_was_reset);
+    bit [31:0] value;
+    bit slverr;
+    bit done;
+    apb_access(0, A_ID, '0, value, slverr, done, 1);
+    if (!done)
+      error("apb access after reset did not complete");
+    else if (slverr && !core_was_reset)
+      error("apb access after an apb reset answered pslverr");
+    else if (!slverr && value != ID_VALUE)
+      error($sformatf("apb read of ID after reset gave %08x", value));
+  endtask
+
+  task automatic test_resets();
+    int iterations = 12;
+    void'($value$plusargs("iterations=%d", iterations));
+    watchdog_cycles = 60000 + iterations * 4000;
+    bring_up(0);
+    reload_after_reset();
+    wait_records();
+
+    for (int it = 0; it < iterations; it++) begin
+      int kind = it % 3;
+      int assert_phase = (it / 3) % 4;
+      int extra = (assert_phase + kind + seed) % 4;
+      int pulse_phase = $urandom_range(3);
+      string kinds[3] = '{"rst_core_n", "presetn", "both"};
+
+      rx_bubble_percent = $urandom_range(1) ? 0 : 20;
+      tx_ready_percent = $urandom_range(1) ? 100 : 70;
+      model.burst(3);
+      step($urandom_range(40, 500));
+      step_to_phase(assert_phase);
+      note($sformatf("reset %0d: %s asserted in phase %0d, %0d cycles over the minimum", it, kinds[kind], assert_phase, extra));
+
+      if (kind == 1) begin
+        // apb alone: traffic must go on untouched
+        fork
+          begin
+            bit [31:0] value;
+            bit slverr;
+            bit done;
+            apb_access(0, A_SRC_IP, '0, value, slverr, done);
+          end
+          begin
+            presetn = 0;
+            repeat (APB_RESET_CYCLES + extra) @(posedge pclk);
+            #1.0;
+            presetn = 1;
+            apb_first_access(0);
+          end
+        join
+        drain();
+        apb_expect(A_SRC_IP, model.cfg.src_ip, "SRC_IP kept over an apb reset");
+      end else begin
+        rst_core_n = 0;
+        if (kind == 2)
+          presetn = 0;
+        discard_outputs = 1;
+        inputs_held = 1;
+        step(4);
+        clear_expectations();
+
+        // waiting at the ports for the first cycle after the reset
+        for (int c = 0; c < CH; c++) begin
+          model.unknown_traffic(c);
+          for (int r = 0; r < 2; r++) begin
+            model.random_row(c, r);
+            model.load_row(c, r);
+          end
+        end
+
+        fork
+          begin
+            bit [31:0] value;
+            bit slverr;
+            bit done;
+            step(RESET_ENTRY_CYCLES);
+            if (kind == 0) begin
+              apb_access(0, A_ID, '0, value, slverr, done);
+              if (done && !slverr)
+                error("apb access completed without pslverr while the core was in reset");
+            end
+          end
+          begin
+            step_to_phase(pulse_phase);
+            div_align = 1;
+            step();
+            div_align = 0;
+            while (core_reset_age < CORE_RESET_CYCLES + extra)
+              step();
+            rst_core_n = 1;
+            discard_outputs = 0;
+            inputs_held = 0;
+            if (kind == 0)
+              apb_first_access(1);
+          end
+          begin
+            if (kind == 2) begin
+              repeat (APB_RESET_CYCLES + extra) @(posedge pclk);
+              #1.0;
+              presetn = 1;
+              apb_first_access(1);
+            end
+          end
+        join
+        wait_records();
+        configure();
+        drain();
+        check_unknown_counts();
+        apb_expect(A_STATUS, 32'h0, "STATUS after a core reset");
+        model.burst(2);
+        drain();
+      end
+      rx_bubble_percent = 0;
+      tx_ready_percent = 100;
+    end
+    check_pool_idle();
+  endtask
+
+  // review cases
+
+  task automatic test_review();
+    string part = "all";
+    void'($value$plusargs("part=%s", part));
+    watchdog_cycles = 600000;
+    bring_up();
+    if (part == "all" || part == "align")
+      review_align();
+    if (part == "all" || part == "segmenter")
+      review_segmenter();
+    if (part == "all" || part == "reassembler")
+      review_reassembler();
+    if (part == "all" || part == "space")
+      review_no_space();
+    if (part == "all" || part == "flush")
+      review_flush();
+    if (part == "all" || part == "apb")
+      review_apb();
+  endtask
+
+  // r2, r8: div_align at every phase in and out of reset
+  task automatic review_align();
+    bit [31:0] status;
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("align: pulse in reset at bench phase %0d", p));
+      core_reset(CORE_RESET_CYCLES, p, 0);
+      wait_ready();
+      configure();
+      for (int c = 0; c < CH; c++)
+        for (int r = 0; r < 2; r++) begin
+          model.random_row(c, r);
+          model.load_row(c, r);
+        end
+      wait_records();
+      apb_expect(A_STATUS, 32'h0, "STATUS after alignment in reset");
+      model.burst(2);
+      drain();
+    end
+    for (int p = 0; p < 4; p++) begin
+      bit agrees;
+      step_to_phase(p);
+      agrees = ((p + 1) % 4 == ALIGN_PHASE);
+      note($sformatf("align: pulse out of reset at bench phase %0d (%s)", p, agrees ? "agrees" : "realigns"));
+      div_align = 1;
+      step();
+      div_align = 0;
+      step(40);
+      apb_read(A_STATUS, status);
+      if (status[0] != !agrees)
+        error($sformatf("STATUS.realigned %0d after a pulse at phase %0d", status[0], p));
+      apb_write(A_STATUS, 32'h1);
+      apb_expect(A_STATUS, 32'h0, "STATUS after clearing");
+      model.burst(2);
+      drain();
+    end
+  endtask
+
+  // r4, psn step back, opcode map, grh, unknown queue pairs
+  task automatic review_segmenter();
+    bytes_t payload;
+    ib_header_t h;
+    note("segmenter: corrupted packets");
+    for (int c = 0; c < CH; c++) begin
+      int r = 2;
+      model.rows[c][r].mtu_4k = 0;
+      model.load_row(c, r);
+    end
+    wait_records();
+    for (int c = 0; c < CH; c++) begin
+      int r = 2;
+      int length = (c == 3) ? 700 : 4096;
+      payload = pattern(c, r, 500, length);
+      h = model.ib_header(c, r, OP_ONLY, model.rows[c][r].ib_expected_psn);
+      model.send_ib(c, h, payload, c == 3 ? 1 : c + 1);
+      payload = pattern(c, r, 501, 200);
+      h = model.ib_header(c, r, OP_ONLY, model.rows[c][r].ib_expected_psn);
+    end
+    drain();
+    for (int c = 0; c < CH; c++) begin
+      model.rows[c][2].ib_expected_psn = 24'h00_0100;
+      model.rows[c][2].roce_next_psn = 24'hFF_FFFE;
+      model.qp_in_queue[c].push_back(record_seg_psn(2, model.rows[c][2].ib_expected_psn, model.rows[c][2].roce_next_psn));
+    end
+    wait_records();
+    for (int c = 0; c < CH; c++)
+      model.ib_message(c, 2, 3000, 502);
+    drain();
+
+    note("segmenter: psn step back");
+    for (int c = 0; c < CH; c++) begin
+      int r = 3;
+      bit [23:0] start = model.rows[c][r].ib_expected_psn;
+      for (int i = 0; i < 3; i++)
+        model.ib_message(c, r, 100 + i, 600 + i);
+      payload = pattern(c, r, 603, 64);
+      h = model.ib_header(c, r, OP_ONLY, start + 1);
+      model.send_ib(c, h, payload);
+    end
+    drain();
+    for (int c = 0; c < CH; c++) begin
+      int r = 3;
+      model.rows[c][r].ib_expected_psn = model.rows[c][r].ib_expected_psn - 2;
+      model.rows[c][r].roce_next_psn = 24'($urandom);
+      model.qp_in_queue[c].push_back(record_seg_psn(r, model.rows[c][r].ib_expected_psn, model.rows[c][r].roce_next_psn));
+    end
+    wait_records();
+    for (int c = 0; c < CH; c++) begin
+      model.ib_message(c, 3, 101, 611);
+      model.ib_message(c, 3, 102, 612);
+    end
+    drain();
+
+    note("segmenter: opcode map, grh, empty payload, unknown");
+    for (int c = 0; c < CH; c++) begin
+      int r = 4 + c % 2;
+      bit [7:0] codes[4] = '{OP_FIRST, OP_MIDDLE, OP_LAST, OP_ONLY};
+      int lengths[4] = '{2560, 2048, 1500, 0};
+      model.rows[c][r].mtu_4k = 1'(c / 2);
+      model.load_row(c, r);
+    end
+    wait_records();
+    rx_bubble_percent = 15;
+    tx_ready_percent = 75;
+    for (int c = 0; c < CH; c++) begin
+      int r = 4 + c % 2;
+      bit [7:0] codes[4] = '{OP_FIRST, OP_MIDDLE, OP_LAST, OP_ONLY};
+      int lengths[5] = '{2560, 2048, 1500, 0, 4096};
+      for (int i = 0; i < 5; i++) begin
+        payload = pattern(c, r, 700 + i, lengths[i]);
+        h = model.ib_header(c, r, i < 4 ? codes[i] : OP_ONLY, model.rows[c][r].ib_expected_psn);
+        h.grh = (i % 2 == 1);
+        model.send_ib(c, h, payload);
+      end
+      payload = pattern(c, r, 710, 32);
+      h = model.ib_header(c, r, 8'h0A, model.rows[c][r].ib_expected_psn);
+      model.send_ib(c, h, payload);
+      h = model.ib_header(c, r, OP_ONLY, model.rows[c][r].ib_expected_psn);
+      h.dest_qp = ~model.rows[c][r].ib_local_qpn;
+      model.send_ib(c, h, payload);
+      model.ib_message(c, r, 333, 711);
+    end
+    drain();
+    rx_bubble_percent = 0;
+    tx_ready_percent = 100;
+    check_counters();
+  endtask
+
+  // r7, duplicate and priority of reasons, pool guarantee with all channels in step
+  task automatic review_reassembler();
+    bytes_t payload;
+    roce_header_t f;
+    note("reassembler: LAST then FIRST back to back, 4 KB close then the next fragment");
+    for (int c = 0; c < CH; c++) begin
+      model.rows[c][6].mtu_4k = 0;
+      model.rows[c][7].mtu_4k = 1;
+      model.load_row(c, 6);
+      model.load_row(c, 7);
+    end
+    wait_records();
+    for (int c = 0; c < CH; c++) begin
+      model.roce_message(c, 6, 2500, 800);
+      model.roce_message(c, 6, 64, 801);
+      model.roce_message(c, 6, 6000, 802);
+      model.roce_message(c, 7, 4096, 803);
+      model.roce_message(c, 7, 4096, 804);
+      model.roce_message(c, 7, 100, 805);
+    end
+    drain();
+
+    note("reassembler: bad verdicts at the same boundaries");
+    for (int c = 0; c < CH; c++) begin
+      int r = 6;
+      bytes_t whole = pattern(c, r, 810, 2500);
+      bit [23:0] base = model.rows[c][r].roce_expected_psn;
+      for (int k = 0; k < 2; k++)
+        model.roce_send_piece(c, r, whole, k, 3, base + k, 0);
+      model.roce_send_piece(c, r, whole, 2, 3, base + 2, 1);
+      whole = pattern(c, r, 811, 1500);
+      model.roce_send_piece(c, r, whole, 0, 2, base + 3, 0);
+      whole = pattern(c, r, 810, 2500);
+      model.roce_send_piece(c, r, whole, 2, 3, base + 2, 0);
+      whole = pattern(c, r, 811, 1500);
+      model.roce_send_piece(c, r, whole, 0, 2, base + 3, 2);
+      model.roce_send_piece(c, r, whole, 0, 2, base + 3, 0);
+      model.roce_send_piece(c, r, whole, 1, 2, base + 4, 0);
+
+      whole = pattern(c, r, 812, 6000);
+      base = model.rows[c][r].roce_expected_psn;
+      for (int k = 0; k < 3; k++)
+        model.roce_send_piece(c, r, whole, k, 6, base + k, 0);
+      model.roce_send_piece(c, r, whole, 3, 6, base + 3, 1);
+      model.roce_send_piece(c, r, whole, 4, 6, base + 4, 0);
+      model.roce_send_piece(c, r, whole, 3, 6, base + 3, 0);
+      model.roce_send_piece(c, r, whole, 4, 6, base + 4, 1);
+      model.roce_send_piece(c, r, whole, 4, 6, base + 4, 0);
+      model.roce_send_piece(c, r, whole, 5, 6, base + 5, 0);
+    end
+    drain();
+
+    note("reassembler: duplicate and out of order reasons");
+    for (int c = 0; c < CH; c++) begin
+      int r = 6;
+      bit [23:0] e = model.rows[c][r].roce_expected_psn;
+      bit [23:0] psns[6] = '{e - 1, e - 24'h80_0000, e - 24'h80_0001, e + 1, e + 24'h7F_FFFF, e - 5};
+      payload = pattern(c, r, 820, 300);
+      foreach (psns[i]) begin
+        f = model.roce_header(c, r, OP_ONLY, psns[i]);
+        model.send_roce(c, f, payload, i == 5);
+      end
+      model.roce_message(c, r, 300, 821);
+    end
+    drain();
+
+    note("reassembler: two interleaved 4 KB messages per channel at 1 KB mtu, channels in step");
+    clear_counters();
+    for (int c = 0; c < CH; c++) begin
+      model.rows[c][8].mtu_4k = 0;
+      model.rows[c][9].mtu_4k = 0;
+      model.load_row(c, 8);
+      model.load_row(c, 9);
+    end
+    wait_records();
+    mac_rx_paced = 1;
+    for (int c = 0; c < CH; c++)
+      model.roce_pair(c, 8, 9, 4096, 6, 830);
+    drain();
+    mac_rx_paced = 0;
+    check_counters();
+  endtask
+
+
+  // r10: the pool fills while link_tx is stalled, and a fragment that
+  // cannot reserve is dropped with the no-space reason
+  function automatic void first_piece(int c, int r, int message);
+    model.roce_send_piece(c, r, pattern(c, r, message, 2048), 0, 2, model.rows[c][r].roce_expected_psn, 0);
+  endfunction
+
+  function automatic void last_piece(int c, int r, int message);
+    model.roce_send_piece(c, r, pattern(c, r, message, 2048), 1, 2, model.rows[c][r].roce_expected_psn, 0);
+  endfunction
+
+  // r10: open stagings fill the shared class, then the channel limit
+  task automatic review_no_space();
+    roce_header_t f;
+    bit [23:0] e;
+
+    note("no space: POOL_LIMIT floor");
+    apb_write(A_POOL_LIMIT, 32'd16);
+    apb_expect(A_POOL_LIMIT, 32'd32, "POOL_LIMIT written below 32");
+    apb_write(A_POOL_LIMIT, 32'd64);
+    for (int c = 0; c < CH; c++)
+      for (int r = 0; r < ROWS; r++) begin
+        model.rows[c][r].mtu_4k = 0;
+        model.load_row(c, r);
+      end
+    wait_records();
+    clear_counters();
+
+    // the first staging of a channel holds its guarantee, every other one is
+    // shared, so sixteen 1 KB pieces use up the 64 shared pages
+    note("no space: shared class full");
+    for (int r = 0; r < 16 && r < ROWS; r++)
+      first_piece(0, r, 1200 + r);
+    drain();
+    first_piece(1, 0, 1300);
+    drain();
+    first_piece(1, 1, 1301);
+    drain();
+    model.refuse_next = 1;
+    first_piece(1, 2, 1302);
+    drain();
+
+    note("no space: psn reasons first, guarantee still served");
+    e = model.rows[1][2].roce_expected_psn;
+    f = model.roce_header(1, 2, OP_FIRST, e + 24'd2);
+    model.send_roce(1, f, pattern(1, 2, 1302, 1024));
+    f = model.roce_header(1, 2, OP_FIRST, e - 24'd1);
+    model.send_roce(1, f, pattern(1, 2, 1302, 1024));
+    last_piece(1, 0, 1300);
+    drain();
+    // only a guarantee holder can grow while the shared class is full, and
+    // the guarantee passes to the lowest open row after each close
+    for (int r = 0; r < 16 && r < ROWS; r++) begin
+      last_piece(0, r, 1200 + r);
+      drain(20000, 20);
+    end
+    last_piece(1, 1, 1301);
+    drain();
+    first_piece(1, 2, 1302);
+    last_piece(1, 2, 1302);
+    drain();
+    check_pool_idle();
+
+    note("no space: POOL_LIMIT of 32 pages on one channel");
+    apb_write(A_POOL_LIMIT, 32'd32);
+    for (int r = 0; r < 8 && r < ROWS; r++)
+      first_piece(2, r, 1400 + r);
+    drain();
+    model.refuse_next = 1;
+    first_piece(2, 8, 1408);
+    drain();
+    apb_write(A_POOL_LIMIT, 32'd64);
+    for (int r = 0; r < 8 && r < ROWS; r++)
+      last_piece(2, r, 1400 + r);
+    first_piece(2, 8, 1408);
+    last_piece(2, 8, 1408);
+    drain();
+    check_counters();
+    check_pool_idle();
+  endtask
+
+  // r5 and flush_done: a flush in every cycle of a fragment write and of a 4 KB send
+  int flush_step = 4;
+
+  task automatic flush_case(int c, int offset);
+    int ra = 10;
+    int rb = 11;
+    int guard = 0;
+    packet last_piece;
+    bytes_t whole = pattern(c, ra, 1000 + offset, 4096);
+    bit [23:0] base = model.rows[c][ra].roce_expected_psn;
+    int seen;
+
+    // three pieces of a 4 KB message, a bystander, then the closing piece
+    for (int k = 0; k < 3; k++)
+      model.roce_send_piece(c, ra, whole, k, 4, base + 24'(k), 0);
+    model.roce_message(c, rb, 1024, 1100 + offset);
+    model.roce_send_piece(c, ra, whole, 3, 4, base + 24'd3, 0);
+    foreach (model.link_tx_expect[c][i])
+      if (model.link_tx_expect[c][i].row == ra)
+        model.link_tx_expect[c][i].optional = 1;
+    last_piece = model.mac_rx_queue[c][model.mac_rx_queue[c].size() - 1];
+    seen = qp_out_seen[c].size();
+
+    while (mac_rx_current[c] != last_piece && guard < 5000) begin
+      guard++;
+      step();
+    end
+    step(offset);
+    model.qp_in_queue[c].push_back(record_flush(ra));
+    model.qp_out_expect[c].push_back('{report_flush_done(ra), 0});
+    model.rows[c][ra].valid = 0;
+
+    guard = 0;
+    while (model.qp_out_expect[c].size() > 0 && guard < 5000) begin
+      guard++;
+      step();
+    end
+    if (guard >= 5000)
+      error($sformatf("flush at offset %0d on channel %0d: no FLUSH_DONE", offset, c));
+    for (int j = seen; j < qp_out_seen[c].size(); j++)
+      if (qp_out_seen[c][j] != report_flush_done(ra))
+        error($sformatf("flush at offset %0d on channel %0d: unexpected %s", offset, c, record_text(qp_out_seen[c][j])));
+
+    model.random_row(c, ra);
+    model.rows[c][ra].mtu_4k = 0;
+    model.load_row(c, ra);
+    guard = 0;
+    while (model.qp_in_queue[c].size() > 0 && guard < 5000) begin
+      guard++;
+      step();
+    end
+    step(24);
+    model.roce_message(c, ra, 1024, 1500 + offset);
+    model.roce_message(c, rb, 200, 1600 + offset);
+  endtask
+
+  task automatic review_flush();
+    int span = 360;
+    void'($value$plusargs("flush_step=%d", flush_step));
+    note("flush: with nothing staged, and with a closed staging held by the sender");
+    for (int c = 0; c < CH; c++) begin
+      model.rows[c][12].mtu_4k = 1;
+      model.load_row(c, 12);
+    end
+    wait_records();
+    link_tx_ready_percent = 0;
+    for (int c = 0; c < CH; c++) begin
+      model.qp_in_queue[c].push_back(record_flush(13));
+      model.qp_out_expect[c].push_back('{report_flush_done(13), 0});
+      model.rows[c][13].valid = 0;
+      model.roce_message(c, 12, 4096, 1100);
+    end
+    for (int c = 0; c < CH; c++)
+      while (model.mac_rx_queue[c].size() || mac_rx_current[c] != null)
+        step();
+    step(100);
+    for (int c = 0; c < CH; c++) begin
+      model.qp_in_queue[c].push_back(record_flush(12));
+      model.qp_in_queue[c].push_back(record_keys(12, 1, 1, 24'h12_3456, 24'h65_4321));
+      model.qp_out_expect[c].push_back('{report_record_error(12, IN_KEYS), 0});
+      model.qp_out_expect[c].push_back('{report_flush_done(12), 0});
+      model.rows[c][12].valid = 0;
+    end
+    step(400);
+    link_tx_ready_percent = 100;
+    drain();
+    for (int c = 0; c < CH; c++) begin
+      model.random_row(c, 12);
+      model.load_row(c, 12);
+    end
+    wait_records();
+    for (int c = 0; c < CH; c++)
+      model.roce_message(c, 12, 1000, 1101);
+    drain();
+
+    note($sformatf("flush: sweep over %0d core cycles in steps of %0d", span, flush_step));
+    for (int c = 0; c < CH; c++)
+      for (int r = 10; r < 12; r++) begin
+        model.rows[c][r].mtu_4k = 0;
+        model.load_row(c, r);
+      end
+    wait_records();
+    qp_out_lenient = 1;
+    for (int offset = 0; offset < span; offset += CH * flush_step) begin
+      fork
+        flush_case(0, offset);
+        flush_case(1, offset + flush_step);
+        flush_case(2, offset + 2 * flush_step);
+        flush_case(3, offset + 3 * flush_step);
+      join
+      drain(20000, 20);
+    end
+    qp_out_lenient = 0;
+    check_pool_idle();
+    clear_counters();
+  endtask
+
+  // r6: each reset alone in every cycle of an apb read and write
+  task automatic review_apb();
+    int apb_step = 8;
+    bit [31:0] value;
+    bit [31:0] first_value;
+    bit slverr;
+    bit done;
+    bit first_slverr;
+    bit first_done;
+    bit [31:0] old_value;
+    void'($value$plusargs("apb_step=%d", apb_step));
+
+    for (int write = 1; write >= 0; write--)
+      for (int k = 0; k < 12; k++) begin
+        bit [31:0] target = 32'hA500_0000 | 32'(k << 8) | 32'(write);
+        old_value = 32'h0F00_0000 | 32'(k);
+        apb_write(A_SRC_IP, old_value);
+        fork
+          apb_access(write, write ? A_SRC_IP : A_ID, target, value, slverr, done);
+          begin
+            repeat (k) @(posedge pclk);
+            #3.0;
+            presetn = 0;
+            repeat (APB_RESET_CYCLES) @(posedge pclk);
+            #1.0;
+            presetn = 1;
+            apb_access(1, A_SRC_MAC_LO, 32'h5A5A_0000 | 32'(k), first_value, first_slverr, first_done, 1);
+          end
+        join
+        if (!first_done || first_slverr)
+          error($sformatf("presetn at pclk %0d of an apb %s: first access after reset done %0d pslverr %0d",
+                          k, write ? "write" : "read", first_done, first_slverr));
+        if (done && !write && !slverr && value != ID_VALUE)
+          error($sformatf("presetn at pclk %0d: read of ID gave %08x", k, value));
+        apb_read(A_SRC_IP, value);
+        if (write && !(value == old_value || value == target) || !write && value != old_value)
+          error($sformatf("presetn at pclk %0d of an apb %s: SRC_IP %08x (before %08x, written %08x)",
+                          k, write ? "write" : "read", value, old_value, target));
+        if (write && done && !slverr && value != target)
+          error($sformatf("presetn at pclk %0d: completed write lost", k));
+        apb_write(A_SRC_IP, 32'h3C00_0000 | 32'(k));
+        apb_expect(A_SRC_MAC_LO, 32'h5A5A_0000 | 32'(k), "first write after presetn");
+        apb_expect(A_SRC_IP, 32'h3C00_0000 | 32'(k), "write after presetn (no replay)");
+      end
+
+    for (int write = 1; write >= 0; write--)
+      for (int k = 0; k < 100; k += apb_step) begin
+        bit [31:0] target = 32'h0000_5A00 | 32'(k);
+        int unsigned released;
+        int unsigned started;
+        int unsigned completed;
+        apb_write(A_IP_CONFIG, 32'h0000_1234);
+        fork
+          begin
+            @(posedge pclk);
+            #1.0;
+            started = cycle;
+            apb_access(write, write ? A_IP_CONFIG : A_ID, target, value, slverr, done, 1);
+            completed = apb_done_cycle;
+          end
+          begin
+            @(posedge pclk);
+            step(k + 1);
+            rst_core_n = 0;
+            step(4);
+            step_to_phase($urandom_range(3));
+            div_align = 1;
+            step();
+            div_align = 0;
+            while (core_reset_age < CORE_RESET_CYCLES)
+              step();
+            rst_core_n = 1;
+            released = cycle;
+            @(posedge pclk);
+            #1.0;
+            apb_access(1, A_SRC_MAC_LO, 32'hC3C3_0000 | 32'(k), first_value, first_slverr, first_done, 1);
+          end
+        join
+        step(RESET_EXIT_CYCLES);
+        if (!done || !first_done)
+          error($sformatf("rst_core_n at core cycle %0d of an apb %s: access did not complete", k, write ? "write" : "read"));
+        if (!write && done && !slverr && value != ID_VALUE)
+          error($sformatf("rst_core_n at core cycle %0d: read of ID gave %08x", k, value));
+        apb_read(A_IP_CONFIG, value);
+        if (write && done && !slverr && completed > released && value != target)
+          error($sformatf("rst_core_n at core cycle %0d: write completed after the reset and lost (IP_CONFIG %08x)", k, value));
+        if (write && !(value == 32'h40 || value == target && done && !slverr) || !write && value != 32'h40)
+          error($sformatf("rst_core_n at core cycle %0d of an apb %s: IP_CONFIG %08x (reset 00000040, written %08x, pslverr %0d)",
+                          k, write ? "write" : "read", value, target, slverr));
+        apb_read(A_SRC_MAC_LO, value);
+        if (value != (first_slverr ? 32'h0 : 32'hC3C3_0000 | 32'(k)))
+          error($sformatf("rst_core_n at core cycle %0d: first write after reset, pslverr %0d, reads %08x",
+                          k, first_slverr, value));
+        apb_write(A_IP_CONFIG, 32'h0000_7788);
+        apb_expect(A_IP_CONFIG, 32'h0000_7788, "write after rst_core_n (no replay)");
+      end
+    configure();
+    for (int c = 0; c < CH; c++)
+      for (int r = 0; r < 2; r++) begin
+        model.random_row(c, r);
+        model.load_row(c, r);
+      end
+    wait_records();
+    clear_counters();
+    model.burst(2);
+    drain();
+    check_counters();
+  endtask
+
+  // model vectors
+
+  task automatic play_vector(string path);
+    int fd;
+    string line;
+    string word;
+    string kind;
+    string port;
+    string text;
+    int c;
+    int number;
+    bit [31:0] address;
+    bit [31:0] data;
+    int items = 0;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      error($sformatf("vectors: cannot open %s", path));
+      return;
+    end
+    note($sformatf("vectors: %s", path));
+    while ($fgets(line, fd)) begin
+      int fields;
+      kind = "";
+      port = "";
+      text = "";
+      fields = $sscanf(line, "%s %s %s %s", kind, port, word, text);
+      // a short line ends the scan early, so the count is not used
+      if (kind.len() == 0 || kind.getc(0) == "#")
+        continue;
+      items++;
+      if (kind == "wait") begin
+        void'($sscanf(port, "%d", number));
+        while (!inputs_idle())
+          step();
+        step(number);
+      end else if (kind == "apb") begin
+        void'($sscanf(word, "%h", address));
+        void'($sscanf(text, "%h", data));
+        while (!inputs_idle())
+          step();
+        if (port == "w")
+          apb_write(12'(address), data);
+        else
+          apb_expect(12'(address), data, path);
+      end else if (kind == "in" || kind == "out") begin
+        packet p = new;
+        void'($sscanf(word, "%d", c));
+        if (c < 0 || c >= CH) begin
+          error($sformatf("vectors: bad channel in %s", line));
+          continue;
+        end
+        if (port == "qp") begin
+          bit [95:0] record;
+          void'($sscanf(text, "%h", record));
+          if (kind == "in")
+            model.qp_in_queue[c].push_back(record);
+          else
+            model.qp_out_expect[c].push_back('{record, 0});
+          continue;
+        end
+        for (int i = 0; i + 1 < text.len(); i += 2) begin
+          bit [7:0] value;
+          void'($sscanf(text.substr(i, i + 1), "%h", value));
+          p.data.push_back(value);
+        end
+        p.label = $sformatf("%s line %0d", path, items);
+        if (kind == "in" && port == "link")
+          model.link_rx_queue[c].push_back(p);
+        else if (kind == "in" && port == "mac")
+          model.mac_rx_queue[c].push_back(p);
+        else if (kind == "out" && port == "link")
+          model.link_tx_expect[c].push_back(p);
+        else if (kind == "out" && port == "mac")
+          model.mac_tx_expect[c].push_back(p);
+        else
+          error($sformatf("vectors: unknown item %s", line));
+      end else begin
+        error($sformatf("vectors: unknown item %s", line));
+      end
+    end
+    $fclose(fd);
+    if (items == 0)
+      error($sformatf("vectors: %s has no items", path));
+    drain();
+  endtask
+
+  task automatic test_vectors();
+    string list = "";
+    string cases[$];
+    int start = 0;
+    watchdog_cycles = 400000;
+    if (!$value$plusargs("cases=%s", list))
+      list = "";
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start)
+          cases.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    if (cases.size() == 0) begin
+      error("vectors: no case files given (+cases=FILE,FILE)");
+      return;
+    end
+    foreach (cases[i]) begin
+      bring_up(0, 0);
+      play_vector(cases[i]);
+    end
+  endtask
+
+  // run selection
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    counter_checked = '{default: 1};
+    note($sformatf("test %s seed %0d period %0.4f ns", test_name, seed, period_ns));
+
+    // check values of the crc definitions
+    begin
+      string digits = "123456789";
+      bytes_t check;
+      for (int i = 0; i < digits.len(); i++)
+        check.push_back(digits.getc(i));
+      if (crc32(check) != 32'hCBF4_3926 || crc16(check) != 16'h0A3D)
+        error($sformatf("crc check values: crc32 %08x crc16 %04x", crc32(check), crc16(check)));
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "review": test_review();
+      "vectors": test_vectors();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("seen: link_tx %0d %0d %0d %0d, mac_tx %0d %0d %0d %0d packets", link_tx_packets[0], link_tx_packets[1],
+                   link_tx_packets[2], link_tx_packets[3], mac_tx_frames[0], mac_tx_frames[1], mac_tx_frames[2], mac_tx_frames[3]));
+    if (model.errors == 0)
+      $display("BENCH PASS %s after %0d core cycles", test_name, cycle);
+    else
+      $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
+    $finish;
+  end
+
+endmodule

@@ -1,7 +1,7 @@
 package sar_pkg;
 
   // sizing
-  parameter int QP_COUNT = 16;
+  parameter int QP_COUNT = 8;
   parameter int ROW_BITS = 5;
   parameter int CHANNELS = 4;
   parameter int POOL_PAGES = 128;

@@ -1776,8 +1776,9 @@ module sar_tb;
 
     note($sformatf("seen: link_tx %0d %0d %0d %0d, mac_tx %0d %0d %0d %0d packets", link_tx_packets[0], link_tx_packets[1],
                    link_tx_packets[2], link_tx_packets[3], mac_tx_frames[0], mac_tx_frames[1], mac_tx_frames[2], mac_tx_frames[3]));
+    note($sformatf("%s ended after %0d core cycles", test_name, cycle));
     if (model.errors == 0)
-      $display("BENCH PASS %s after %0d core cycles", test_name, cycle);
+      $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
     $finish;

@@ -1,0 +1,31 @@
+include = "signoff/ananas_sar.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ananas_sar/results/asap7/ananas_sar/base/1_2_yosys.v"
+odb = "build/ananas_sar/results/asap7/ananas_sar/base/6_final.odb"
+gds = "build/ananas_sar/results/asap7/ananas_sar/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/ananas_sar.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ananas_sar.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "sar_channel"
+lef = "build/sar_channel/views/sar_channel.lef"
+gds = "build/sar_channel/results/asap7/sar_channel/base/6_final.gds"
+lib = { slow = "build/sar_channel/views/sar_channel_slow.lib", fast = "build/sar_channel/views/sar_channel_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after synthesis and chains are stitched after global placement"

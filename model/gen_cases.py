@@ -157,11 +157,12 @@ def last_then_first(good):
 def interleaved_rows(good):
     verdict = "good" if good else "bad"
     case = started("ce3_interleaved_%s" % verdict,
-                   "QP 0, QP 1, QP 0 in short back-to-back fragments, %s verdict on the first" % verdict)
+                   "QP 0, QP 1, QP 0 back to back, a 1 KB FIRST then short fragments, "
+                   "%s verdict on the first" % verdict)
     first = case.load(0, 0)
     second = case.load(0, 1)
     case.wait(64)
-    case.mac(0, roce(first, sar.OP_FIRST, 0, 16, 1, corrupt_icrc=not good))
+    case.mac(0, roce(first, sar.OP_FIRST, 0, 1024, 1, corrupt_icrc=not good))
     case.mac(0, roce(second, sar.OP_ONLY, 0, 16, 2))
     case.mac(0, roce(first, sar.OP_LAST, 1, 16, 3))
     case.mac(0, roce(second, sar.OP_ONLY, 1, 16, 4))
@@ -259,6 +260,9 @@ def flush_reuse():
     case.wait(64)
     case.mac(0, roce(old, sar.OP_ONLY, 0, 2048, 9))
     case.mac(0, roce(old, sar.OP_FIRST, 1, 1024, 10))
+
+    # qp_in runs beside mac_rx, so the flush waits until both fragments have decided
+    case.wait(32)
     case.record(0, sar.record(sar.REC_FLUSH, 2))
     case.wait(400)
     new = qp(2)

@@ -3,6 +3,7 @@ import struct
 PSN_MODULUS = 1 << 24
 PSN_HALF = 1 << 23
 STAGE_BYTES = 4096
+PAGE_BYTES = 256
 ROCE_PORT = 4791
 
 OP_FIRST = 0x00
@@ -29,7 +30,7 @@ DROP_DUPLICATE = 1
 DROP_BAD_ICRC = 2
 DROP_NO_SPACE = 3
 
-QP_COUNT = 16
+QP_COUNT = 8
 
 
 # crc definitions
@@ -377,19 +378,28 @@ class Channel:
         data = frame[54:-4]
         payload = data[:len(data) - fields["pad"]]
         good = frame[-4:] == roce_icrc(ip, udp, bth, data) and not mac_error
+        starts = fields["opcode"] in (OP_FIRST, OP_ONLY)
+        ends = fields["opcode"] in (OP_LAST, OP_ONLY)
+
+        # only whole pages before the message end, so every fragment starts on a page
+        if len(payload) > STAGE_BYTES:
+            return "unknown"
+        if not ends and (len(payload) == 0 or len(payload) % PAGE_BYTES):
+            return "unknown"
 
         expected = entry["roce_expected_psn"]
         order = psn_class(fields["psn"], expected)
-        starts = fields["opcode"] in (OP_FIRST, OP_ONLY)
-        ends = fields["opcode"] in (OP_LAST, OP_ONLY)
+        staged = entry["open"]["payload"] if entry["open"] is not None else b""
         if not good:
             reason = DROP_BAD_ICRC
-        elif order == "in_order" and not space:
-            reason = DROP_NO_SPACE
         elif order == "duplicate":
             reason = DROP_DUPLICATE
         elif order == "out_of_order" or starts == entry["in_message"]:
             reason = DROP_OUT_OF_ORDER
+        elif len(staged) + len(payload) > STAGE_BYTES:
+            return "unknown"
+        elif not space:
+            reason = DROP_NO_SPACE
         else:
             reason = None
         if reason is not None:

@@ -262,7 +262,7 @@ module sar_psn_check
     end else if (!in_order && duplicate) begin
       report = 1'b1;
       reason = DROP_DUPLICATE;
-    end else if (!in_order) begin
+    end else if (!in_order || !sequence_ok) begin
       report = 1'b1;
       reason = DROP_OUT_OF_ORDER;
     end else if (!fits) begin
@@ -270,9 +270,6 @@ module sar_psn_check
     end else if (!d_granted) begin
       report = 1'b1;
       reason = DROP_NO_SPACE;
-    end else if (!sequence_ok) begin
-      report = 1'b1;
-      reason = DROP_OUT_OF_ORDER;
     end else begin
       commit = 1'b1;
     end

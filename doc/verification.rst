@@ -70,9 +70,10 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
      - Review findings
    * - ``+test=workload``
      - All four channels in both directions with two interleaved QPs per
-       channel, messages of 64, 129, 1024 and 4096 bytes at 1 KB and 4 KB
-       MTU. ``link_rx`` is offered back to back and ``mac_rx`` at the 100 Gb/s
-       wire rate. Prints ``FIGURE line_rate_pct``. Also the power workload.
+       channel, messages of 64, 129, 1024 and 4096 bytes at 1 KB MTU and of
+       4096 bytes at 4 KB MTU. ``link_rx`` is offered back to back and
+       ``mac_rx`` at the 100 Gb/s wire rate. Prints ``FIGURE line_rate_pct``.
+       Also the power workload.
      - R3, R11, R12
    * - ``+test=resets +seed=1``, ``+seed=2``
      - Twelve resets each: ``rst_core_n`` alone, ``presetn`` alone and both,
@@ -101,11 +102,13 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        no no_space drop.
      - R3, R7
    * - ``+test=review +part=space``
-     - ``POOL_LIMIT`` floor of 32. The pool filled by closed 4 KB stagings
-       behind a stalled ``link_tx``: the refused fragment is reported with
-       no_space and its own PSN, an out-of-order and a duplicate fragment
-       keep their reasons, and every refused fragment goes through once the
-       pool drains.
+     - ``POOL_LIMIT`` floor of 32. Open 1 KB stagings on all eight rows of
+       channels 0 and 3 and on two rows of channel 1 fill the 64 shared
+       pages: the next fragment is reported with no_space and its own PSN, an
+       out-of-order and a duplicate fragment keep their reasons, the
+       guarantee holders still grow, and every refused fragment goes through
+       once the stagings close. Then a ``POOL_LIMIT`` of 32 pages refuses the
+       eighth staging of channel 2.
      - R10
    * - ``+test=review +part=flush``
      - FLUSH with nothing staged, and with a closed staging held by a stalled
@@ -126,26 +129,108 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        among them one for each Murphi counterexample.
      - R7
 
-The flush sweep steps the record by ``+flush_step`` core cycles (4, one
-clk_div4 cycle, by default) and the APB sweep by ``+apb_step`` (8).
+The bench uses QP rows 0 to 7, the eight rows of ``QP_COUNT``.
+
+Run time
+========
+
+Every run is repeated for gate-level simulation and mutants, so the runs are
+kept short. The steps below were chosen so that each one covers distinct
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Sweep
+     - Steps kept
+   * - workload sizes
+     - Messages of 64, 129 and 1024 bytes are a single fragment and a
+       single IB packet at either MTU, so they run at 1 KB MTU only. The
+       4096-byte messages run at both MTUs (four fragments or one).
+   * - flush record (``+flush_step``)
+     - 4 core cycles by default. ``qp_in`` is sampled once per clk_div4
+       cycle, so this is the finest step that places the record in a new
+       cycle, and no step is dropped.
+   * - ``rst_core_n`` over APB accesses (``+apb_step``)
+     - 8 core cycles over 100. An access takes three to four pclk cycles,
+       about 35 core cycles, so every access phase is hit at least four
+       times.
+   * - missing outputs
+     - Once every input has left and no port has moved for 2000 core
+       cycles, the missing outputs are reported and the run goes on. The
+       longest legitimate gap is the pipeline latency and one 4 KB send
+       (258 cycles).
 
 Rate figure
 ===========
 
-The workload measures each of the eight streams (four channels, two
-directions) at each size and MTU. ``link_rx`` is offered back to back, which
-measures the segmenter's capacity. ``mac_rx`` is offered at exactly the wire
-rate, because the pool is sized for two open 4 KB stagings per channel at
-line rate, and a faster input fills it and draws legitimate no_space drops. A message is
-counted when its last frame leaves ``mac_tx`` or its IB packet leaves
-``link_tx``. Its wire size is that of its RoCEv2 frames, each with 24 bytes
-added for the FCS, preamble and gap, so a 64-byte message is 146 bytes. The
-rate is taken from the first quarter of the messages to the last and is given
-as a percentage of 100 Gb/s, or 11.76 bytes per core cycle. The figure is the
-lowest over all streams and sizes. The segmenter streams show their
-capacity, about 136 to 140. The reassembler streams follow the offered wire
-rate, so they read close to 100, within the latency spread of one message
-(up to seven core cycles of pool rotation) over the measured window.
+``line_rate_pct`` is the sustained delivered rate of the block, measured on
+the RTL by the workload run. Each of the eight streams (four channels, two
+directions) is measured at each size and MTU, and the figure is the lowest of
+these rates.
+
+The offered load is given in wire bytes. A RoCEv2 frame takes its length plus
+24 bytes for the FCS, preamble and gap, so a 64-byte message is 146 bytes, or
+one message per 12.41 core cycles at 100 Gb/s (11.76 bytes per core cycle).
+``mac_rx`` is offered at exactly this rate. A frame starts at the first
+clk_div2 edge at or after its scheduled time, and this rounding does not
+accumulate. The
+schedule restarts only when the block holds a frame back by more than 4
+cycles, and such a delay still counts against the rate below, because the
+offered positions do not move. ``link_rx`` is offered back to back.
+Every message of a stream is given its offered position, the wire bytes of
+the stream's frames ahead of it. For the segmenter this is counted at the
+start of its first RoCEv2 frame and for the reassembler at the start of its
+closing fragment.
+
+A message is delivered at the first word of its first output packet or frame.
+For two messages i and j of the same QP, the rate is the wire time offered
+between them over the time between their deliveries::
+
+   rate = 100 * (offered[j] - offered[i]) / (11.76 * (delivered[j] - delivered[i]))
+
+Here i is the third message, because the first message of each QP meets an
+empty pipeline and leaves earlier than the rest, and j is the last message of
+the same QP, because the two interleaved QPs leave the sender with different
+latencies. Latency cancels, while a block that falls behind delivers its
+later messages later and reads below 100.
+
+The message counts per stream set a span of 3,300 to 3,800 core cycles, so a
+few cycles of jitter move a rate by at most about 0.2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Message
+     - MTU
+     - Messages per stream
+     - Wire cycles each
+   * - 64
+     - 1 KB
+     - 288
+     - 12.41
+   * - 129
+     - 1 KB
+     - 192
+     - 18.19
+   * - 1024
+     - 1 KB
+     - 38
+     - 94.0
+   * - 4096
+     - 1 KB
+     - 12
+     - 376.0
+   * - 4096
+     - 4 KB
+     - 12
+     - 355.1
+
+The segmenter streams show their capacity, about 136 to 140. The reassembler
+streams follow the offered rate and read 99.9 to 100.1, where the spread is
+the latency ripple of the pool rotation (about 5 cycles).
 
 Vector files
 ============

@@ -15,6 +15,7 @@ module sar_tb;
   localparam int RESET_EXIT_CYCLES = 24;
 
   localparam int MAX_ERRORS = 25;
+  localparam int STALL_CYCLES = 2000;
 
   // ports
 
@@ -175,8 +176,12 @@ module sar_tb;
   int unsigned link_tx_packets[CH];
   int unsigned mac_tx_frames[CH];
   bit qp_out_lenient;
-  int unsigned deliveries[STREAMS][$];
-  int delivery_bytes[STREAMS][$];
+  int unsigned link_tx_start[CH];
+  int unsigned mac_tx_start[CH];
+  int unsigned delivered_at[STREAMS][$];
+  longint delivered_offered[STREAMS][$];
+  int delivered_row[STREAMS][$];
+  int unsigned last_progress;
 
   // previous samples for the protocol and alignment checks
   logic [CH*256+CH*3+CH*5+CH-1:0] div2_signature;
@@ -282,6 +287,9 @@ module sar_tb;
             qp_in_accepted[c]++;
           sample_qp_out(c);
         end
+      if ((link_rx_valid & link_rx_ready) || (link_tx_valid & link_tx_ready) || (mac_rx_valid & mac_rx_ready) ||
+          (mac_tx_valid & mac_tx_ready) || (qp_in_valid & qp_in_ready) || (qp_out_valid & qp_out_ready))
+        last_progress = cycle;
       check_reset_quiet();
       check_divided_edges();
     end
@@ -408,7 +416,7 @@ module sar_tb;
       void'(model.mac_tx_expect[c].pop_front());
   endfunction
 
-  function automatic void compare_packet(string port, int c, bytes_t seen);
+  function automatic void compare_packet(string port, int c, bytes_t seen, int unsigned started);
     packet p;
     int at;
     while ((port == "link_tx" ? model.link_tx_expect[c].size() : model.mac_tx_expect[c].size()) > 0) begin
@@ -417,8 +425,9 @@ module sar_tb;
       if (at < 0) begin
         drop_front(port, c);
         if (p.stream >= 0) begin
-          deliveries[p.stream].push_back(cycle);
-          delivery_bytes[p.stream].push_back(p.wire_bytes);
+          delivered_at[p.stream].push_back(started);
+          delivered_offered[p.stream].push_back(p.offered);
+          delivered_row[p.stream].push_back(p.row);
         end
         return;
       end
@@ -456,6 +465,7 @@ module sar_tb;
         error($sformatf("link_tx channel %0d: sop inside a packet", c));
       link_tx_buffer[c].delete();
       link_tx_open[c] = 1;
+      link_tx_start[c] = cycle;
     end else if (!link_tx_open[c]) begin
       error($sformatf("link_tx channel %0d: word without sop", c));
       return;
@@ -466,7 +476,7 @@ module sar_tb;
     if (link_tx_eop[c]) begin
       link_tx_open[c] = 0;
       link_tx_packets[c]++;
-      compare_packet("link_tx", c, link_tx_buffer[c]);
+      compare_packet("link_tx", c, link_tx_buffer[c], link_tx_start[c]);
     end
   endfunction
 
@@ -492,6 +502,7 @@ module sar_tb;
         error($sformatf("mac_tx channel %0d: sop inside a frame", c));
       mac_tx_buffer[c].delete();
       mac_tx_open[c] = 1;
+      mac_tx_start[c] = cycle;
     end else if (!mac_tx_open[c]) begin
       error($sformatf("mac_tx channel %0d: beat without sop", c));
       return;
@@ -502,7 +513,7 @@ module sar_tb;
     if (mac_tx_eop[c]) begin
       mac_tx_open[c] = 0;
       mac_tx_frames[c]++;
-      compare_packet("mac_tx", c, mac_tx_buffer[c]);
+      compare_packet("mac_tx", c, mac_tx_buffer[c], mac_tx_start[c]);
     end
   endfunction
 
@@ -837,11 +848,15 @@ module sar_tb;
     return 1;
   endfunction
 
+  // a missing output is reported once every input has left and no port has
+  // moved for STALL_CYCLES, long before the guard, to keep a failing run short
   task automatic drain(int limit = 20000, int settle = 200);
     int guard = 0;
+    last_progress = cycle;
     while (!(inputs_idle() && model.outputs_done())) begin
       step();
-      if (++guard > limit) begin
+      guard++;
+      if (guard > limit || inputs_idle() && cycle - last_progress > STALL_CYCLES) begin
         model.report_missing();
         return;
       end
@@ -893,7 +908,8 @@ module sar_tb;
   // workload
 
   task automatic test_workload();
-    int sizes[4] = '{64, 129, 1024, 4096};
+    int sizes[5] = '{64, 129, 1024, 4096, 4096};
+    int counts[5] = '{144, 96, 19, 6, 6};
     real lowest = 1.0e9;
     string lowest_case = "";
     real bytes_per_cycle = 12.5 * period_ns;
@@ -902,54 +918,64 @@ module sar_tb;
     bring_up();
     mac_rx_paced = 1;
 
-    for (int m = 0; m < 2; m++)
-      for (int s = 0; s < 4; s++) begin
-        int size = sizes[s];
-        int count = (size <= 129) ? 64 : (size == 1024) ? 8 : 4;
-        int ra = (4 * m + s) * 2 % ROWS;
-        int rb = ra + 1;
+    // below 4 KB a message is one piece at either mtu, so only 4 KB runs at both
+    for (int s = 0; s < 5; s++) begin
+      int size = sizes[s];
+      int count = counts[s];
+      bit mtu_4k = (s == 4);
+      int ra = 2 * s % ROWS;
+      int rb = ra + 1;
 
-        for (int c = 0; c < CH; c++) begin
-          model.rows[c][ra].mtu_4k = 1'(m);
-          model.rows[c][rb].mtu_4k = 1'(m);
-          model.load_row(c, ra);
-          model.load_row(c, rb);
-        end
-        wait_records();
-        for (int st = 0; st < STREAMS; st++) begin
-          deliveries[st].delete();
-          delivery_bytes[st].delete();
-        end
+      for (int c = 0; c < CH; c++) begin
+        model.rows[c][ra].mtu_4k = mtu_4k;
+        model.rows[c][rb].mtu_4k = mtu_4k;
+        model.load_row(c, ra);
+        model.load_row(c, rb);
+      end
+      wait_records();
+      for (int st = 0; st < STREAMS; st++) begin
+        delivered_at[st].delete();
+        delivered_offered[st].delete();
+        delivered_row[st].delete();
+      end
 
-        for (int c = 0; c < CH; c++) begin
-          for (int i = 0; i < count; i++) begin
-            model.ib_message(c, ra, size, 2 * i, 2 * c);
-            model.ib_message(c, rb, size, 2 * i + 1, 2 * c);
-          end
-          model.roce_pair(c, ra, rb, size, count, 0, 2 * c + 1);
+      for (int c = 0; c < CH; c++) begin
+        for (int i = 0; i < count; i++) begin
+          model.ib_message(c, ra, size, 2 * i, 2 * c);
+          model.ib_message(c, rb, size, 2 * i + 1, 2 * c);
         end
-        drain(40000, 100);
+        model.roce_pair(c, ra, rb, size, count, 0, 2 * c + 1);
+      end
+      drain(40000, 100);
 
-        for (int st = 0; st < STREAMS; st++) begin
-          int n = deliveries[st].size();
-          int skip = n / 4;
-          real bytes = 0;
-          real percent;
-          if (n != 2 * count || n - 1 - skip < 2) begin
-            error($sformatf("stream %0d at %0d bytes, mtu %0d: %0d messages delivered of %0d", st, size, m ? 4096 : 1024, n, 2 * count));
-            continue;
-          end
-          for (int i = skip + 1; i < n; i++)
-            bytes += delivery_bytes[st][i];
-          percent = 100.0 * bytes / (real'(deliveries[st][n - 1] - deliveries[st][skip]) * bytes_per_cycle);
-          note($sformatf("rate channel %0d %s, %0d bytes at mtu %0d: %0.1f %%", st / 2,
-                         st % 2 ? "mac_rx to link_tx" : "link_rx to mac_tx", size, m ? 4096 : 1024, percent));
-          if (percent < lowest) begin
-            lowest = percent;
-            lowest_case = $sformatf("channel %0d stream %0d, %0d bytes, mtu %0d", st / 2, st % 2, size, m ? 4096 : 1024);
-          end
+      // wire time offered between two messages of one queue pair over the time
+      // between their first delivered words. The span starts at the second
+      // pair because the first message meets an empty pipeline, and ends on
+      // the queue pair that it starts on because the two pairs of a stream
+      // leave the sender with different latencies.
+      for (int st = 0; st < STREAMS; st++) begin
+        int n = delivered_at[st].size();
+        int first = 2;
+        int last;
+        real percent;
+        if (n != 2 * count) begin
+          error($sformatf("stream %0d at %0d bytes, mtu %0d: %0d messages delivered of %0d",
+                          st, size, mtu_4k ? 4096 : 1024, n, 2 * count));
+          continue;
+        end
+        last = n - 1;
+        while (delivered_row[st][last] != delivered_row[st][first])
+          last--;
+        percent = 100.0 * real'(delivered_offered[st][last] - delivered_offered[st][first]) /
+                  (real'(delivered_at[st][last] - delivered_at[st][first]) * bytes_per_cycle);
+        note($sformatf("rate channel %0d %s, %0d bytes at mtu %0d: %0.1f %%", st / 2,
+                       st % 2 ? "mac_rx to link_tx" : "link_rx to mac_tx", size, mtu_4k ? 4096 : 1024, percent));
+        if (percent < lowest) begin
+          lowest = percent;
+          lowest_case = $sformatf("channel %0d stream %0d, %0d bytes, mtu %0d", st / 2, st % 2, size, mtu_4k ? 4096 : 1024);
         end
       end
+    end
 
     check_counters();
     check_pool_idle();
@@ -1316,15 +1342,15 @@ module sar_tb;
     note("reassembler: two interleaved 4 KB messages per channel at 1 KB mtu, channels in step");
     clear_counters();
     for (int c = 0; c < CH; c++) begin
-      model.rows[c][8].mtu_4k = 0;
-      model.rows[c][9].mtu_4k = 0;
-      model.load_row(c, 8);
-      model.load_row(c, 9);
+      model.rows[c][0].mtu_4k = 0;
+      model.rows[c][1].mtu_4k = 0;
+      model.load_row(c, 0);
+      model.load_row(c, 1);
     end
     wait_records();
     mac_rx_paced = 1;
     for (int c = 0; c < CH; c++)
-      model.roce_pair(c, 8, 9, 4096, 6, 830);
+      model.roce_pair(c, 0, 1, 4096, 6, 830);
     drain();
     mac_rx_paced = 0;
     check_counters();
@@ -1358,54 +1384,66 @@ module sar_tb;
     wait_records();
     clear_counters();
 
-    // the first staging of a channel holds its guarantee, every other one is
-    // shared, so sixteen 1 KB pieces use up the 64 shared pages
+    // the first staging of a channel holds its guarantee and every other one
+    // is shared, so 1 KB pieces on the eight rows of channels 0 and 3 take 56
+    // shared pages and two more on channel 1 take the last 8
     note("no space: shared class full");
-    for (int r = 0; r < 16 && r < ROWS; r++)
+    for (int r = 0; r < ROWS; r++) begin
       first_piece(0, r, 1200 + r);
+      first_piece(3, r, 1250 + r);
+    end
     drain();
     first_piece(1, 0, 1300);
     drain();
     first_piece(1, 1, 1301);
     drain();
-    model.refuse_next = 1;
     first_piece(1, 2, 1302);
+    drain();
+    model.refuse_next = 1;
+    first_piece(1, 3, 1303);
     drain();
 
     note("no space: psn reasons first, guarantee still served");
-    e = model.rows[1][2].roce_expected_psn;
-    f = model.roce_header(1, 2, OP_FIRST, e + 24'd2);
-    model.send_roce(1, f, pattern(1, 2, 1302, 1024));
-    f = model.roce_header(1, 2, OP_FIRST, e - 24'd1);
-    model.send_roce(1, f, pattern(1, 2, 1302, 1024));
+    e = model.rows[1][3].roce_expected_psn;
+    f = model.roce_header(1, 3, OP_FIRST, e + 24'd2);
+    model.send_roce(1, f, pattern(1, 3, 1303, 1024));
+    f = model.roce_header(1, 3, OP_FIRST, e - 24'd1);
+    model.send_roce(1, f, pattern(1, 3, 1303, 1024));
     last_piece(1, 0, 1300);
     drain();
+
     // only a guarantee holder can grow while the shared class is full, and
     // the guarantee passes to the lowest open row after each close
-    for (int r = 0; r < 16 && r < ROWS; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       last_piece(0, r, 1200 + r);
+      last_piece(3, r, 1250 + r);
       drain(20000, 20);
     end
     last_piece(1, 1, 1301);
-    drain();
-    first_piece(1, 2, 1302);
     last_piece(1, 2, 1302);
+    drain();
+    first_piece(1, 3, 1303);
+    last_piece(1, 3, 1303);
     drain();
     check_pool_idle();
 
+    // the holder's three-piece message takes 8 pages, the other rows 4 each
     note("no space: POOL_LIMIT of 32 pages on one channel");
     apb_write(A_POOL_LIMIT, 32'd32);
-    for (int r = 0; r < 8 && r < ROWS; r++)
+    for (int k = 0; k < 2; k++)
+      model.roce_send_piece(2, 0, pattern(2, 0, 1400, 3072), k, 3, model.rows[2][0].roce_expected_psn, 0);
+    for (int r = 1; r < ROWS - 1; r++)
       first_piece(2, r, 1400 + r);
     drain();
     model.refuse_next = 1;
-    first_piece(2, 8, 1408);
+    first_piece(2, ROWS - 1, 1408);
     drain();
     apb_write(A_POOL_LIMIT, 32'd64);
-    for (int r = 0; r < 8 && r < ROWS; r++)
+    model.roce_send_piece(2, 0, pattern(2, 0, 1400, 3072), 2, 3, model.rows[2][0].roce_expected_psn, 0);
+    for (int r = 1; r < ROWS - 1; r++)
       last_piece(2, r, 1400 + r);
-    first_piece(2, 8, 1408);
-    last_piece(2, 8, 1408);
+    first_piece(2, ROWS - 1, 1408);
+    last_piece(2, ROWS - 1, 1408);
     drain();
     check_counters();
     check_pool_idle();
@@ -1415,8 +1453,8 @@ module sar_tb;
   int flush_step = 4;
 
   task automatic flush_case(int c, int offset);
-    int ra = 10;
-    int rb = 11;
+    int ra = 4;
+    int rb = 5;
     int guard = 0;
     packet last_piece;
     bytes_t whole = pattern(c, ra, 1000 + offset, 4096);
@@ -1472,43 +1510,43 @@ module sar_tb;
     void'($value$plusargs("flush_step=%d", flush_step));
     note("flush: with nothing staged, and with a closed staging held by the sender");
     for (int c = 0; c < CH; c++) begin
-      model.rows[c][12].mtu_4k = 1;
-      model.load_row(c, 12);
+      model.rows[c][6].mtu_4k = 1;
+      model.load_row(c, 6);
     end
     wait_records();
     link_tx_ready_percent = 0;
     for (int c = 0; c < CH; c++) begin
-      model.qp_in_queue[c].push_back(record_flush(13));
-      model.qp_out_expect[c].push_back('{report_flush_done(13), 0});
-      model.rows[c][13].valid = 0;
-      model.roce_message(c, 12, 4096, 1100);
+      model.qp_in_queue[c].push_back(record_flush(7));
+      model.qp_out_expect[c].push_back('{report_flush_done(7), 0});
+      model.rows[c][7].valid = 0;
+      model.roce_message(c, 6, 4096, 1100);
     end
     for (int c = 0; c < CH; c++)
       while (model.mac_rx_queue[c].size() || mac_rx_current[c] != null)
         step();
     step(100);
     for (int c = 0; c < CH; c++) begin
-      model.qp_in_queue[c].push_back(record_flush(12));
-      model.qp_in_queue[c].push_back(record_keys(12, 1, 1, 24'h12_3456, 24'h65_4321));
-      model.qp_out_expect[c].push_back('{report_record_error(12, IN_KEYS), 0});
-      model.qp_out_expect[c].push_back('{report_flush_done(12), 0});
-      model.rows[c][12].valid = 0;
+      model.qp_in_queue[c].push_back(record_flush(6));
+      model.qp_in_queue[c].push_back(record_keys(6, 1, 1, 24'h12_3456, 24'h65_4321));
+      model.qp_out_expect[c].push_back('{report_record_error(6, IN_KEYS), 0});
+      model.qp_out_expect[c].push_back('{report_flush_done(6), 0});
+      model.rows[c][6].valid = 0;
     end
     step(400);
     link_tx_ready_percent = 100;
     drain();
     for (int c = 0; c < CH; c++) begin
-      model.random_row(c, 12);
-      model.load_row(c, 12);
+      model.random_row(c, 6);
+      model.load_row(c, 6);
     end
     wait_records();
     for (int c = 0; c < CH; c++)
-      model.roce_message(c, 12, 1000, 1101);
+      model.roce_message(c, 6, 1000, 1101);
     drain();
 
     note($sformatf("flush: sweep over %0d core cycles in steps of %0d", span, flush_step));
     for (int c = 0; c < CH; c++)
-      for (int r = 10; r < 12; r++) begin
+      for (int r = 4; r < 6; r++) begin
         model.rows[c][r].mtu_4k = 0;
         model.load_row(c, r);
       end

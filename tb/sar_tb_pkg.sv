@@ -474,7 +474,7 @@ package sar_tb_pkg;
     bit optional;
     int row = -1;
     int stream = -1;
-    int wire_bytes;
+    longint offered;
     string label;
 
     // bytes from offset, byte 0 in the top lane
@@ -501,7 +501,7 @@ package sar_tb_pkg;
     bytes_t stage_data[CHANNELS][ROWS];
     bit stage_open[CHANNELS][ROWS];
     bit stage_start[CHANNELS][ROWS];
-    int stage_wire[CHANNELS][ROWS];
+    longint stream_wire[2 * CHANNELS];
     int expected_count[CHANNELS][COUNTERS];
     packet link_rx_queue[CHANNELS][$];
     packet mac_rx_queue[CHANNELS][$];
@@ -614,7 +614,6 @@ package sar_tb_pkg;
       int mtu;
       int pieces;
       bit message_end = (h.opcode == OP_LAST || h.opcode == OP_ONLY);
-      int total_wire = 0;
       int last_byte;
 
       p.data = ib_packet(h, payload);
@@ -678,10 +677,12 @@ package sar_tb_pkg;
             q.data[q.data.size() - i] = ~q.data[q.data.size() - i];
         q.label = $sformatf("rocev2 row %0d psn %06x piece %0d of %0d", r, f.psn, k + 1, pieces);
         q.row = r;
-        total_wire += q.data.size() + 24;
-        if (last && stream >= 0) begin
-          q.stream = stream;
-          q.wire_bytes = total_wire;
+        if (stream >= 0) begin
+          if (first) begin
+            q.stream = stream;
+            q.offered = stream_wire[stream];
+          end
+          stream_wire[stream] += q.data.size() + 24;
         end
         mac_tx_expect[c].push_back(q);
         expected_count[c][K_ROCE_TX]++;
@@ -724,6 +725,7 @@ package sar_tb_pkg;
       bit [23:0] expected;
       bit ends;
       int last_byte;
+      longint offered;
 
       p.data = roce_frame(f, payload);
       last_byte = p.data.size() - 1;
@@ -732,6 +734,10 @@ package sar_tb_pkg;
       p.error = (bad == 2);
       p.label = $sformatf("rocev2 psn %06x", f.psn);
       mac_rx_queue[c].push_back(p);
+      if (stream >= 0) begin
+        offered = stream_wire[stream];
+        stream_wire[stream] += p.data.size() + 24;
+      end
 
       expected_count[c][K_ROCE_RX]++;
       if (r < 0 || !(f.opcode inside {OP_FIRST, OP_MIDDLE, OP_LAST, OP_ONLY})) begin
@@ -761,22 +767,20 @@ package sar_tb_pkg;
       if (f.opcode == OP_FIRST || f.opcode == OP_ONLY) begin
         stage_data[c][r].delete();
         stage_start[c][r] = 1;
-        stage_wire[c][r] = 0;
       end else if (!stage_open[c][r]) begin
         stage_data[c][r].delete();
         stage_start[c][r] = 0;
-        stage_wire[c][r] = 0;
       end
       stage_open[c][r] = 1;
       foreach (payload[i])
         stage_data[c][r].push_back(payload[i]);
-      stage_wire[c][r] += p.data.size() + 24;
       ends = (f.opcode == OP_LAST || f.opcode == OP_ONLY);
       if (ends || stage_data[c][r].size() >= 4096)
-        close_staging(c, r, f, ends, stream);
+        close_staging(c, r, f, ends, stream, offered);
     endfunction
 
-    function void close_staging(int c, int r, roce_header_t f, bit ends, int stream);
+    // a stream's message is placed at the offered position of its closing fragment
+    function void close_staging(int c, int r, roce_header_t f, bit ends, int stream, longint offered);
       ib_header_t h;
       packet q = new;
       bit starts = stage_start[c][r];
@@ -800,9 +804,9 @@ package sar_tb_pkg;
       q.data = ib_packet(h, stage_data[c][r]);
       q.label = $sformatf("ib row %0d psn %06x, %0d bytes", r, h.psn, stage_data[c][r].size());
       q.row = r;
-      if (ends && stream >= 0) begin
+      if (starts && ends && stream >= 0) begin
         q.stream = stream;
-        q.wire_bytes = stage_wire[c][r];
+        q.offered = offered;
       end
       link_tx_expect[c].push_back(q);
       expected_count[c][K_IB_TX]++;

@@ -12,8 +12,10 @@
     "rtl/sar_gearbox_down.sv",
     "rtl/sar_gearbox_up.sv",
     "rtl/sar_ib_parser.sv",
+    "rtl/sar_ib_sender.sv",
     "rtl/sar_pool.sv",
     "rtl/sar_psn_check.sv",
+    "rtl/sar_qp_records.sv",
     "rtl/sar_qp_table.sv",
     "rtl/sar_realign.sv",
     "rtl/sar_regs.sv",

@@ -61,6 +61,7 @@ module ananas_sar
   logic                                  clk_div4;
   logic                                  pclk_tree;
   logic [1:0]                            clk_phase;
+  logic [1:0]                            clk_phase_next;
   logic                                  divider_realigned;
 
   logic                                  rst_core_sync_n;
@@ -136,6 +137,7 @@ module ananas_sar
     .clk_div4  (clk_div4),
     .pclk_out  (pclk_tree),
     .clk_phase (clk_phase),
+    .clk_phase_next(clk_phase_next),
     .realigned (divider_realigned)
   );
 
@@ -261,7 +263,7 @@ module ananas_sar
     .clk_core          (clk_core),
     .clk_div2          (clk_div2),
     .clk_div4          (clk_div4),
-    .clk_phase         (clk_phase),
+    .clk_phase         (clk_phase_next),
     .rst_core_n        (rst_core_stage2_n),
     .rst_div2_n        (rst_divided_stage2_n),
     .rst_div4_n        (rst_divided_stage2_n),
@@ -336,7 +338,7 @@ module ananas_sar
     .clk_core          (clk_core),
     .clk_div2          (clk_div2),
     .clk_div4          (clk_div4),
-    .clk_phase         (clk_phase),
+    .clk_phase         (clk_phase_next),
     .rst_core_n        (rst_core_stage2_n),
     .rst_div2_n        (rst_divided_stage2_n),
     .rst_div4_n        (rst_divided_stage2_n),
@@ -411,7 +413,7 @@ module ananas_sar
     .clk_core          (clk_core),
     .clk_div2          (clk_div2),
     .clk_div4          (clk_div4),
-    .clk_phase         (clk_phase),
+    .clk_phase         (clk_phase_next),
     .rst_core_n        (rst_core_stage2_n),
     .rst_div2_n        (rst_divided_stage2_n),
     .rst_div4_n        (rst_divided_stage2_n),
@@ -486,7 +488,7 @@ module ananas_sar
     .clk_core          (clk_core),
     .clk_div2          (clk_div2),
     .clk_div4          (clk_div4),
-    .clk_phase         (clk_phase),
+    .clk_phase         (clk_phase_next),
     .rst_core_n        (rst_core_stage2_n),
     .rst_div2_n        (rst_divided_stage2_n),
     .rst_div4_n        (rst_divided_stage2_n),

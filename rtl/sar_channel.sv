@@ -85,13 +85,21 @@ module sar_channel
   // stitched by the flow
   assign scan_out = '0;
 
+  // the pin carries the phase of the next cycle, so one register gives the
+  // current phase with nothing but a flip-flop behind the pin
+  logic [1:0] phase;
+
+  always_ff @(posedge clk_core) begin
+    phase <= clk_phase;
+  end
+
   // every ready waits for all three domains
   // the flag changes only at the edge that starts phase 1, so divided-clock
   // flip-flops that read it see it stable for a full core cycle before their edge.
   logic domains_ready;
 
   always_ff @(posedge clk_core) begin
-    if (clk_phase == 2'd0) begin
+    if (phase == 2'd0) begin
       domains_ready <= rst_core_n && rst_div2_n && rst_div4_n;
     end
   end
@@ -322,7 +330,7 @@ module sar_channel
     .clk_div2          (clk_div2),
     .rst_core_n        (rst_core_n),
     .rst_div2_n        (rst_div2_n),
-    .clk_phase         (clk_phase),
+    .clk_phase         (phase),
     .domains_ready     (domains_ready),
     .cfg_src_mac       (cfg_src_mac),
     .cfg_src_ip        (cfg_src_ip),
@@ -375,7 +383,7 @@ module sar_channel
     .clk_div2     (clk_div2),
     .rst_core_n   (rst_core_n),
     .rst_div2_n   (rst_div2_n),
-    .clk_phase    (clk_phase),
+    .clk_phase    (phase),
     .domains_ready(domains_ready),
     .in_valid     (mac_rx_valid),
     .in_ready     (mac_rx_ready),
@@ -899,7 +907,7 @@ module sar_channel
     .clk_div4           (clk_div4),
     .rst_core_n         (rst_core_n),
     .rst_div4_n         (rst_div4_n),
-    .clk_phase          (clk_phase),
+    .clk_phase          (phase),
     .domains_ready      (domains_ready),
     .qp_in_record       (qp_in_record),
     .qp_in_valid        (qp_in_valid),

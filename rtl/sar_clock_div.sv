@@ -8,6 +8,7 @@ module sar_clock_div (
   output logic       clk_div4,
   output logic       pclk_out,
   output logic [1:0] clk_phase,
+  output logic [1:0] clk_phase_next,
   output logic       realigned
 );
 
@@ -45,15 +46,27 @@ module sar_clock_div (
   end
 
   // shadow counter, balanced tree
-  always_ff @(posedge clk_core) begin
+  logic [1:0] phase_next;
+
+  always_comb begin
     if (load) begin
-      phase <= 2'd1;
-    end else if (!hold) begin
-      phase <= phase + 2'd1;
+      phase_next = 2'd1;
+    end else if (hold) begin
+      phase_next = phase;
+    end else begin
+      phase_next = phase + 2'd1;
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    phase <= phase_next;
+  end
+
   assign clk_phase = phase;
+
+  // the partitions register the next phase at their pins, so that no logic
+  // hangs on the long wire from the west end
+  assign clk_phase_next = phase_next;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin

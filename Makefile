@@ -1,0 +1,107 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+export TMPDIR := /tmp
+
+# threads, pinned so that runs repeat exactly
+THREADS_CI := 4
+THREADS_BIG := 8
+
+# DFFHQx4 has no scan twin; the platform list is repeated because a command-line value replaces it
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base DONT_USE_CELLS='$(DONT_USE)'
+STAGE := flow/common/stage.sh
+RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: all synth-sar_channel floorplan-sar_channel place-sar_channel abstract-sar_channel \
+	synth-ananas_sar floorplan-ananas_sar place-ananas_sar \
+	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
+	timing-sar_channel timing-ananas_sar
+
+all: place-ananas_sar
+
+# sar_channel
+CHANNEL := $(ORFS) DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_CI)
+CHANNEL_RESULTS := $(BUILD)/sar_channel/results/asap7/sar_channel/base
+CHANNEL_STAMPS := $(BUILD)/sar_channel/stamps
+CHANNEL_CONFIG := flow/sar_channel/config.mk
+
+synth-sar_channel:
+	$(STAGE) $(CHANNEL_STAMPS)/synth.sha - $(CHANNEL_RESULTS)/1_synth.odb \
+	  "$(CHANNEL) do-yosys-canonicalize do-yosys do-1_synth" \
+	  -- $(RTL) sdc/sar_channel.func.sdc $(CHANNEL_CONFIG) flow/sar_channel/synth.mk flow/common/scan_swap.tcl
+
+floorplan-sar_channel: synth-sar_channel
+	$(STAGE) $(CHANNEL_STAMPS)/floorplan.sha $(CHANNEL_STAMPS)/synth.sha $(CHANNEL_RESULTS)/2_floorplan.odb \
+	  "$(CHANNEL) do-floorplan" \
+	  -- flow/sar_channel/floorplan.mk flow/sar_channel/pins.tcl flow/sar_channel/pdn.tcl
+
+place-sar_channel: floorplan-sar_channel
+	$(STAGE) $(CHANNEL_STAMPS)/place.sha $(CHANNEL_STAMPS)/floorplan.sha $(CHANNEL_RESULTS)/3_place.odb \
+	  "$(CHANNEL) do-place && cp $(CHANNEL_RESULTS)/3_place.odb $(BUILD)/sar_channel/placed.odb" \
+	  -- flow/sar_channel/place.mk flow/common/scan_stitch.tcl
+
+timing-sar_channel: place-sar_channel
+	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  REPORT_ODB=3_place.odb REPORT_OUT=$(abspath $(BUILD))/sar_channel/timing-placed.txt \
+	  IMAGE=$(abspath $(BUILD))/sar_channel/placed.png
+
+# abstract of the placed partition, one OpenROAD run a corner; signoff also wants a typical view
+abstract-sar_channel: place-sar_channel
+	$(STAGE) $(CHANNEL_STAMPS)/abstract.sha $(CHANNEL_STAMPS)/place.sha $(BUILD)/sar_channel/views/sar_channel_typical.lib \
+	  "for corner in slow fast typical; do $(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner \
+	     ABSTRACT_ODB=3_place.odb ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(abspath $(BUILD))/sar_channel/views || exit 1; done" \
+	  -- flow/common/abstract.tcl sdc/sar_channel.func.sdc
+
+# ananas_sar
+TOP := $(ORFS) DESIGN_CONFIG=flow/ananas_sar/config.mk WORK_HOME=$(BUILD)/ananas_sar NUM_CORES=$(THREADS_BIG) \
+	CHANNEL_ABSTRACT=$(abspath $(BUILD))/sar_channel/views
+TOP_RESULTS := $(BUILD)/ananas_sar/results/asap7/ananas_sar/base
+TOP_STAMPS := $(BUILD)/ananas_sar/stamps
+TOP_CONFIG := flow/ananas_sar/config.mk
+
+synth-ananas_sar: abstract-sar_channel
+	$(STAGE) $(TOP_STAMPS)/synth.sha $(CHANNEL_STAMPS)/abstract.sha $(TOP_RESULTS)/1_synth.odb \
+	  "$(TOP) do-yosys-canonicalize do-yosys do-1_synth" \
+	  -- $(RTL) sdc/ananas_sar.func.sdc $(TOP_CONFIG) flow/ananas_sar/synth.mk flow/common/scan_swap.tcl
+
+floorplan-ananas_sar: synth-ananas_sar
+	$(STAGE) $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.sha $(TOP_RESULTS)/2_floorplan.odb \
+	  "$(TOP) do-floorplan" \
+	  -- flow/ananas_sar/floorplan.mk flow/ananas_sar/macros.tcl flow/ananas_sar/pins.tcl flow/ananas_sar/pdn.tcl
+
+place-ananas_sar: floorplan-ananas_sar
+	$(STAGE) $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/3_place.odb \
+	  "$(TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(BUILD)/ananas_sar/placed.odb" \
+	  -- flow/ananas_sar/place.mk flow/common/scan_stitch.tcl
+
+# checks held to every landing
+ci-flow: place-sar_channel
+	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=3_place.odb
+	$(MAKE) --no-print-directory check-floorplan
+
+# CHECK_CONFIG=tests/cases/sar_channel_routing_m7.mk shows the check failing
+CHECK_CONFIG ?= $(CHANNEL_CONFIG)
+
+check-floorplan: place-sar_channel
+	$(CHANNEL) DESIGN_CONFIG=$(CHECK_CONFIG) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=3_place.odb CHECK_SETTINGS=$(CURDIR)/flow/sar_channel/targets.tcl
+
+check-floorplan-ananas_sar: place-ananas_sar
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=3_place.odb CHECK_SETTINGS=$(CURDIR)/flow/ananas_sar/targets.tcl
+
+timing-ananas_sar: place-ananas_sar
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  REPORT_ODB=3_place.odb REPORT_OUT=$(abspath $(BUILD))/ananas_sar/timing-placed.txt \
+	  IMAGE=$(abspath $(BUILD))/ananas_sar/placed.png
+
+early: early-sar_channel early-ananas_sar
+
+early-sar_channel: place-sar_channel
+	signoff run signoff/sar_channel.toml --early $(BUILD)/sar_channel/placed.odb --out $(BUILD)/early-sar_channel
+
+early-ananas_sar: place-ananas_sar
+	signoff run signoff/ananas_sar.toml --early $(BUILD)/ananas_sar/placed.odb --out $(BUILD)/early-ananas_sar
+
+model:
+	$(MAKE) -C model

@@ -1,0 +1,10 @@
+export PLACE_DENSITY = 0.62
+
+# the top's own cells fill 3% of the core, and routability inflation then
+# kept reverting with overflow stuck near 0.55, so the top places on wire
+# length and timing alone
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100

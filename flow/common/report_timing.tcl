@@ -1,0 +1,60 @@
+# slow-corner setup and hold by clock, the worst paths, and a picture of the placement
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set out [open $::env(REPORT_OUT) w]
+
+# worst and total negative slack by capturing clock
+foreach {corner check} {slow max fast min} {
+  set worst {}
+  set total {}
+  set count {}
+  set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set clock [get_name [get_property $path endpoint_clock]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $clock]} {
+      dict set worst $clock $slack
+      dict set total $clock 0
+      dict set count $clock 0
+    }
+    if {$slack < [dict get $worst $clock]} {
+      dict set worst $clock $slack
+    }
+    if {$slack < 0} {
+      dict incr count $clock
+      dict set total $clock [expr {[dict get $total $clock] + $slack}]
+    }
+  }
+  puts $out [format "%-6s %-5s %-10s %10s %12s %8s" corner check clock worst_ps total_ps failing]
+  foreach clock [lsort [dict keys $worst]] {
+    puts $out [format "%-6s %-5s %-10s %10.1f %12.1f %8d" $corner $check $clock [dict get $worst $clock] \
+      [dict get $total $clock] [dict get $count $clock]]
+  }
+  puts $out ""
+}
+
+# ten worst setup paths at the slow corner
+puts $out [format "%8s  %-10s %-10s  %s -> %s" slack_ps launch capture startpoint endpoint]
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach path [lrange $paths 0 9] {
+  puts $out [format "%8.1f  %-10s %-10s  %s -> %s" [get_property $path slack] \
+    [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $out
+
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $::env(REPORT_OUT)
+report_design_area
+
+# placement picture
+if {[info exists ::env(IMAGE)]} {
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 400.0}] $::env(IMAGE)
+}

@@ -1,0 +1,117 @@
+# the gate that drives a divided clock tree, found from a partition's clock pin back through buffers
+proc divided_clock_root {pin} {
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|HB|CKBUF)} [get_property $cell ref_name]]} {
+      return $driver
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+# clocks
+create_clock -name clk_core -period 941.1765 [get_ports clk_core]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# divided clocks, on the bypass mux outputs in sar_clock_div
+# created on the mux gate and not on the divider flip-flop, whose own output stops the tree builder
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core -divide_by 2 \
+  [divided_clock_root [get_pins u_channel_0/clk_div2]]
+# the divide by 4, created on its own mux gate in the same way
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core -divide_by 4 \
+  [divided_clock_root [get_pins u_channel_0/clk_div4]]
+
+set_clock_uncertainty -setup 28.2353 [get_clocks clk_core]
+set_clock_uncertainty -setup 56.4706 [get_clocks clk_div2]
+set_clock_uncertainty -setup 112.9412 [get_clocks clk_div4]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_div2 clk_div4 pclk}]
+
+# functional mode
+# scan_mode at 0 selects the divider and pclk at the bypass muxes
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en at 0 selects the functional data of every flip-flop
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the pool SRAMs have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+
+# link layer, south edge, clk_core
+set core [at_mean_arrival clk_core]
+set link_in [get_ports -filter "direction == input" link_*]
+set link_out [get_ports -filter "direction == output" link_*]
+set_input_delay {*}$core -max 400 $link_in
+set_input_delay {*}$core -min 0 $link_in
+set_output_delay {*}$core -max 400 $link_out
+set_output_delay {*}$core -min 0 $link_out
+
+# divider alignment, west edge, clk_core
+set_input_delay {*}$core -max 420 [get_ports div_align]
+set_input_delay {*}$core -min 0 [get_ports div_align]
+
+# scan ports, west edge, clk_core
+set_input_delay {*}$core -max 400 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# MAC client, north edge, clk_div2
+set div2 [at_mean_arrival clk_div2]
+set mac_in [get_ports -filter "direction == input" mac_*]
+set mac_out [get_ports -filter "direction == output" mac_*]
+set_input_delay {*}$div2 -max 940 $mac_in
+set_input_delay {*}$div2 -min 0 $mac_in
+set_output_delay {*}$div2 -max 940 $mac_out
+set_output_delay {*}$div2 -min 0 $mac_out
+
+# QP records, north edge, clk_div4
+set div4 [at_mean_arrival clk_div4]
+set qp_in [get_ports -filter "direction == input" qp_*]
+set qp_out [get_ports -filter "direction == output" qp_*]
+set_input_delay {*}$div4 -max 2000 $qp_in
+set_input_delay {*}$div4 -min 0 $qp_in
+set_output_delay {*}$div4 -max 2000 $qp_out
+set_output_delay {*}$div4 -min 0 $qp_out
+
+# APB, west edge, pclk
+set apb [at_mean_arrival pclk]
+set apb_in [get_ports -filter "direction == input" apb_*]
+set apb_out [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 4500 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max 4500 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# asynchronous resets
+# rst_core_n is asserted at any time and sampled by the two-stage synchronizer on clk_core,
+# so only its wire is bounded, to one core period, and hold has no meaning
+set_max_delay 941.1765 -ignore_clock_latency -from [get_ports rst_core_n]
+# rst_core_n has no hold check, for the same reason
+set_false_path -hold -from [get_ports rst_core_n]
+# presetn reaches only its own two-stage synchronizer on pclk, bounded to one pclk period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# presetn has no hold check, for the same reason
+set_false_path -hold -from [get_ports presetn]
+
+# APB handshake between pclk and clk_core
+# request and acknowledge each cross through a two-stage synchronizer, and the address, data and
+# read-back registers they qualify stay still for two cycles of the receiving clock before use,
+# so each crossing is bounded to one core period to keep its bits together, and hold is not checked
+set_max_delay 941.1765 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# no hold check on the request crossings, which the synchronizers resolve
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# the acknowledge and read-back crossings the other way, bounded alike
+set_max_delay 941.1765 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# no hold check on the acknowledge crossings either
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

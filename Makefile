@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 .PHONY: all synth-sar_channel floorplan-sar_channel place-sar_channel abstract-sar_channel \
 	synth-ananas_sar floorplan-ananas_sar place-ananas_sar \
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
-	timing-sar_channel timing-ananas_sar
+	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth
 
 all: place-ananas_sar
 
@@ -105,3 +105,14 @@ early-ananas_sar: place-ananas_sar
 
 model:
 	$(MAKE) -C model
+
+# the test command of every landing
+ci: ci-bench ci-flow early-sar_channel early-ananas_sar-synth
+
+ci-bench:
+	signoff run signoff/sar_channel.toml --only lock,design,bench --out $(BUILD)/ci-sar_channel
+	signoff run signoff/ananas_sar.toml --only lock,design,bench --out $(BUILD)/ci-ananas_sar
+
+# the top is not placed in CI, so its constraints are held to the synthesized netlist
+early-ananas_sar-synth: synth-ananas_sar
+	signoff run signoff/ananas_sar.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/early-ananas_sar-synth

@@ -91,7 +91,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sar_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/sar_channel/config.mk",

@@ -14,6 +14,11 @@ sdc = ["sdc/sar_channel.func.sdc"]
 name = "shift"
 sdc = ["sdc/sar_channel.shift.sdc"]
 
+# the bench runs the whole block, whose pool holds this macro
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -4,10 +4,12 @@ Design review
 
 The plan of Ananas-SAR was reviewed twice before design work, by readers who
 had no part in it and worked concrete cases through it. Findings R1 to R14
-come from the first review and S1 to S5 from the second. Every finding below
-has been fixed in the specification. A serious finding breaks function,
-throughput or a sign-off target, and a minor one costs margin or leaves a
-case untested.
+come from the first review and S1 to S5 from the second, and every one of them
+has been fixed in the specification. S6 comes from the placed timing of the
+partition in run 01 and changed the partition's ``clk_phase`` port. A serious
+finding breaks function, throughput or a sign-off target, and a minor one
+costs margin or leaves a case untested. The runs named below are those of the
+testbench unless a model, a flow run or a report is named.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ case untested.
      - ``div_align`` sampled on the balanced tree, counter loaded one cycle
        later with the phase advanced, ``clk_phase`` from a shadow counter on
        the balanced tree.
-     - flat clock report, review run (align)
+     - flat clock report, review run ``part=align``
    * - R3
      - serious
      - A 16-page reservation per open staging needs 160 to 224 pages for two
@@ -45,7 +47,7 @@ case untested.
      - Reservation per fragment from the IPv4 length, unused part returned at
        the fragment end, each page released when read, guarantee for the
        oldest open staging only.
-     - workload run, review run (space), Murphi protocol model
+     - workload run, review run ``part=space``, Murphi protocol model
    * - R4
      - serious
      - A 4 KB packet with a bad ICRC at 1 KB MTU has sent three good pieces
@@ -54,7 +56,7 @@ case untested.
      - Piece in flight stomped, SEG_ERROR with the IB PSN so that the QP
        manager fences the QP. Only a one-piece packet is stated as fully
        contained.
-     - review run (segmenter)
+     - review run ``part=segmenter``
    * - R5
      - serious
      - A flush during a 4 KB send frees pages that are still being read. They
@@ -63,14 +65,14 @@ case untested.
      - Flush at the next fragment boundary, only the open staging released,
        closed stagings freed by the sender alone. Page map with a sticky
        double release bit.
-     - review run (flush), Murphi protocol model
+     - review run ``part=flush``, Murphi protocol model
    * - R6
      - serious
      - With a toggle handshake, ``presetn`` alone after a write leaves request
        and acknowledge unequal and the core performs a phantom write. A
        request pending across ``rst_core_n`` runs against reset registers.
      - Replaced by the four-phase handshake of S2.
-     - resets run, review run (apb)
+     - resets runs, review run ``part=apb``
    * - R7
      - serious
      - A LAST followed at once by the next FIRST of the same QP reads the row
@@ -79,34 +81,36 @@ case untested.
        decision on the same QP. A fragment opens or appends only after its
        QP's previous fragment decided, its words waiting in the alignment
        FIFO.
-     - Murphi pipeline model, review run (reassembler)
+     - Murphi pipeline model, review run ``part=reassembler``
    * - R8
      - minor
      - A ``div_align`` load at another phase shortens a clk_div4 phase to
        2.82 ns.
      - Load only in reset. Out of reset the counter realigns by holding,
        which only stretches a phase.
-     - review run (align), divided outputs checked at every divided edge
+     - review run ``part=align``, divided outputs checked at every divided edge
    * - R9
      - minor
      - Separate reset synchronizers per domain enter reset 2 to 8 cycles
        apart, and ``qp_in_ready`` is still 1 while the core is in reset.
      - One synchronizer on clk_core, divided resets derived at a fixed
        ``clk_phase``, every ready gated by one flag.
-     - resets run
+     - resets runs
    * - R10
      - minor
      - Drops for a full pool reported as sequence errors cause an immediate
        go-back-N resend into the same full pool.
      - Own no_space reason, answered with an RNR NAK.
-     - review run (space)
+     - review run ``part=space``
    * - R11
      - minor
      - The read latency counted the partition's own output register, and
        a prefetch of latency plus eight words is one word short.
      - t+4 port to port, t+5 in the input register, prefetch of at least 14
        words.
-     - latency check at the partition ports in the testbench, workload run
+     - The latency cannot be seen at the top's ports. It is covered by the
+       end-to-end checks of the testbench (data and rate of the workload
+       run) and by the unit test of the pool, which is not committed.
    * - R12
      - minor
      - Throughput was measured only at 64 bytes, the easiest case. 129-byte
@@ -120,7 +124,9 @@ case untested.
        3,700).
      - Estimate of 11,000 to 13,000 flip-flops and 6,000 um2, outline
        105 x 102 um, die 476 x 238 um, replaced by the first synthesis.
-     - first synthesis cell and area report
+     - synthesis of run 01 (121,109 cells, 16,411 um2 at ``QP_COUNT`` 8),
+       which replaced the estimate. The outline is now 182 x 182 um and the
+       die about 778 x 389 um.
    * - R14
      - minor
      - In shift mode the bypass skips the divider flip-flop, so the divided
@@ -134,7 +140,7 @@ case untested.
      - Expected IB PSN per QP. A step back is accepted only after a SEG_PSN
        record restores the packet's first RoCEv2 PSN. Any other unexpected
        PSN is dropped and reported with IB_PSN_ERROR.
-     - review run (segmenter)
+     - review run ``part=segmenter`` (IB PSN step back restored by SEG_PSN)
    * - S2
      - serious
      - After a reset of one side the two halves of the APB handshake could
@@ -143,7 +149,7 @@ case untested.
        end clears its request when it sees the core in reset and answers
        ``apb_pslverr``. Minimum reset lengths cover the return to 0 on both
        sides.
-     - resets run, review run (apb)
+     - review run ``part=apb``, resets runs (seed 1 and 2)
    * - S3
      - serious
      - After a flush the QP manager could reload the row while an old closed
@@ -152,7 +158,8 @@ case untested.
      - FLUSH_DONE on ``qp_out`` after the QP's last closed staging has been
        sent. Records for the row are rejected until then. Header fields
        captured at close.
-     - review run (flush), Murphi protocol model
+     - review run ``part=flush``, vector ``case3_flush_reuse``, Murphi
+       protocol model
    * - S4
      - serious
      - A fragment the reassembler had already accepted, when resent, was
@@ -160,7 +167,8 @@ case untested.
        for data it had delivered.
      - PSNs compared modulo 2\ :sup:`24`, a fragment behind the expected PSN
        reported with the duplicate reason, which the neighbor acknowledges.
-     - review run (reassembler), Murphi protocol model
+     - review run ``part=reassembler``, vector ``case4_duplicate``, Murphi
+       protocol model
    * - S5
      - serious
      - Closed stagings waiting for the sender stayed charged to a class, and
@@ -172,4 +180,17 @@ case untested.
        the 64 shared pages, closed stagings to neither class, and a grant
        needs pages that are actually free. The worked case peaks at exactly
        128 pages and runs at line rate.
-     - workload run, Murphi protocol model
+     - review run ``part=reassembler`` (pool guarantee with the channels in
+       step), vector ``case5_pool_two_messages``, workload run, Murphi
+       protocol model
+   * - S6
+     - serious
+     - In run 01 the placed partition failed setup at SS on 233 clk_core
+       endpoints, by up to 113.5 ps (-16,139.9 ps in all). Every failing
+       path started at the ``clk_phase`` input and ran through about 550 ps
+       of gearbox ready logic to the segmenter's report queue after the
+       400 ps input budget.
+     - The divider drives ``clk_phase`` with the phase of the next core
+       cycle from its next-state logic, and the partition registers it at
+       the pin, so the pin feeds one flip-flop (commit b011f23).
+     - placement of the partition in run 02, all testbench runs

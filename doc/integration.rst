@@ -4,9 +4,11 @@ Chip integration
 
 Ananas-SAR serves one 400 Gb/s port of the gateway, split into four 100 Gb/s
 channels, and is placed sixteen times on the chip. It is an ASAP7 hard block
-about 476 x 238 um (estimate until the first placement), with its link pins
-on the south edge, MAC client and QP record pins on the north edge, and
-clocks, reset, alignment, APB and scan on the west edge. It is clocked from
+about 778 x 389 um, with its link pins on the south edge, MAC client and QP
+record pins on the north edge, and clocks, reset, alignment, APB and scan on
+the west edge. The outline is derived from the partition size of flow run 01
+(182 x 182 um per partition), and the block as a whole has not yet been
+placed. It is clocked from
 the chip's clk_core root and makes its own clk_div2 and clk_div4.
 
 Hand-off views
@@ -143,7 +145,8 @@ Reset sequence
 #. Run clk_core and pclk, with ``scan_mode`` and ``scan_en`` at 0.
 #. Assert ``rst_core_n`` and ``presetn`` together, or either alone.
 #. Pulse ``div_align`` while ``rst_core_n`` is low, from its fourth core
-   cycle on.
+   cycle on, with the last pulse at least 12 core cycles before
+   ``rst_core_n`` rises.
 #. Hold ``rst_core_n`` low for at least 48 core cycles (45.2 ns) and
    ``presetn`` for at least 7 pclk cycles (70 ns).
 #. Release. ``link_rx_ready``, ``mac_rx_ready`` and ``qp_in_ready`` rise
@@ -164,8 +167,8 @@ The block's supply pins (VDD and VSS) are its top straps, on M9. The static
 IR drop limit of the block is 2% per rail (12.6 mV at 0.63 V), measured from
 these pins, of which 1.2% is spent inside the partitions and 0.8% in the top
 grid. The drop of the chip's grid above the pins comes in addition. The
-figure is computed at 3 mW per pool SRAM and with the activity of the
-workload run.
+figure is computed at an estimated 3 mW per pool SRAM and with the activity
+of the workload run.
 
 Scan
 ====

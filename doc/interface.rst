@@ -50,12 +50,13 @@ Top-level ports
      - in
      - 1
      - async
-     - active low, asserted asynchronously, released anywhere
+     - active low, asserted asynchronously, released anywhere, low for at
+       least 48 core cycles
    * - ``presetn``
      - in
      - 1
      - async
-     - active low, APB front end only
+     - active low, APB front end only, low for at least 7 pclk cycles
    * - ``div_align``
      - in
      - 1
@@ -242,7 +243,8 @@ channel's width, with the same names, and the ports below.
      - in
      - 2
      - clk_core
-     - position of the core cycle in the clk_div4 period
+     - phase of the next core cycle in the clk_div4 period, driven from the
+       divider's next-state logic and registered at the pin
    * - ``rst_core_n``, ``rst_div2_n``, ``rst_div4_n``
      - in
      - 1
@@ -381,13 +383,16 @@ presented in cycle t returns ``pool_rd_data`` with ``pool_rd_data_valid`` in
 cycle t+4.
 
 The hand shows its head page on ``pool_page`` while ``pool_page_valid`` is 1.
-After ``pool_page_take`` the next head is visible two cycles later at the
-latest. A take is made only against a granted reservation. One reservation
-per channel is outstanding at a time, and its answer comes a fixed number of
-cycles after the request. ``pool_resv_req`` falls in the cycle after
+It holds at most four pages, and only pages that the channel has reserved and
+not yet taken. After ``pool_page_take`` the next head is visible two cycles
+later at the latest. A take is made only against a granted reservation. One
+reservation per channel is outstanding at a time. ``pool_resv_done`` comes 3
+cycles after ``pool_resv_req`` rises, plus one cycle for every lower-numbered
+channel served first. ``pool_resv_req`` falls in the cycle after
 ``pool_resv_done`` and stays low for at least one cycle before the next
-request. Every accounting update of a channel reaches the free list before
-its next reservation request.
+request, because the free list does not serve a channel again until it has
+seen its request low. Every accounting update of a channel reaches the free
+list before its next reservation request.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +659,8 @@ Input checks (mac_rx)
        a padded short frame)
      - rolled back, counted unknown, no report
    * - PSN, opcode, staging length or pool space
-     - as the decision table of the specification
+     - as in the decision table of the Ananas-SAR specification (PSN order
+       and the decision pipeline)
 
 A frame of 60 bytes may carry Ethernet padding after a shorter IPv4 packet.
 The ICRC ends where the IPv4 total length puts it, and the padding is
@@ -917,24 +923,30 @@ Requests that meet
    * - pool read of a word written earlier
      - a read presented in any cycle after the write returns the written
        data
-   * - page release and page allocation in one cycle
-     - the released page enters the free map at the end of the cycle and is
-       handed out no earlier than the next. POOL_FREE includes it within four
-       cycles.
+   * - page release and page allocation (a page moved from the map into a
+       hand) in one cycle
+     - both take effect when they are different pages. A page released at
+       the partition port in cycle t can reach ``pool_page`` again in cycle
+       t+5 at the earliest, and POOL_FREE includes it from cycle t+4.
    * - take and refill of one hand in one cycle
      - both happen, the new page goes behind the others
    * - two or more channels release pages in one cycle
      - every release is taken, up to one per channel per cycle
    * - two channels release the same page in one cycle
-     - the page is freed once, the lower channel's release counts and STATUS
-       bit 1 is set
-   * - release of a page that is not allocated
-     - nothing changes, STATUS bit 1 is set
-   * - two channels request a reservation in one cycle
-     - served one per cycle, channel 0 first, each check including the
-       grants before it
-   * - reservation and accounting update in one cycle
-     - the check uses the counters before the update
+     - the page is freed once, the lower channel's release counts and
+       STATUS bit 1 is set
+   * - release of a page that is not allocated, including a page that is
+       moving from the map into a hand in that cycle
+     - nothing changes (the moving page stays allocated), STATUS bit 1 is
+       set. A release of a page that is already in a hand is not detected.
+   * - several channels request a reservation in one cycle
+     - served one per cycle, lowest channel first, each check including the
+       grants before it. Each answer is delayed by one cycle for every
+       channel served ahead of it.
+   * - reservation and accounting update of one channel in one cycle
+     - the guarantee check sees the update. The shared, ``POOL_LIMIT`` and
+       free-page checks see it one or two cycles later, which only makes
+       them stricter.
    * - APB write and counter increment on one counter in one core cycle
      - the write wins and that increment is lost
    * - APB read and counter increment in one core cycle

@@ -12,8 +12,8 @@ fragment pool of 32 KB that the four channels share. The block is built in
 ASAP7 and signed off at SS 0.63 V 100 C with OCV, with hold also checked at
 FF.
 
-Ports, records, packet formats and registers are defined in the interface
-document (``interface.rst``).
+Ports, records, packet formats and registers are defined in the Ananas-SAR
+interface.
 
 Structure
 =========
@@ -29,19 +29,27 @@ logic.
 
    * - Level
      - Module
-     - Planned cells
+     - Cells
      - Routing layers
    * - partition
      - ``sar_channel``, four instances
-     - 27,000 each
+     - 121,109 each (run 01)
      - M1 to M6
    * - top
      - ``ananas_sar``
-     - 17,000 of its own
+     - 20,986 of its own (unit synthesis)
      - M1 to M7, supply also M8 and M9
 
-The number of QP contexts per channel, ``QP_COUNT`` in ``sar_pkg``, sets most
-of the partition's size. It is 16, and any value from 8 to 24 is accepted.
+The number of QP contexts per channel, ``QP_COUNT`` in ``sar_pkg``, is 8, and
+any value from 8 to 24 is accepted. The planned partition size of 27,000 cells
+was the plan's estimate. A unit synthesis of the partition with the ASAP7 RVT
+typical library gave 102,742 cells at ``QP_COUNT`` 16, and the synthesis of
+flow run 01, which maps for delay with three threshold voltages, gave 121,109
+cells and 16,411 um2 of cell area at ``QP_COUNT`` 8, 42% of it sequential. A
+context costs about 1,100 cells, so no accepted ``QP_COUNT`` comes near 27,000,
+and the lowest value was kept. The top's own logic was planned at 17,000
+cells. Most of the difference is the 44 event counters, about 9,000 cells in
+``sar_regs``.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +177,9 @@ decision stage that decides and writes the row back at its end. A decision on a
 QP takes the whole row (PSNs, message flag, staging state and class charges)
 through a bypass from the previous decision when that was on the same QP, so
 back-to-back decisions on one QP are one core cycle apart and never see a stale
-row. Decisions are made in fragment order. A fragment opens or appends to a
+row. The row is read in the cycle before the decision, never at header time,
+so a decision sees the row that every earlier decision of its QP left.
+Decisions are made in fragment order. A fragment opens or appends to a
 staging only after the previous fragment of its QP has decided, and its words
 wait in the alignment FIFO meanwhile. A LAST followed at once by the next
 FIRST, or a 4 KB close followed at once by the next fragment, never sees a
@@ -184,16 +194,15 @@ PSNs are compared modulo 2\ :sup:`24`. Let d = (PSN - expected) mod
 
    * - Condition
      - Outcome
-   * - row invalid or reloaded since the header, frame length wrong, or a
-       flush of the row pending
-     - rolled back, counted unknown, no report (a pending flush takes effect)
+   * - row invalid at the decision (a FLUSH clears it at once), or frame
+       length wrong
+     - rolled back, counted unknown, no report
    * - bad ICRC, or ``mac_rx_error`` at eop
      - rolled back, DROP bad_icrc
    * - d in 2\ :sup:`23` to 2\ :sup:`24` - 1 (behind)
      - rolled back, DROP duplicate
-   * - d in 1 to 2\ :sup:`23` - 1 (ahead)
-     - rolled back, DROP out_of_order
-   * - d = 0, opcode does not fit the message state
+   * - d in 1 to 2\ :sup:`23` - 1 (ahead), or d = 0 with an opcode that does
+       not fit the message state
      - rolled back, DROP out_of_order
    * - d = 0, fragment would take the staging past 4096 bytes
      - rolled back, counted unknown, no report
@@ -202,10 +211,15 @@ PSNs are compared modulo 2\ :sup:`24`. Let d = (PSN - expected) mod
    * - d = 0 otherwise
      - commits, ``roce_expected_psn`` advances by one
 
-The rows are in priority order. The opcode fits when a FIRST or ONLY arrives
-with no message open, or a MIDDLE or LAST arrives with a message open, which
-is always the case with a conforming far end. Every report carries the
-expected PSN at the decision and the received PSN. The neighbor answers
+The rows are in priority order, and the first that matches decides. The
+opcode fits when a FIRST or ONLY arrives with no message open, or a MIDDLE or
+LAST arrives with a message open, which is always the case with a conforming
+far end. The opcode check shares the out_of_order row, so it comes ahead of
+the 4096-byte and no_space rules. An in-order fragment with a wrong opcode is
+therefore reported out_of_order even when it would also pass 4096 bytes or be
+refused. A fragment past 4096 bytes gets no report, because a no_space report
+would only bring it back. Every report carries the expected PSN at the
+decision and the received PSN. The neighbor answers
 out_of_order with a sequence NAK, duplicate with an acknowledgement, and
 no_space with an RNR NAK. It must answer the reports of one QP in order,
 because an acknowledgement that overtakes an earlier NAK makes the NAK's PSN
@@ -332,9 +346,13 @@ port, so the pool leaves three cycles of margin. The four stages are:
 #. the crossbar output register, in cycle t+3,
 #. the top's return register above the partition, in cycle t+4.
 
-The transport from the port register to the farthest bank, about 340 um from
-partition 0, is the longest of these paths. A read presented in any cycle
-after a write to the same word returns the written data.
+The transport from the port register to the farthest bank is the longest of
+these paths. In the outline of `Floorplan`_ it runs about 600 um east and
+100 um north from the port registers of partition 0, against the 340 um of
+the plan, and it has not been timed, because the top has not been placed.
+The SRAM has only a typical timing view, derated by 10% at SS, so every
+timing figure of the pool is an estimate. A read presented in any cycle after
+a write to the same word returns the written data.
 
 Prefetch FIFO
 -------------
@@ -406,15 +424,17 @@ the staging::
 A fragment without payload makes no request. The free list keeps, per channel
 c, ``untaken[c]`` (reserved and not yet taken), ``guar[c]`` (pages charged to
 the guarantee, 0 to 16), ``shr[c]`` (pages charged to the shared class) and
-``held[c]`` (pages taken and not yet freed, without the pages in c's hand).
-The pages that can still be promised are::
+``held[c]`` (pages taken and not yet freed). Pages in a hand are not counted
+in ``held[c]``, because a hand holds only pages that ``untaken[c]`` already
+counts. The pages that can still be promised are::
 
-   avail = pages in the free map + pages in all hands - sum of untaken
+   avail = 128 - sum of held - sum of untaken
 
-The rules are:
+POOL_FREE reads this value. The rules are:
 
-#. One open staging per channel, called the oldest, holds the channel's
-   guarantee of 16 pages. A request takes the guarantee when no staging of
+#. One open staging per channel, the guarantee holder, holds the channel's
+   guarantee of 16 pages, and its requests are made with
+   ``pool_resv_oldest``. A request takes the guarantee when no staging of
    the channel holds it. A request for the holder is granted when
    ``guar[c] + n <= 16`` and ``n <= avail``.
 #. Every other open staging is charged to the 64 shared pages. A request for
@@ -428,28 +448,40 @@ The rules are:
    sender frees them. When the holder has no open staging and no undecided
    guarantee fragment (after its close, after its opening fragment is
    dropped, or after a flush), the guarantee passes to the open staging of
-   the lowest row, whose shared pages move to the guarantee (promote). Pages
-   reserved in the shared class before a promotion stay shared until close.
+   the lowest-numbered row, whose shared pages move to the guarantee
+   (promote). This is not always the staging that opened first. The rule is
+   the one the protocol model checks, and the pool argument below needs only
+   that one open staging holds the guarantee. The guarantee moves only in a
+   cycle with no decision in progress. Pages reserved in the shared class
+   before a promotion stay shared until close.
 #. A fragment requests its reservation only after every earlier fragment of
-   the channel has requested and the previous fragment of its own QP has
-   decided, taking the row from the decision bypass. A fragment reserved
-   earlier could be refused although its predecessor would close the
-   staging and leave the guarantee free.
+   the channel has requested, the previous fragment of its own QP has
+   decided and the channel's accounting updates have all been sent. A
+   fragment reserved earlier could be refused although its predecessor
+   would close the staging and leave the guarantee free.
 #. A rollback or flush frees the pages of the fragment or staging and
    uncharges them.
 #. A hand holds at most four pages and never more than its channel's
-   ``untaken[c]``, so every page in a hand is backed by that channel's own
-   reservation. The free list hands out one page per cycle, to the channel
-   with the fewest pages in hand among those below their limit, the lower
-   channel number first on a tie. Without this limit, pages idle in the hand
-   of a channel with no reservation count as free for another channel that
+   ``untaken[c]``. A hand therefore holds only pages that its channel has
+   reserved and not yet taken, and no grant counts on a page idling in
+   another channel's hand. Without this limit, pages idle in the hand of a
+   channel with no reservation count as free for another channel that
    cannot reach them, and when no closed staging is left to drain, that
    channel waits for them forever.
-#. The free list answers one reservation per cycle. Requests waiting together
-   are served in channel order, 0 first, and a channel just served is not
-   served again until its request has been seen low. Each check includes the
-   grant made in the cycle before. Returns and releases are credited one
-   cycle late, which only makes a grant more cautious.
+#. The free list moves one page per cycle from the map into a hand, to the
+   channel with the fewest pages in hand or on their way among those below
+   both limits, the lowest channel on a tie. Pages leave the map lowest
+   group of eight first, and the group of the page picked in the cycle
+   before is skipped, so when every free page lies in one group the refill
+   runs at one page every other cycle.
+#. The free list takes one reservation request per cycle, from the
+   lowest-numbered waiting channel. At the partition port
+   ``pool_resv_done`` follows the rise of ``pool_resv_req`` by 3 cycles,
+   plus one cycle for every lower-numbered channel served first, so every
+   request is answered within 6 cycles. A channel just served is not served
+   again until its request has been seen low. Each check includes the grant
+   made in the cycle before. Returns and releases are credited one cycle
+   late, which only makes a grant more cautious.
 
 Every class check is made against pages that are actually free, so a grant
 can never promise a page that a closed staging still holds.
@@ -459,7 +491,7 @@ Deadlock freedom
 
 The classes split the pool exactly: 4 x 16 guarantee pages plus 64 shared
 pages are 128. Open stagings and untaken reservations together hold at most
-``sum(guar) + sum(shr)``. Suppose the oldest open staging of channel c needs n
+``sum(guar) + sum(shr)``. Suppose the guarantee holder of channel c needs n
 pages, with ``guar[c] + n <= 16``. Then the open stagings and reservations of
 the whole pool hold at most 48 + (16 - n) + 64 = 128 - n pages, so at least n
 pages are either free or held by closed stagings. Closed stagings drain
@@ -467,7 +499,7 @@ without any condition other than ``link_tx_ready``, and each page returns as
 soon as it has been read. The request is therefore granted at the latest
 after the closed stagings have drained. A refused fragment is dropped with
 no_space and resent by the neighbor after its RNR wait, so a refusal never
-blocks the channel. Each channel's oldest staging always reaches 4 KB or its
+blocks the channel. Each channel's guarantee holder always reaches 4 KB or its
 message end and closes, and the pool cannot deadlock.
 
 Worked case: two interleaved 4 KB messages per channel
@@ -487,7 +519,7 @@ on ``link_tx`` (4122 bytes: LRH, BTH, payload, ICRC and VCRC).
      - Reassembler and sender
      - Pages of one channel
    * - 0
-     - A1 reserves 4, A opens as the oldest
+     - A1 reserves 4, A opens and holds the guarantee
      - A 4 guarantee
    * - 94 to 470
      - B1, A2, B2, A3 and B3 reserve 4 each
@@ -505,7 +537,7 @@ on ``link_tx`` (4122 bytes: LRH, BTH, payload, ICRC and VCRC).
      - B4 decides, B closes
      - A about 11, B 16 in neither class
    * - 752
-     - A'1 reserves 4, A' opens as the oldest
+     - A'1 reserves 4, A' opens and holds the guarantee
      - A about 10, B 16, A' 4 guarantee
    * - about 900
      - A has been sent, the sender starts on B
@@ -558,9 +590,9 @@ Clocks
      - asynchronous
 
 Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps on every
-clock. ``clk_phase[1:0]`` (core domain) is 0 in the core cycle that starts on
-a clk_div4 rising edge, then 1, 2 and 3. clk_div2 rises at the start of phases
-0 and 2. clk_div4 is high in phases 0 and 1, and clk_div2 in phases 0 and 2.
+clock. The phase of a core cycle is 0 in the cycle that starts on a clk_div4
+rising edge, then 1, 2 and 3. clk_div2 rises at the start of phases 0 and 2.
+clk_div4 is high in phases 0 and 1, and clk_div2 in phases 0 and 2.
 
 Transfers between clk_core and a divided clock use coincident edges and are
 timed at one core period, with no exception. A core register that feeds a
@@ -577,9 +609,19 @@ and its bypass mux use SLVT cells. ``div_align`` is sampled by a register on
 the balanced clk_core tree, and the counter takes the retimed pulse one cycle
 later with its phase advanced by one. A pulse sampled at core edge E makes E a
 rising edge of both divided clocks and the start of phase 0, which is the rule
-of the neighbors' dividers on the same root. ``clk_phase`` comes from a shadow
+of the neighbors' dividers on the same root. The phase comes from a shadow
 counter on the balanced tree, loaded by the same retimed pulse, so it changes
-on the same edges as the divided clocks.
+on the same edges as the divided clocks. The top's own logic uses the
+counter.
+
+Each partition receives on its ``clk_phase`` pin the phase of the next core
+cycle, driven from the counter's next-state logic, and registers it at the
+pin. The register holds the phase of the current cycle, and nothing but one
+flip-flop hangs on the pin. The partition of run 01 still used the pin
+directly, and 233 clk_core endpoints failed setup at SS by up to 113.5 ps,
+every one on a path from the ``clk_phase`` input through about 550 ps of
+gearbox ready logic to the segmenter's report queue after the 400 ps input
+budget.
 
 The counter has no reset of its own. While the core reset is asserted the
 retimed pulse loads it, so ``div_align`` must pulse during every core reset.
@@ -655,7 +697,7 @@ Resets
      - clk_core, clk_div2, clk_div4
      - asserted asynchronously at the pin, one two-stage synchronizer on
        clk_core in the top. The divided resets are derived from the core
-       reset and change only at a fixed ``clk_phase``, so they are steady on
+       reset and change only at a fixed phase, so they are steady on
        every divided edge. All three reach each partition through matched
        register stages at the south edge of the band.
    * - ``presetn``
@@ -735,13 +777,13 @@ assert and at least one to release.
    * - total, 4 P + 5 T
      - 44.7 ns, 48 core cycles
 
-The logic alone needs less: 3 T for the synchronizer, up to 4 T until the
-divided resets reach a divided edge and one clk_div4 period of 4 T, 11 T in
-all. The matched stages delay both edges of every reset alike and do not
-shorten it. The minimum length of ``rst_core_n`` is therefore 48 core cycles
+The matched stages delay both edges of every reset alike and do not shorten
+it. The minimum length of ``rst_core_n`` is therefore 48 core cycles
 (45.2 ns). At least one ``div_align`` pulse must fall within it, no earlier
 than the fourth core cycle after the pin falls, so that the synchronized core
-reset is asserted when the retimed pulse loads the counter.
+reset is asserted when the retimed pulse loads the counter. The last pulse
+must come at least 12 core cycles before ``rst_core_n`` rises, so that the
+divided domains see their reset on a full clk_div4 edge after the load.
 
 .. list-table::
    :header-rows: 1
@@ -768,33 +810,58 @@ The minimum length of ``presetn`` is 7 pclk cycles (70 ns). A shorter
 sees the acknowledge at 1, but the first access after it may then wait for
 the acknowledge to fall.
 
+The RTL itself needs less than these minimums. The core logic is in reset 4
+core cycles after the pin falls and the divided logic 4 to 7 cycles after.
+``rst_core_n`` must be low for 32 core cycles (30.1 ns), so that the APB
+front end sees the core in reset for two pclk periods and the divided reset
+covers at least six clk_div4 edges. ``presetn`` must be low for 4 pclk
+cycles, two for its synchronizer and one edge in reset with one cycle of
+margin. The minimums of 48 core cycles and 7 pclk cycles are the ones stated
+for the block, and the testbench applies them.
+
 Floorplan
 =========
 
 The outline is about 2:1. The four partitions stand in a row along the south
-edge, all in R0, with channels of 12 um at most between them. The pool and the
-top logic form a band along the north edge.
+edge, all in R0, with channels of 10 um between them (12 um at most). The
+pool and the top logic form a band along the north edge.
 
 Partition outline
 -----------------
 
-The partition outline rests on an estimate, to be replaced by the first
-synthesis. A partition holds 11,000 to 13,000 flip-flops (QP rows, the
-alignment and prefetch FIFOs, gearboxes and pipelines) and about 6,000 um2
-of cells::
+The partition is square, and its outline is derived from the cell area of
+run 01 at 56% utilization::
 
-   6,000 um2 / 0.56 = 10,700 um2, about 105 x 102 um
-   die width  = 4 x 105 + 3 x 12 + 20 = 476 um
-   die height = 476 / 2 = 238 um, band about 125 um
+   cell area after synthesis         16,411 um2
+   cell area with scan flip-flops    18,109 um2
+   core area = 18,109 / 0.56         32,335 um2, 179.8 x 179.8 um
+   die = core + 2 x 1.08 um          182.0 x 182.0 um
 
-The band height is set by the SRAMs, which are 16.72 x 84 um with all pins on
-one 84 um edge (M4, blocking M1 to M4). The eight SRAMs stand in the middle of
-the band as four pairs whose pin edges face each other (R0 and MY), with the
-crossbar and free list in the channel between each pair. The port registers
-of each channel sit at the south edge of the band above its partition. The
-register bank, divider and reset synchronizers sit at the west end of the
-band, next to their pins. The MAC and QP buses of each partition cross the
-band to the north edge on M5 and M7, over the SRAMs where needed.
+Placed utilization in run 01 was 55.1%. The plan's outline of 105 x 102 um
+rested on an estimate of 6,000 um2 and no longer applies.
+
+Top outline
+-----------
+
+The top die follows from the partition die, with 10 um channels between the
+partitions and 10 um between them and the die edge::
+
+   die width  = 4 x 182.0 + 3 x 10 + 2 x 10 = 778 um
+   die height = 778 / 2                      = 389 um
+   band       = 389 - 182.0 - 10             = 197 um
+
+The band must be at least 116 um high, the SRAM height of 84 um with 16 um
+above and below for the port registers, and the 2:1 outline gives it 197 um.
+The SRAMs are 16.72 x 84 um with all pins on one 84 um edge (M4, blocking M1
+to M4). The eight SRAMs stand across the middle of the band as four pairs
+whose pin edges face each other (MY to the west, R0 to the east), 24 um
+apart, with the crossbar and free list between them. The pairs are spread
+evenly east of the first 40 um of the band. The port registers of each
+channel sit at the south edge of the band above its partition. The register
+bank, divider and reset synchronizers sit at the west end of the band, next
+to their pins. The MAC and QP buses of each partition cross the band to the
+north edge on M5 and M7, over the SRAMs where needed. The top has not yet
+been placed.
 
 Partition pins
 --------------
@@ -817,7 +884,7 @@ Partition pins
      - clk_core, clk_div2, clk_div4, side by side
      - 3
 
-The north edge carries about 1,180 pins on 105 um, so its pins use two
+The north edge carries about 1,180 pins on 180 um, so its pins use two
 vertical layers, M3 and M5. From west to east the north edge holds the
 configuration, event, reset and scan pins, then the pool pins, the three
 clock pins at the middle, the MAC pins and the QP record pins, so that each
@@ -874,7 +941,11 @@ top is placed.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
 10 fF. The band ports of the partition meet a register of the top at the
 south edge of the band, so of the 913 ps left after uncertainty, 400 ps go to
-the top's side and 513 ps stay in the partition.
+the top's side and 513 ps stay in the partition. ``clk_phase`` is the one
+exception on the top's side. It comes from the divider's next-state logic at
+the west end, and its 400 ps must cover that logic and the wire to each
+partition, which is not yet timed. In the partition the pin feeds one
+flip-flop.
 
 Scan
 ====
@@ -895,57 +966,102 @@ pins are the M6 straps. The top adds M7, M8 and M9 straps over the whole die,
 joined to the partitions' M6 pins and to the SRAMs' M4 supply stripes through
 M5 straps. The static IR drop limit of 2% per rail is shared out between the
 levels, since their drops add: 1.2% (7.6 mV at 0.63 V) inside the partition
-and 0.8% (5.0 mV) at the top, with 3 mW per pool SRAM.
+and 0.8% (5.0 mV) at the top, with 3 mW per pool SRAM, which is an estimate.
 
 Protocol models
 ===============
 
 Two Murphi models, run by ``make model``, check the reassembler's protocol and
-its decision pipeline ahead of the RTL of ``sar_psn_check`` and ``sar_stage``.
+its decision pipeline. Both pass, with the state counts and times below (4
+threads).
 
-The protocol model holds two QPs on channel 0 and one on channel 1, six
-pages, a guarantee of two pages per channel, two shared pages, a
-``POOL_LIMIT`` of four, a hand of one page, stagings of two pages (one page
-per fragment) standing for 4 KB, up to two undecided fragments per channel
-and a send queue of three. QP 0 sends FIRST, MIDDLE, LAST and ONLY (a 4 KB
-close followed at once by the next fragment, then a LAST followed by a
-message start). QP 1 sends FIRST and LAST, is flushed and reloaded once, then
-sends ONLY. QP 2 sends FIRST and LAST. The far end runs go-back-N on NAK and
-RNR NAK, with cumulative acknowledgements, retransmission on time-out and
-one fault (a bad ICRC or a time-out) per run. A message that a state does
-not expect is an error.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-The model checks that every page has one owner and lies in no two stagings,
-that the held counts equal the pages taken, that the class counts equal the
-charges of stagings and reservations and stay within their limits, that the
-link side receives exactly the message bytes in order with the right opcode
+   * - Run
+     - States
+     - Rules fired
+     - Time
+   * - protocol, flush
+     - 620,623
+     - 2,244,691
+     - 106 s
+   * - protocol, both channels
+     - 534,623
+     - 2,272,105
+     - 87 s
+   * - pipeline
+     - 1,651,057
+     - 9,354,641
+     - 22 s
+
+The protocol model has two QPs on channel 0 and one on channel 1, six pages,
+a guarantee of two pages per channel, two shared pages, a ``POOL_LIMIT`` of
+four, a hand of one page, stagings of two pages (one page per fragment)
+standing for 4 KB, up to two undecided fragments per channel and a send queue
+of three. It runs in two configurations to stay within its time limit. In the
+flush run QP 0 sends FIRST, MIDDLE, LAST and ONLY (a 4 KB close followed at
+once by the next fragment, then a LAST followed by a message start), QP 1
+sends FIRST and LAST, is flushed and reloaded, then sends ONLY, and channel 1
+is idle. In the run with both channels QP 0 sends FIRST, MIDDLE and LAST, QP 1
+FIRST and LAST, and QP 2 on channel 1 FIRST and LAST, with no flush. The far
+end runs go-back-N on NAK and RNR NAK, with cumulative acknowledgements,
+retransmission on time-out and one fault (a bad ICRC or a time-out) per run
+on channel 0. A message that a state does not expect is an error.
+
+The protocol model checks that every page has one owner and lies in no two
+stagings, that the held counts equal the pages taken, that the class counts
+equal the charges of stagings and reservations and stay within their limits,
+that the link side receives the message bytes in order with the right opcode
 sequence and PSN, that no data of the flushed QP reaches the reloaded one,
 that no state is stuck, that every state can reach completion, and that no
 no_space drop occurs while the sender keeps up. It leaves out PSN wrap (which
 the Python reference model checks), byte lengths, ICRC data, the sender's
-pool read latency, records other than FLUSH and the reload, the depth of the
-``qp_out`` queue, and more than two channels.
+pool read latency and partial reads, records other than FLUSH and the
+reload, a load record before FLUSH_DONE, the depth of the ``qp_out`` queue,
+more than two channels and a far end that stalls forever. Its hands are
+refilled at once, so it does not check the hand rule of `Reservations`_.
 
-The pipeline model steps the decision pipeline cycle by cycle, with its row
-table, the row bypass and the wait of a fragment for its QP's previous
-decision, and no other stall or bypass.
+The pipeline model steps the decision pipeline of one channel cycle by cycle
+with two QPs, one header and one payload word per fragment, a new header at
+most every second cycle, up to three undecided fragments, the ICRC verdict
+three cycles after the last word, PSNs in order or one ahead, any opcode and
+either verdict. It checks that the decision, the writer and the reservation
+all see the row that the earlier decisions of the QP left. It leaves out real
+lengths and the alignment FIFO depth, the pool bank timing, the reservation
+latency, the QP table lookup and record writes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 10 45 45
 
-   * - Counterexample
+   * - Model
+     - Counterexample
      - Rule adopted
-   * - A fragment that fills and closes a staging and the next fragment of
+   * - protocol
+     - A fragment that fills and closes a staging and the next fragment of
        the same QP both reserved at header time from the guarantee. The
        second was refused and dropped with no_space although the pool was
        empty, so at full size every 4 KB close at 1 KB MTU followed at once
        by the next fragment would be RNR-NAKed.
      - A fragment requests its reservation only after its QP's previous
        fragment has decided.
-   * - Counting the pages in the hand in ``held[c]`` made the supported load
+   * - protocol
+     - Counting the pages in the hand in ``held[c]`` made the supported load
        of two open stagings per channel reach ``POOL_LIMIT`` with an idle
-       sender.
+       sender, and the second QP was dropped with no_space.
      - ``held[c]`` counts pages taken and not yet freed, without the hand.
+   * - pipeline
+     - Fragments A (QP 0), B (QP 1) and C (QP 0) back to back. C read its
+       row at header time, before A decided, and at C's decision the bypass
+       held B's row, so C decided with a stale row. This happens whenever a
+       header comes before the decision of the fragment two places ahead.
+     - Every decision sees the row left by every earlier decision of its
+       QP. The row is read in the cycle before the decision, with a bypass
+       from the decision in progress.
 
-Each counterexample is a test vector in ``tests/cases``.
+Each counterexample is a test vector in ``tests/cases``
+(``ce1_close_next_reservation``, ``ce2_cap_two_stagings``,
+``ce3_interleaved_good`` and ``ce3_interleaved_bad``), whose expected outputs
+are those of the fixed design.

@@ -611,13 +611,17 @@ module sar_ib_sender
   assign queue_pop = (queue_count != 4'd0) && tx_room && !head_blocked;
   assign result_pop = queue_pop && head_vcrc;
 
+  // constant selects per lane, because a variable write offset becomes a negative
+  // shift after synthesis that Verilator reads as a large one
   always_comb begin
     insert = 128'h0;
-    if (head_icrc) begin
-      insert[127 - 32 * head_icrc_lane -: 32] = head_icrc_bytes;
-    end
-    if (head_vcrc) begin
-      insert[127 - 32 * head_vcrc_lane -: 16] = head_vcrc_bytes;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (head_icrc && (head_icrc_lane == 2'(lane))) begin
+        insert[127 - 32 * lane -: 32] = head_icrc_bytes;
+      end
+      if (head_vcrc && (head_vcrc_lane == 2'(lane))) begin
+        insert[127 - 32 * lane -: 16] = head_vcrc_bytes;
+      end
     end
   end
 

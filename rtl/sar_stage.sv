@@ -459,9 +459,15 @@ module sar_stage
       f_answered[resv_index] <= 1'b1;
       f_granted[resv_index] <= resv_grant;
     end
+    // write the page through constant selects, because synthesis turns a variable
+    // write offset into a negative shift that Verilator reads as a large one
     if (take_now) begin
       f_taken[write_index] <= f_taken[write_index] + 5'd1;
-      f_list[write_index][7 * word_index[7:4] +: 7] <= page;
+      for (int p = 0; p < 16; p++) begin
+        if (word_index[7:4] == 4'(p)) begin
+          f_list[write_index][7 * p +: 7] <= page;
+        end
+      end
     end
     if (word_done) begin
       f_written[write_index] <= 1'b1;

@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 .PHONY: all synth-sar_channel floorplan-sar_channel place-sar_channel abstract-sar_channel \
 	synth-ananas_sar floorplan-ananas_sar place-ananas_sar \
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
-	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth
+	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth picture-sar_channel picture-ananas_sar
 
 all: place-ananas_sar
 
@@ -116,3 +116,14 @@ ci-bench:
 # the top is not placed in CI, so its constraints are held to the synthesized netlist
 early-ananas_sar-synth: synth-ananas_sar
 	signoff run signoff/ananas_sar.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/early-ananas_sar-synth
+
+# small layout pictures of the placed levels, cells coloured by unit
+picture-sar_channel: place-sar_channel
+	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=3_place.odb PICTURE_BOXES=$(abspath $(BUILD))/sar_channel/boxes.txt
+	python3 scripts/picture.py $(BUILD)/sar_channel/boxes.txt $(BUILD)/sar_channel/placed-units.png 400
+
+picture-ananas_sar: place-ananas_sar
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=3_place.odb PICTURE_BOXES=$(abspath $(BUILD))/ananas_sar/boxes.txt
+	python3 scripts/picture.py $(BUILD)/ananas_sar/boxes.txt $(BUILD)/ananas_sar/placed-units.png 800

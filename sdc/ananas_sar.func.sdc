@@ -65,6 +65,13 @@ set_input_delay {*}$core -max 400 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan_out carries chain data only in shift mode, where it is timed at the
+# 10 ns shift clock. in func mode the chip leaves it unread, so its setup
+# check is dropped there, while hold stays
+set_false_path -setup -to [get_ports scan_out*]
+# scan_in likewise feeds only the first flop of each chain, through the scan
+# input that scan_en at 0 deselects
+set_false_path -setup -from [get_ports scan_in*]
 
 # MAC client, north edge, clk_div2
 set div2 [at_mean_arrival clk_div2]

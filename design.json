@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/ananas_sar/config.mk",
     "sdc": [
-      "sdc/ananas_sar.func.sdc",
-      "sdc/ananas_sar.shift.sdc"
+      "sdc/ananas_sar.func.sdc"
     ]
   },
   "goal": {

@@ -98,8 +98,7 @@
   "flow": {
     "config": "flow/sar_channel/config.mk",
     "sdc": [
-      "sdc/sar_channel.func.sdc",
-      "sdc/sar_channel.shift.sdc"
+      "sdc/sar_channel.func.sdc"
     ]
   },
   "goal": {

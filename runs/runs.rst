@@ -42,7 +42,17 @@ SRAM's typical-only view and are estimates.
      - not routed
      - 17,807 (55%)
      - 02-sar_channel-placed.rst
-@TOPROWS@
+   * - 03
+     - ananas_sar
+     - ff95b09
+     - detailed placement
+     - -4.9
+     - -6.6
+     - +6.4
+     - 0.099
+     - not routed
+     - 149,651 with partitions and SRAMs (50.3%)
+     - 03-ananas_sar-placed.rst
 
 Cell counts per level
 ---------------------
@@ -66,4 +76,7 @@ Cell counts per level
      - 8
      - 120,915
      - run 02
-@TOPCELLS@
+   * - ananas_sar (own logic)
+     - 8
+     - 27,124
+     - run 03 (partitions as black boxes)

@@ -33,7 +33,7 @@ are estimates.
 | Partition starting utilization | 56% | 56% floorplan, 55% placed | 02 |
 | Channels between partitions | 12 um at most | 10.0 um | 03 |
 | Outline | about 2:1 | 777.8 x 388.9 um | 03 |
-| Insertion delay (595 ps core, 714 ps divided), skew and crossing window (100 ps) | | not measured, no clock tree yet | |
+| Insertion delay, skew, core/divided window | 595 ps core, 714 ps divided, 100 ps, 100 ps | not measured, no clock tree yet | |
 | SLVT share | 28% of cells at most | not measured on these runs | |
 | Static IR drop | 2% per rail | not measured, not routed | |
 

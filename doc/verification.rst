@@ -99,7 +99,12 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        ``mac_rx_error``). Duplicate and out-of-order reasons at the edges of
        the 2\ :sup:`23` window, bad ICRC over PSN. Two interleaved 4 KB
        messages per channel at 1 KB MTU, channels in step at line rate, with
-       no no_space drop.
+       no no_space drop. Frames 1, 4, 16 or 31 bytes longer or 1 or 4 bytes
+       shorter than their IPv4 total length (counted unknown). With
+       ``link_tx`` stalled behind one to six closed stagings, a FIRST
+       followed by a LAST without payload, and a FIRST followed by a
+       duplicate, so that the second decision takes the row through the
+       bypass.
      - R3, R7
    * - ``+test=review +part=space``
      - ``POOL_LIMIT`` floor of 32. Open 1 KB stagings on all eight rows of
@@ -111,9 +116,9 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        eighth staging of channel 2.
      - R10
    * - ``+test=review +part=flush``
-     - FLUSH with nothing staged, and with a closed staging held by a stalled
-       sender (a load record for the row before FLUSH_DONE gets
-       RECORD_ERROR). A FLUSH record in every clk_div4 cycle from the start
+     - FLUSH with nothing staged, and FLUSH of all eight rows while a
+       closed staging is held by a stalled sender (a load record for each
+       row before its FLUSH_DONE gets RECORD_ERROR). A FLUSH record in every clk_div4 cycle from the start
        of the closing fragment of a 4 KB message at 1 KB MTU to the end of
        its 4 KB send, four channels at four offsets at a time. The row is
        then reloaded as a new QP whose data must come out alone.
@@ -259,6 +264,52 @@ A vector file is text with one item per line, ``#`` starting a comment.
 
 The bench resets the block and aligns its divider before each file, and
 leaves the registers at their reset values.
+
+Known survivors
+===============
+
+The mutants below survive every run. None of them can change an output under
+any input that the bench can drive, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - ``sar_crc32.sv:248``, a constant of the one-byte step that unwinds
+       the ICRC end (``u_roce_builder.u_icrc``)
+     - The ICRC of a built frame starts at frame byte 6 and ends after the
+       pad, at byte 54 plus the payload and pad. Payload and pad together are
+       a multiple of 4 bytes, so the end always falls on an even byte and
+       the result of the one-byte step is never selected.
+   * - ``sar_crc16.sv:101``, a constant of the zero mask for the bytes past
+       the end (``u_ib_sender.u_vcrc``)
+     - The VCRC input ends before the ICRC on a multiple of 4 bytes, so its
+       last word has 0, 4, 8 or 12 bytes past the end. The workload already
+       ends words with 12 such bytes, which covers byte lanes 4 to 15, so
+       the surviving mutant is on one of lanes 0 to 3. Those lanes are past
+       the end only with 13 or more such bytes.
+   * - ``sar_ib_parser.sv:251``, bit 0 of the empty count of the last payload
+       word stuck at 1
+     - The count is odd exactly when the pad count is odd, and the mutant
+       changes only even counts, by one. The count is only compared with the
+       even byte shifts of the two realigners (4 or 12, and 6) in a
+       greater-than test, which gives the same result for an even count and
+       for the count plus one. The output empty of the RoCEv2 realigner is
+       not used, because the builder takes the frame end from the payload
+       length.
+   * - ``sar_gearbox_up.sv:50``, ``clk_phase[0]`` inverted in ``even``
+     - The mailbox is then written in the core cycle that ends on a
+       clk_div2 edge instead of the one that starts on it. With zero delays
+       the workload sends every ``mac_tx`` word in the same cycle and with
+       the same data as without the mutant. Only the timing margin of the
+       path into the clk_div2 domain changes, which timing analysis covers.
+   * - ``sar_roce_parser.sv:385``, ``a_eop`` stuck at 1 in the load of
+       ``end_early_accept``
+     - The register is then loaded on every word, not only at the end of a
+       frame. It is read only in the cycle after an end, when it holds the
+       value loaded at that end in both versions.
 
 Not covered
 ===========

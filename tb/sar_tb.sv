@@ -1353,8 +1353,74 @@ module sar_tb;
       model.roce_pair(c, 0, 1, 4096, 6, 830);
     drain();
     mac_rx_paced = 0;
+
+    note("reassembler: frame length against the ipv4 total length");
+    for (int c = 0; c < CH; c++) begin
+      int changes[6] = '{1, 4, 16, 31, -1, -4};
+      foreach (changes[i])
+        send_length_wrong(c, 6, 300 + 17 * i, changes[i], 840 + i);
+      model.roce_message(c, 6, 300, 849);
+    end
+    drain();
+
+    // with link_tx stalled the send queue fills and decisions wait, so the
+    // fragments of row 7 pile up and decide in consecutive cycles once it drains
+    note("reassembler: fragments of one queue pair decided back to back");
+    for (int ahead = 1; ahead <= 6; ahead++) begin
+      link_tx_ready_percent = 0;
+      for (int c = 0; c < CH; c++) begin
+        int r = 7;
+        for (int i = 0; i < ahead; i++)
+          model.roce_message(c, 6, 64, 850 + i);
+        roce_fragment(c, r, OP_FIRST, model.rows[c][r].roce_expected_psn, 256, 860);
+        roce_fragment(c, r, OP_LAST, model.rows[c][r].roce_expected_psn, 0, 860);
+        roce_fragment(c, r, OP_FIRST, model.rows[c][r].roce_expected_psn, 512, 861);
+        roce_fragment(c, r, OP_ONLY, model.rows[c][r].roce_expected_psn - 1, 0, 862);
+        roce_fragment(c, r, OP_MIDDLE, model.rows[c][r].roce_expected_psn, 256, 861);
+        roce_fragment(c, r, OP_LAST, model.rows[c][r].roce_expected_psn, 5, 861);
+      end
+      last_progress = cycle;
+      for (int c = 0; c < CH; c++)
+        while ((model.mac_rx_queue[c].size() || mac_rx_current[c] != null) && cycle - last_progress < 200)
+          step();
+      step(100);
+      link_tx_ready_percent = 100;
+      drain();
+    end
+
+    for (int c = 0; c < CH; c++) begin
+      int r = 7;
+      roce_fragment(c, r, OP_FIRST, model.rows[c][r].roce_expected_psn, 512, 900);
+      roce_fragment(c, r, OP_MIDDLE, model.rows[c][r].roce_expected_psn, 256, 901, 1);
+      roce_fragment(c, r, OP_MIDDLE, model.rows[c][r].roce_expected_psn, 256, 902, 2);
+      roce_fragment(c, r, OP_MIDDLE, model.rows[c][r].roce_expected_psn, 256, 903);
+      roce_fragment(c, r, OP_LAST, model.rows[c][r].roce_expected_psn, 3, 904);
+    end
+    drain();
     check_counters();
   endtask
+
+  function automatic void roce_fragment(int c, int r, bit [7:0] opcode, bit [23:0] psn, int length,
+                                        int message, int bad = 0);
+    roce_header_t f = model.roce_header(c, r, opcode, psn);
+    model.send_roce(c, f, pattern(c, r, message, length), bad);
+  endfunction
+
+  // a frame longer or shorter than its ipv4 total length is counted unknown
+  function automatic void send_length_wrong(int c, int r, int length, int change, int message);
+    packet p = new;
+    roce_header_t f = model.roce_header(c, r, OP_ONLY, model.rows[c][r].roce_expected_psn);
+    bytes_t tail = pattern(c, r, message + 100, change > 0 ? change : 0);
+    p.data = roce_frame(f, pattern(c, r, message, length));
+    foreach (tail[i])
+      p.data.push_back(tail[i]);
+    repeat (-change)
+      void'(p.data.pop_back());
+    p.label = $sformatf("rocev2 psn %06x, %0d bytes off its length", f.psn, change);
+    model.mac_rx_queue[c].push_back(p);
+    model.expected_count[c][K_ROCE_RX]++;
+    model.expected_count[c][K_UNKNOWN]++;
+  endfunction
 
 
   // r10: the pool fills while link_tx is stalled, and a fragment that
@@ -1519,26 +1585,37 @@ module sar_tb;
       model.qp_in_queue[c].push_back(record_flush(7));
       model.qp_out_expect[c].push_back('{report_flush_done(7), 0});
       model.rows[c][7].valid = 0;
-      model.roce_message(c, 6, 4096, 1100);
     end
+    wait_records();
+    for (int c = 0; c < CH; c++)
+      while (model.qp_out_expect[c].size() > 0 && cycle - last_progress < STALL_CYCLES)
+        step();
+    for (int c = 0; c < CH; c++)
+      model.roce_message(c, 6, 4096, 1100);
     for (int c = 0; c < CH; c++)
       while (model.mac_rx_queue[c].size() || mac_rx_current[c] != null)
         step();
     step(100);
-    for (int c = 0; c < CH; c++) begin
-      model.qp_in_queue[c].push_back(record_flush(6));
-      model.qp_in_queue[c].push_back(record_keys(6, 1, 1, 24'h12_3456, 24'h65_4321));
-      model.qp_out_expect[c].push_back('{report_record_error(6, IN_KEYS), 0});
-      model.qp_out_expect[c].push_back('{report_flush_done(6), 0});
-      model.rows[c][6].valid = 0;
-    end
-    step(400);
+
+    // every row is flushed behind the held staging, so each FLUSH_DONE waits
+    // for it and every reload in between must be refused
+    for (int c = 0; c < CH; c++)
+      for (int k = 0; k < ROWS; k++) begin
+        int r = (6 + k) % ROWS;
+        model.qp_in_queue[c].push_back(record_flush(r));
+        model.qp_in_queue[c].push_back(record_keys(r, 1, 1, 24'h12_3456, 24'h65_4321));
+        model.qp_out_expect[c].push_back('{report_record_error(r, IN_KEYS), 0});
+        model.qp_out_expect[c].push_back('{report_flush_done(r), 0});
+        model.rows[c][r].valid = 0;
+      end
+    step(600);
     link_tx_ready_percent = 100;
     drain();
-    for (int c = 0; c < CH; c++) begin
-      model.random_row(c, 6);
-      model.load_row(c, 6);
-    end
+    for (int c = 0; c < CH; c++)
+      for (int r = 0; r < ROWS; r++) begin
+        model.random_row(c, r);
+        model.load_row(c, r);
+      end
     wait_records();
     for (int c = 0; c < CH; c++)
       model.roce_message(c, 6, 1000, 1101);

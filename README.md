@@ -44,7 +44,9 @@ Closed:
 - Python reference model and the two Murphi models (`make model`, three
   counterexamples found and fixed in the rules).
 - Full RTL of both levels, and the self-checking top-level testbench: ten runs,
-  18 s together, passing at both levels.
+  about 20 s together, passing at both levels.
+- The mutant check at the top: 26 of 30 caught (86.7%) and 19 of 20 in
+  control logic (95%), on commit `34747c5`.
 - Both levels placed at full size on the designed floorplan, with placed
   timing within the target; the floorplan check and the partition's early
   sign-off pass.
@@ -57,8 +59,8 @@ Open:
   QP_COUNT (pending `sar_channel:size`).
 - The line-rate figure reads 99.9% against the specification's 100%
   (pending goal).
-- The mutant check catches 23 of 30 (at least 26 asked), and coverage is not
-  run yet.
+- Coverage is not run yet, and the mutant check has not run at the
+  partition's own level.
 - CI takes about 75 minutes against an aim of 20, mostly the mutant draw and
   the partition's synthesis and timing-driven placement at 121,000 cells.
 - The register bank is not yet held at the west end of the band.

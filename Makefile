@@ -12,8 +12,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base 
 STAGE := flow/common/stage.sh
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth-sar_channel floorplan-sar_channel place-sar_channel abstract-sar_channel \
-	synth-ananas_sar floorplan-ananas_sar place-ananas_sar \
+.PHONY: all synth-sar_channel floorplan-sar_channel place-sar_channel \
+	abstract-sar_channel-placed abstract-sar_channel-cts abstract-sar_channel-final \
+	cts-sar_channel grt-sar_channel route-sar_channel gds-sar_channel \
+	synth-ananas_sar floorplan-ananas_sar place-ananas_sar cts-ananas_sar grt-ananas_sar route-ananas_sar gds-ananas_sar \
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
 	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth picture-sar_channel picture-ananas_sar
 
@@ -45,34 +47,87 @@ timing-sar_channel: place-sar_channel
 	  REPORT_ODB=3_place.odb REPORT_OUT=$(abspath $(BUILD))/sar_channel/timing-placed.txt \
 	  IMAGE=$(abspath $(BUILD))/sar_channel/placed.png
 
-# abstract of the placed partition, one OpenROAD run a corner; signoff also wants a typical view
-abstract-sar_channel: place-sar_channel
-	$(STAGE) $(CHANNEL_STAMPS)/abstract.sha $(CHANNEL_STAMPS)/place.sha $(BUILD)/sar_channel/views/sar_channel_typical.lib \
-	  "for corner in slow fast typical; do $(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner \
-	     ABSTRACT_ODB=3_place.odb ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(abspath $(BUILD))/sar_channel/views || exit 1; done" \
+# clock trees, routing and GDS on eight threads
+CHANNEL_BIG := $(ORFS) DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_BIG)
+
+cts-sar_channel: place-sar_channel
+	$(STAGE) $(CHANNEL_STAMPS)/cts.sha $(CHANNEL_STAMPS)/place.sha $(CHANNEL_RESULTS)/4_cts.odb \
+	  "$(CHANNEL_BIG) do-cts" \
+	  -- flow/sar_channel/cts.mk flow/common/clock_wire.tcl flow/common/post_cts.tcl sdc/sar_channel.func.sdc
+
+grt-sar_channel: cts-sar_channel
+	$(STAGE) $(CHANNEL_STAMPS)/grt.sha $(CHANNEL_STAMPS)/cts.sha $(CHANNEL_RESULTS)/5_1_grt.odb \
+	  "$(CHANNEL_BIG) do-5_1_grt" \
+	  -- $(wildcard flow/sar_channel/route.mk)
+
+route-sar_channel: grt-sar_channel
+	$(STAGE) $(CHANNEL_STAMPS)/route.sha $(CHANNEL_STAMPS)/grt.sha $(CHANNEL_RESULTS)/5_route.odb \
+	  "$(CHANNEL_BIG) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+gds-sar_channel: route-sar_channel
+	$(STAGE) $(CHANNEL_STAMPS)/gds.sha $(CHANNEL_STAMPS)/route.sha $(CHANNEL_RESULTS)/6_final.gds \
+	  "$(CHANNEL_BIG) do-finish do-gds"
+
+# the partition's views for the top, one OpenROAD run a corner; signoff also wants a typical view
+# the top is synthesized and placed against the placed partition's views, and its trees and
+# routing are built against those of VIEWS_FROM: cts to start the top early, final for hand-off
+VIEWS_FROM ?= final
+CHANNEL_VIEWS := $(abspath $(BUILD))/sar_channel/views-$(VIEWS_FROM)
+PLACED_VIEWS := $(abspath $(BUILD))/sar_channel/views-placed
+
+define channel_views
+abstract-sar_channel-$(1): $(2)-sar_channel
+	$$(STAGE) $$(CHANNEL_STAMPS)/abstract-$(1).sha $$(CHANNEL_STAMPS)/$(2).sha $$(abspath $$(BUILD))/sar_channel/views-$(1)/sar_channel_typical.lib \
+	  "for corner in slow fast typical; do $$(CHANNEL) run RUN_SCRIPT=$$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)_\$$$$corner \
+	     ABSTRACT_ODB=$(3) ABSTRACT_CORNER=\$$$$corner ABSTRACT_DIR=$$(abspath $$(BUILD))/sar_channel/views-$(1) || exit 1; done" \
 	  -- flow/common/abstract.tcl sdc/sar_channel.func.sdc
+endef
+$(eval $(call channel_views,placed,place,3_place.odb))
+$(eval $(call channel_views,cts,cts,4_cts.odb))
+$(eval $(call channel_views,final,gds,6_final.odb))
 
 # ananas_sar
+TOP_PLACE := $(ORFS) DESIGN_CONFIG=flow/ananas_sar/config.mk WORK_HOME=$(BUILD)/ananas_sar NUM_CORES=$(THREADS_BIG) \
+	CHANNEL_ABSTRACT=$(PLACED_VIEWS)
 TOP := $(ORFS) DESIGN_CONFIG=flow/ananas_sar/config.mk WORK_HOME=$(BUILD)/ananas_sar NUM_CORES=$(THREADS_BIG) \
-	CHANNEL_ABSTRACT=$(abspath $(BUILD))/sar_channel/views
+	CHANNEL_ABSTRACT=$(CHANNEL_VIEWS)
 TOP_RESULTS := $(BUILD)/ananas_sar/results/asap7/ananas_sar/base
 TOP_STAMPS := $(BUILD)/ananas_sar/stamps
 TOP_CONFIG := flow/ananas_sar/config.mk
 
-synth-ananas_sar: abstract-sar_channel
-	$(STAGE) $(TOP_STAMPS)/synth.sha $(CHANNEL_STAMPS)/abstract.sha $(TOP_RESULTS)/1_synth.odb \
-	  "$(TOP) do-yosys-canonicalize do-yosys do-1_synth" \
+synth-ananas_sar: abstract-sar_channel-placed
+	$(STAGE) $(TOP_STAMPS)/synth.sha $(CHANNEL_STAMPS)/abstract-placed.sha $(TOP_RESULTS)/1_synth.odb \
+	  "$(TOP_PLACE) do-yosys-canonicalize do-yosys do-1_synth" \
 	  -- $(RTL) sdc/ananas_sar.func.sdc $(TOP_CONFIG) flow/ananas_sar/synth.mk flow/common/scan_swap.tcl
 
 floorplan-ananas_sar: synth-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.sha $(TOP_RESULTS)/2_floorplan.odb \
-	  "$(TOP) do-floorplan" \
+	  "$(TOP_PLACE) do-floorplan" \
 	  -- flow/ananas_sar/floorplan.mk flow/ananas_sar/macros.tcl flow/ananas_sar/pins.tcl flow/ananas_sar/pdn.tcl
 
 place-ananas_sar: floorplan-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/3_place.odb \
-	  "$(TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(BUILD)/ananas_sar/placed.odb" \
+	  "$(TOP_PLACE) do-place && cp $(TOP_RESULTS)/3_place.odb $(BUILD)/ananas_sar/placed.odb" \
 	  -- flow/ananas_sar/place.mk flow/common/scan_stitch.tcl
+
+cts-ananas_sar: place-ananas_sar abstract-sar_channel-$(VIEWS_FROM)
+	$(STAGE) $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/4_cts.odb \
+	  "$(TOP) do-cts" \
+	  -- flow/ananas_sar/cts.mk flow/ananas_sar/clock_prepare.tcl flow/ananas_sar/clock_finish.tcl \
+	  flow/common/post_cts.tcl sdc/ananas_sar.func.sdc $(CHANNEL_STAMPS)/abstract-$(VIEWS_FROM).sha
+
+grt-ananas_sar: cts-ananas_sar
+	$(STAGE) $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/5_1_grt.odb \
+	  "$(TOP) do-5_1_grt" \
+	  -- flow/ananas_sar/route.mk flow/ananas_sar/layer_rc.tcl
+
+route-ananas_sar: grt-ananas_sar
+	$(STAGE) $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.sha $(TOP_RESULTS)/5_route.odb \
+	  "$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+gds-ananas_sar: route-ananas_sar
+	$(STAGE) $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/6_final.gds \
+	  "$(TOP) do-finish do-gds"
 
 # checks held to every landing
 ci-flow: place-sar_channel
@@ -107,7 +162,8 @@ model:
 	$(MAKE) -C model
 
 # the test command of every landing
-ci: ci-bench ci-flow early-sar_channel early-ananas_sar-synth
+ci: ci-bench ci-flow early-sar_channel
+	$(MAKE) --no-print-directory early-ananas_sar-synth
 
 ci-bench:
 	signoff run signoff/sar_channel.toml --only lock,design,bench --out $(BUILD)/ci-sar_channel

@@ -8,6 +8,10 @@ set_clock_uncertainty -setup 56.4706 [get_clocks clk_div2]
 set_clock_uncertainty -setup 112.9412 [get_clocks clk_div4]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_div2 clk_div4}]
 
+# the top's divider flip-flop and bypass mux put the divided clocks 105 ps behind clk_core at these pins,
+# and the divided trees in here are built shorter by as much
+set_clock_latency -source 105 [get_clocks {clk_div2 clk_div4}]
+
 # functional mode
 # scan_mode is 0 whenever the block carries traffic
 set_case_analysis 0 [get_ports scan_mode]

@@ -8,3 +8,5 @@ export DESIGN_NICKNAME = ananas_sar
 include $(FLOW_DIR)/ananas_sar/synth.mk
 include $(FLOW_DIR)/ananas_sar/floorplan.mk
 include $(FLOW_DIR)/ananas_sar/place.mk
+include $(FLOW_DIR)/ananas_sar/cts.mk
+include $(FLOW_DIR)/ananas_sar/route.mk

@@ -6,5 +6,4 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
-export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100

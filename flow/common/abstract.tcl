@@ -1,4 +1,4 @@
-# LEF and one corner's Liberty of a placed block
+# LEF and one corner's Liberty of a block
 # one corner a session, because with several loaded every view gets the slow clock-to-output
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -11,7 +11,18 @@ if {$corner eq "typical"} {
 foreach library $libraries {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
+set odb $::env(ABSTRACT_ODB)
+read_db $::env(RESULTS_DIR)/$odb
+
+# parasitics ahead of the SDC, whose port budgets count from the built tree's mean arrival
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[regexp {^[56]_} $odb]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+set ::clock_tree_built [regexp {^[456]_} $odb]
 
 # the model would count the ports' driving cell into every arc, so the SDC is read without it
 rename set_driving_cell set_driving_cell_ignored
@@ -20,8 +31,8 @@ read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# the divided clocks' source latency stands for the top's divider, which the top times itself
+unset_clock_latency -source [all_clocks]
 
 set design $::env(DESIGN_NAME)
 file mkdir $::env(ABSTRACT_DIR)

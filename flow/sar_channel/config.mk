@@ -8,3 +8,4 @@ export DESIGN_NICKNAME = sar_channel
 include $(FLOW_DIR)/sar_channel/synth.mk
 include $(FLOW_DIR)/sar_channel/floorplan.mk
 include $(FLOW_DIR)/sar_channel/place.mk
+include $(FLOW_DIR)/sar_channel/cts.mk

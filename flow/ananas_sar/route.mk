@@ -1,0 +1,2 @@
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/ananas_sar/layer_rc.tcl

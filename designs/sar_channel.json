@@ -83,6 +83,7 @@
       "+test=review +part=space",
       "+test=review +part=flush",
       "+test=review +part=apb",
+      "+test=review +part=ports",
       "+test=vectors +cases=tests/cases/case1_ib_psn_resend.vec,tests/cases/case2_registers.vec,tests/cases/case3_flush_reuse.vec,tests/cases/case4_duplicate.vec,tests/cases/case5_pool_two_messages.vec,tests/cases/ce1_close_next_reservation.vec,tests/cases/ce2_cap_two_stagings.vec,tests/cases/ce3_interleaved_bad.vec,tests/cases/ce3_interleaved_good.vec,tests/cases/r10_no_space.vec,tests/cases/r4_corrupt_4k_at_1k_mtu.vec,tests/cases/r7_close_next_bad.vec,tests/cases/r7_close_next_good.vec,tests/cases/r7_last_first_bad.vec,tests/cases/r7_last_first_good.vec"
     ],
     "data": [

@@ -28,7 +28,7 @@ testbench unless a model, a flow run or a report is named.
      - Divider on an early tap at the pin, divider and bypass mux in SLVT,
        matched trunks on M6 and M7, partition divided trees built 105 ps
        shorter than the core tree. Means balanced, 40 ps planned gap.
-     - flat clock report at SS and FF from the first clock tree run
+     - flat clock report (``scripts/clock_figures.tcl``) at SS and FF
    * - R2
      - serious
      - ``div_align`` captured by divider flip-flops on the early tap misses
@@ -37,7 +37,8 @@ testbench unless a model, a flow run or a report is named.
      - ``div_align`` sampled on the balanced tree, counter loaded one cycle
        later with the phase advanced, ``clk_phase`` from a shadow counter on
        the balanced tree.
-     - flat clock report, review run ``part=align``
+     - flat timing (``scripts/flat_timing.tcl``) of the ``div_align`` and
+       ``clk_phase`` paths, review run ``part=align``
    * - R3
      - serious
      - A 16-page reservation per open staging needs 160 to 224 pages for two
@@ -47,7 +48,8 @@ testbench unless a model, a flow run or a report is named.
      - Reservation per fragment from the IPv4 length, unused part returned at
        the fragment end, each page released when read, guarantee for the
        oldest open staging only.
-     - workload run, review run ``part=space``, Murphi protocol model
+     - workload run, review runs ``part=space`` and ``part=ports`` (slow
+       queue pair), Murphi protocol model
    * - R4
      - serious
      - A 4 KB packet with a bad ICRC at 1 KB MTU has sent three good pieces
@@ -56,7 +58,7 @@ testbench unless a model, a flow run or a report is named.
      - Piece in flight stomped, SEG_ERROR with the IB PSN so that the QP
        manager fences the QP. Only a one-piece packet is stated as fully
        contained.
-     - review run ``part=segmenter``
+     - review run ``part=segmenter``, vector ``r4_corrupt_4k_at_1k_mtu``
    * - R5
      - serious
      - A flush during a 4 KB send frees pages that are still being read. They
@@ -81,7 +83,9 @@ testbench unless a model, a flow run or a report is named.
        decision on the same QP. A fragment opens or appends only after its
        QP's previous fragment decided, its words waiting in the alignment
        FIFO.
-     - Murphi pipeline model, review run ``part=reassembler``
+     - Murphi pipeline model, review run ``part=reassembler``, vectors
+       ``r7_last_first_good``, ``r7_last_first_bad``, ``r7_close_next_good``
+       and ``r7_close_next_bad``
    * - R8
      - minor
      - A ``div_align`` load at another phase shortens a clk_div4 phase to
@@ -101,16 +105,16 @@ testbench unless a model, a flow run or a report is named.
      - Drops for a full pool reported as sequence errors cause an immediate
        go-back-N resend into the same full pool.
      - Own no_space reason, answered with an RNR NAK.
-     - review run ``part=space``
+     - review run ``part=space``, vector ``r10_no_space``
    * - R11
      - minor
      - The read latency counted the partition's own output register, and
        a prefetch of latency plus eight words is one word short.
      - t+4 port to port, t+5 in the input register, prefetch of at least 14
        words.
-     - The latency cannot be seen at the top's ports. It is covered by the
-       end-to-end checks of the testbench (data and rate of the workload
-       run) and by the unit test of the pool, which is not committed.
+     - workload run (data and rate end to end). The partition's
+       ``pool_rd_*`` ports cannot be seen from the top's ports, so the
+       latency itself is not checked by the testbench.
    * - R12
      - minor
      - Throughput was measured only at 64 bytes, the easiest case. 129-byte
@@ -132,7 +136,7 @@ testbench unless a model, a flow run or a report is named.
      - In shift mode the bypass skips the divider flip-flop, so the divided
        trees run early and chains that cross trees fail hold.
      - Chains ordered by tree, lockup latch at each crossing.
-     - scan shift simulation, shift-mode hold at SS and FF
+     - scan shift simulation, sign-off timing in shift mode at SS and FF
    * - S1
      - serious
      - An InfiniBand packet resent after a NAK was renumbered with new RoCEv2

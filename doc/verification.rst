@@ -34,7 +34,10 @@ an edge and sees the block's divided clocks only through the ports.
    * - Check
      - Rule
    * - output packets and frames
-     - byte for byte against the model, in order per channel and port
+     - byte for byte against the model, in order per channel and port. A
+       piece whose payload was cut short on ``link_rx`` is compared up to
+       the cut and in length, because the rest of its payload and its ICRC
+       are not specified.
    * - ``qp_out`` records
      - every record expected, in order per row
    * - valid held
@@ -129,6 +132,24 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        then an access in the first pclk cycle after the reset. No write is
        lost after completing, none is repeated, none appears from nothing.
      - R6
+   * - ``+test=review +part=ports``
+     - Unmapped and misaligned addresses (error response, read 0, nothing
+       written), read-only registers, unused bits and back-to-back
+       accesses. Frames that the parser refuses: opcodes not carried,
+       payload above 4096 bytes (a 9 KB frame), a FIRST or MIDDLE that is
+       not a whole number of pages, frames cut short, and each header check.
+       Padded 60-byte frames are accepted, 59 and 61 bytes refused.
+       In-order fragments whose opcode does not fit the message, fragments
+       that would take a staging past 4096 bytes, and ``mac_rx_error`` on a
+       frame whose last beat holds one word. ``link_rx`` packets 8 or 1
+       bytes longer or 2, 100 or 1000 bytes shorter on the bus than PktLen,
+       and two-word packets of one QP back to back. ``qp_out`` held while
+       20 DROP and 20 IB_PSN_ERROR reports, 12 RECORD_ERROR (unknown type,
+       row above ``QP_COUNT``) and a FLUSH_DONE wait: the data path goes on,
+       some reports are lost but counted, and none is reordered. The CONTROL
+       bit of channel 1 cleared in mid-traffic. A slow QP holding the
+       guarantee while another QP of its channel sends five 4 KB messages.
+     - R3, R4
    * - ``+test=vectors +cases=FILE,...``
      - Replays vector files from ``tests/cases`` written by the Python model,
        among them one for each Murphi counterexample.
@@ -265,10 +286,69 @@ A vector file is text with one item per line, ``#`` starting a comment.
 The bench resets the block and aligns its divider before each file, and
 leaves the registers at their reset values.
 
+Coverage
+========
+
+Coverage is measured by ``signoff`` over all runs of the bench on the RTL,
+once for the top and once for the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``ananas_sar``
+     - 99.6% (2422 of 2431)
+     - 99.3% (982 of 989)
+   * - ``sar_channel``
+     - 99.5% (2387 of 2399)
+     - 99.2% (978 of 986)
+
+The points that no run reaches cannot be reached from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Point
+     - Reason
+   * - ``sar_crc16.sv:258``, odd end of the VCRC
+     - The VCRC covers LRH through ICRC, whose length is a multiple of 4
+       bytes in every packet checked or sent.
+   * - ``sar_ib_sender.sv:101``, ``117`` and ``144``, release of pages
+       that are not read
+     - A closed staging holds exactly the pages that its bytes fill,
+       because a fragment takes a page only for a word that it writes and
+       a rolled-back fragment releases its own.
+   * - ``sar_qp_table.sv:415``, segmenter update written through to a
+       lookup two cycles later
+     - The parser holds the decision word for the lookup result, so a
+       packet takes at least three cycles and two lookups are never two
+       cycles apart, even for two-word packets back to back.
+   * - ``sar_regs.sv:136``, new access waiting for the previous
+       acknowledge to fall
+     - An APB master needs at least two pclk cycles from one response to
+       the next access phase, the end of the transfer and the setup phase.
+       The core half drops the acknowledge within a few core cycles, so it
+       is back at 0 through the pclk synchronizer by then, even for
+       back-to-back accesses.
+   * - ``sar_stage.sv:653``, accounting amount above 16 pages
+     - Updates of one kind are sent one per cycle and each is at most 16
+       pages, so an amount above 16 needs several to wait behind a
+       promotion. No run makes them meet.
+   * - ``sar_sync.sv:15``, reset arm (partition level only)
+     - Every synchronizer of the APB handshake has ``rst_n`` tied to 1 on
+       purpose. The top counts the arm as switched off by a constant.
+
 Known survivors
 ===============
 
-The mutants below survive every run. None of them can change an output under
+Mutants are drawn at both levels. The top's draw catches 26 of 30 mutants
+over all modules and 19 of 20 in control logic, and the partition's draw 30
+of 30 and 18 of 20. The table below lists the survivors of both draws, the
+partition's first. None of them can change an output under
 any input that the bench can drive, for the reasons given.
 
 .. list-table::
@@ -277,6 +357,18 @@ any input that the bench can drive, for the reasons given.
 
    * - Mutant
      - Reason
+   * - ``sar_roce_parser.sv:80``, ``in_take`` stuck at 1 in the load of
+       ``a_error`` (partition)
+     - ``a_error`` is read only through ``end_error`` at the position of
+       ``end_token``, which is set in a cycle where ``a_valid`` is 1. In
+       such a cycle the register was loaded by ``in_take`` in the cycle
+       before, so it holds the same value with or without the mutant.
+   * - ``sar_stage.sv:436``, ``hdr_valid`` stuck at 1 in the load of
+       ``f_granted`` (partition)
+     - The entry at ``tail`` is always free, because ``hdr_room`` admits a
+       header only while at most two of the four entries are in use and at
+       most one header is in flight. A free entry is rewritten whole when
+       its header arrives, so the extra loads never reach a fragment.
    * - ``sar_crc32.sv:248``, a constant of the one-byte step that unwinds
        the ICRC end (``u_roce_builder.u_icrc``)
      - The ICRC of a built frame starts at frame byte 6 and ends after the
@@ -328,10 +420,8 @@ Not covered
      - The divided clocks are internal. The bench checks that every divided
        output changes on its reference edges, and keeps the divided ports
        idle for 16 core cycles around a realignment out of reset.
-   * - ``POOL_LIMIT`` below the pool size
-     - The space run refuses fragments on an empty pool, not on the
-       per-channel limit.
-   * - CONTROL channel enable, counter write against increment
-     - no case yet
+   * - counter write against an increment in the same core cycle
+     - The write reaches clk_core through the APB handshake, so the bench
+       cannot place it in a chosen core cycle.
    * - scan shift
      - checked by the scan shift simulation, not by this bench

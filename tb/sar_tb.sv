@@ -132,7 +132,6 @@ module sar_tb;
 
   sar_model model = new;
 
-
   real period_ns = 0.9411765;
   string test_name = "workload";
   int seed = 1;
@@ -166,6 +165,7 @@ module sar_tb;
   real mac_rx_next_start[CH];
   int tx_ready_percent = 100;
   int link_tx_ready_percent = 100;
+  bit [CH-1:0] qp_out_blocked;
 
   // monitors and scoreboards
   bytes_t link_tx_buffer[CH];
@@ -263,7 +263,7 @@ module sar_tb;
       if (phase == 0)
         for (int c = 0; c < CH; c++) begin
           drive_qp_in(c);
-          qp_out_ready[c] = ($urandom_range(99) < tx_ready_percent);
+          qp_out_ready[c] = ($urandom_range(99) < tx_ready_percent) && !qp_out_blocked[c];
         end
 
       #(period_ns * 0.5);
@@ -399,8 +399,11 @@ module sar_tb;
     return $sformatf("%0d bytes, head %s", data.size(), hex_string(data, 0, 64));
   endfunction
 
-  function automatic int first_difference(bytes_t a, bytes_t b);
+  // bytes from skip on are not compared, only the length
+  function automatic int first_difference(bytes_t a, bytes_t b, int skip = -1);
     int n = (a.size() < b.size()) ? a.size() : b.size();
+    if (skip >= 0 && skip < n)
+      n = skip;
     for (int i = 0; i < n; i++)
       if (a[i] != b[i])
         return i;
@@ -421,7 +424,7 @@ module sar_tb;
     int at;
     while ((port == "link_tx" ? model.link_tx_expect[c].size() : model.mac_tx_expect[c].size()) > 0) begin
       p = (port == "link_tx") ? model.link_tx_expect[c][0] : model.mac_tx_expect[c][0];
-      at = first_difference(p.data, seen);
+      at = first_difference(p.data, seen, p.skip_from);
       if (at < 0) begin
         drop_front(port, c);
         if (p.stream >= 0) begin
@@ -705,23 +708,6 @@ module sar_tb;
       error($sformatf("register %03x (%s): read %08x, expected %08x", address, what, value, expected));
   endtask
 
-  // reference model: segmenter
-
-
-
-
-
-
-
-  // reference model: reassembler
-
-
-
-
-  // queue pair rows
-
-
-
   task automatic wait_records();
     int guard = 0;
     while (model.qp_in_queue[0].size() + model.qp_in_queue[1].size() + model.qp_in_queue[2].size() + model.qp_in_queue[3].size() > 0) begin
@@ -895,16 +881,6 @@ module sar_tb;
       end
   endtask
 
-  // traffic tasks
-
-
-
-
-
-
-
-
-
   // workload
 
   task automatic test_workload();
@@ -984,7 +960,6 @@ module sar_tb;
   endtask
 
   // resets
-
 
   task automatic reload_after_reset();
     for (int c = 0; c < CH; c++)
@@ -1144,6 +1119,8 @@ module sar_tb;
       review_flush();
     if (part == "all" || part == "apb")
       review_apb();
+    if (part == "all" || part == "ports")
+      review_ports();
   endtask
 
   // r2, r8: div_align at every phase in and out of reset
@@ -1406,10 +1383,12 @@ module sar_tb;
     model.send_roce(c, f, pattern(c, r, message, length), bad);
   endfunction
 
-  // a frame longer or shorter than its ipv4 total length is counted unknown
-  function automatic void send_length_wrong(int c, int r, int length, int change, int message);
+  // a frame longer or shorter than its ipv4 total length is counted unknown,
+  // as is any other frame that the parser refuses
+  function automatic void send_length_wrong(int c, int r, int length, int change, int message,
+                                            bit [7:0] opcode = OP_ONLY);
     packet p = new;
-    roce_header_t f = model.roce_header(c, r, OP_ONLY, model.rows[c][r].roce_expected_psn);
+    roce_header_t f = model.roce_header(c, r, opcode, model.rows[c][r].roce_expected_psn);
     bytes_t tail = pattern(c, r, message + 100, change > 0 ? change : 0);
     p.data = roce_frame(f, pattern(c, r, message, length));
     foreach (tail[i])
@@ -1421,7 +1400,6 @@ module sar_tb;
     model.expected_count[c][K_ROCE_RX]++;
     model.expected_count[c][K_UNKNOWN]++;
   endfunction
-
 
   // r10: the pool fills while link_tx is stalled, and a fragment that
   // cannot reserve is dropped with the no-space reason
@@ -1750,6 +1728,362 @@ module sar_tb;
     model.burst(2);
     drain();
     check_counters();
+  endtask
+
+  // input checks, held reports, channel enable, register rules and a slow queue pair
+
+  task automatic review_ports();
+    review_registers();
+    review_frames();
+    review_packets();
+    review_reports();
+    review_enable();
+    review_slow_qp();
+    check_counters();
+    check_pool_idle();
+  endtask
+
+  task automatic apb_expect_error(bit write, bit [11:0] address);
+    bit [31:0] value;
+    bit slverr;
+    bit done;
+    apb_access(write, address, 32'hFFFF_FFFF, value, slverr, done);
+    if (!done || !slverr || value != 0)
+      error($sformatf("apb %s at %03x: done %0d pslverr %0d prdata %08x, expected an error and 0",
+                      write ? "write" : "read", address, done, slverr, value));
+  endtask
+
+  task automatic apb_expect_masked(bit [11:0] address, bit [31:0] mask, string what);
+    apb_write(address, 32'hFFFF_FFFF);
+    apb_expect(address, mask, what);
+  endtask
+
+  task automatic review_registers();
+    bit [11:0] unmapped[8] = '{12'h028, 12'h0FC, 12'h12C, 12'h13C, 12'h1EC, 12'h200, 12'hFFC, 12'h019};
+    bit [31:0] value;
+    bit slverr;
+    bit done;
+
+    note("registers: unmapped and misaligned addresses, read-only registers, unused bits");
+    foreach (unmapped[i]) begin
+      apb_expect_error(0, unmapped[i]);
+      apb_expect_error(1, unmapped[i]);
+    end
+    apb_expect_error(1, 12'h102);
+    apb_expect(A_SRC_IP, model.cfg.src_ip, "SRC_IP after a misaligned write");
+    apb_expect(counter_address(0, K_IB_RX), 32'h0, "counter after a misaligned write");
+
+    apb_write(A_ID, 32'h0);
+    apb_expect(A_ID, ID_VALUE, "ID after a write");
+    apb_write(A_POOL_FREE, 32'h0);
+    apb_expect(A_POOL_FREE, 32'd128, "POOL_FREE after a write");
+    apb_write(A_STATUS, 32'hFFFF_FFFF);
+    apb_expect(A_STATUS, 32'h0, "STATUS after writing ones");
+    apb_expect_masked(A_SRC_MAC_HI, 32'h0000_FFFF, "SRC_MAC_HI");
+    apb_expect_masked(A_IP_CONFIG, 32'h0000_FFFF, "IP_CONFIG");
+    apb_expect_masked(A_IB_CONFIG, 32'h000F_FFFF, "IB_CONFIG");
+    apb_expect_masked(A_POOL_LIMIT, 32'h0000_00FF, "POOL_LIMIT");
+    apb_expect_masked(counter_address(3, K_UNKNOWN), 32'hFFFF_FFFF, "counter");
+    apb_expect_masked(A_CONTROL, 32'h0000_000F, "CONTROL");
+    apb_write(counter_address(3, K_UNKNOWN), 32'h0);
+    apb_write(A_POOL_LIMIT, 32'd64);
+
+    // a new access right behind the last waits for the acknowledge to fall
+    note("registers: back-to-back accesses");
+    apb_write(A_SRC_IP, 32'h1234_5678);
+    apb_access(0, A_SRC_IP, '0, value, slverr, done, 1);
+    if (!done || slverr || value != 32'h1234_5678)
+      error($sformatf("back-to-back read of SRC_IP: done %0d pslverr %0d value %08x", done, slverr, value));
+    apb_access(1, A_SRC_IP, 32'h8765_4321, value, slverr, done, 1);
+    apb_access(1, A_SRC_MAC_LO, 32'h0BAD_F00D, value, slverr, done, 1);
+    apb_access(0, A_SRC_IP, '0, value, slverr, done, 1);
+    if (!done || slverr || value != 32'h8765_4321)
+      error($sformatf("back-to-back write and read of SRC_IP: done %0d pslverr %0d value %08x", done, slverr, value));
+    apb_expect(A_SRC_MAC_LO, 32'h0BAD_F00D, "SRC_MAC_LO written back to back");
+    configure();
+  endtask
+
+  // an in-order fragment that is refused: reported out of order when its
+  // opcode does not fit the message, silent when it takes the staging past 4 KB
+  function automatic void send_refused(int c, int r, bit [7:0] opcode, int length, int message, bit fits);
+    packet p = new;
+    roce_header_t f = model.roce_header(c, r, opcode, model.rows[c][r].roce_expected_psn);
+    p.data = roce_frame(f, pattern(c, r, message, length));
+    p.label = $sformatf("rocev2 psn %06x opcode %02x, %0d bytes, refused", f.psn, opcode, length);
+    model.mac_rx_queue[c].push_back(p);
+    model.expected_count[c][K_ROCE_RX]++;
+    if (fits) begin
+      model.expected_count[c][K_UNKNOWN]++;
+    end else begin
+      model.expected_count[c][K_DROP_ORDER]++;
+      model.qp_out_expect[c].push_back('{report_drop(r, WHY_ORDER, f.psn, f.psn), 0});
+    end
+  endfunction
+
+  // one header field of a good frame changed, icrc and checksum made good again
+  function automatic void send_header_wrong(int c, int r, int field, int message);
+    packet p = new;
+    roce_header_t f = model.roce_header(c, r, OP_ONLY, model.rows[c][r].roce_expected_psn);
+    bit [15:0] checksum;
+    bit [31:0] icrc;
+    string names[8] = '{"ethertype", "version", "ihl", "more fragments", "fragment offset", "protocol",
+                        "udp port", "total length"};
+    p.data = roce_frame(f, pattern(c, r, message, 64));
+    case (field)
+      0: begin
+        p.data[12] = 8'h86;
+        p.data[13] = 8'hDD;
+      end
+      1: p.data[14] = 8'h65;
+      2: p.data[14] = 8'h46;
+      3: p.data[20] = p.data[20] | 8'h20;
+      4: p.data[21] = 8'h01;
+      5: p.data[23] = 8'd6;
+      6: p.data[37] = p.data[37] - 8'd1;
+      default: begin
+        p.data[16] = 8'd0;
+        p.data[17] = 8'd43;
+      end
+    endcase
+    checksum = ipv4_checksum(p.data, 14);
+    p.data[24] = checksum[15:8];
+    p.data[25] = checksum[7:0];
+    repeat (4)
+      void'(p.data.pop_back());
+    icrc = roce_icrc(p.data);
+    put_le32(p.data, icrc);
+    p.label = $sformatf("rocev2 psn %06x with a wrong %s", f.psn, names[field]);
+    model.mac_rx_queue[c].push_back(p);
+    model.expected_count[c][K_ROCE_RX]++;
+    model.expected_count[c][K_UNKNOWN]++;
+  endfunction
+
+  // ethernet padding after a short frame
+  function automatic void pad_last_frame(int c, int bytes);
+    packet p = model.mac_rx_queue[c][model.mac_rx_queue[c].size() - 1];
+    repeat (bytes)
+      p.data.push_back(8'h5A);
+  endfunction
+
+  task automatic review_frames();
+    note("frames: opcodes, lengths and header fields that the parser refuses");
+    for (int c = 0; c < CH; c++) begin
+      int r = 0;
+      roce_fragment(c, r, 8'h0A, model.rows[c][r].roce_expected_psn, 64, 1700);
+      roce_fragment(c, r, 8'h64, model.rows[c][r].roce_expected_psn, 64, 1701);
+      send_length_wrong(c, r, 9000, 0, 1702);
+      send_length_wrong(c, r, 300, 0, 1703, OP_FIRST);
+      send_length_wrong(c, r, 0, 0, 1704, OP_MIDDLE);
+      send_length_wrong(c, r, 700, -400, 1705);
+      send_length_wrong(c, r, 700, -720, 1706);
+      for (int field = 0; field < 8; field++)
+        send_header_wrong(c, r, field, 1710 + field);
+      model.roce_message(c, r, 100, 1719);
+
+      // mac_rx_error on frames whose last beat holds a single word
+      roce_fragment(c, r, OP_ONLY, model.rows[c][r].roce_expected_psn, 74, 1718, 2);
+      roce_fragment(c, r, OP_ONLY, model.rows[c][r].roce_expected_psn, 330, 1718, 2);
+      model.roce_message(c, r, 74, 1718);
+    end
+    drain();
+
+    note("frames: padded short frames");
+    for (int c = 0; c < CH; c++) begin
+      int r = 0;
+      model.roce_message(c, r, 0, 1720);
+      pad_last_frame(c, 2);
+      roce_fragment(c, r, OP_FIRST, model.rows[c][r].roce_expected_psn, 256, 1721);
+      roce_fragment(c, r, OP_LAST, model.rows[c][r].roce_expected_psn, 0, 1721);
+      pad_last_frame(c, 2);
+      send_length_wrong(c, r, 0, 3, 1722);
+      send_length_wrong(c, r, 0, 1, 1723);
+      model.roce_message(c, r, 1, 1724);
+    end
+    drain();
+
+    note("frames: opcodes that do not fit the message, staging past 4096 bytes");
+    for (int c = 0; c < CH; c++) begin
+      int r = 1;
+      send_refused(c, r, OP_MIDDLE, 256, 1730, 0);
+      send_refused(c, r, OP_LAST, 100, 1731, 0);
+      roce_fragment(c, r, OP_FIRST, model.rows[c][r].roce_expected_psn, 3840, 1732);
+      send_length_wrong(c, 0, 700, -400, 1739);
+      send_refused(c, r, OP_FIRST, 512, 1733, 0);
+      send_refused(c, r, OP_ONLY, 16, 1734, 0);
+      send_refused(c, r, OP_MIDDLE, 512, 1735, 1);
+      send_refused(c, r, OP_LAST, 300, 1736, 1);
+      roce_fragment(c, r, OP_LAST, model.rows[c][r].roce_expected_psn, 256, 1737);
+      model.roce_message(c, r, 64, 1738);
+    end
+    drain();
+  endtask
+
+  // pieces follow PktLen whatever the bus carries, and the last one is stomped
+  task automatic review_packets();
+    int changes[5] = '{8, 1, -2, -100, -1000};
+    note("packets: length on the bus other than PktLen");
+    for (int c = 0; c < CH; c++) begin
+      int r = 2;
+      foreach (changes[i]) begin
+        ib_header_t h = model.ib_header(c, r, OP_ONLY, model.rows[c][r].ib_expected_psn);
+        model.send_ib(c, h, pattern(c, r, 1750 + i, 1500), 4, -1, changes[i]);
+      end
+      model.ib_message(c, r, 300, 1759);
+    end
+    drain();
+
+    // packets of two words, so that each lookup meets the update of the one before
+    note("packets: shortest packets of one queue pair back to back");
+    for (int c = 0; c < CH; c++)
+      for (int i = 0; i < 8; i++)
+        model.ib_message(c, 3, i % 3, 1760 + i);
+    drain();
+  endtask
+
+  // reports wait or are lost while qp_out is held, the data path never waits
+  task automatic review_reports();
+    bit [95:0] wanted[CH][$];
+    int first_seen[CH];
+    int kept[CH] = '{12, 8, 12, 1};
+    int guard = 0;
+
+    note("reports: qp_out held with drops, psn errors, record errors and a flush waiting");
+    qp_out_blocked = '1;
+    for (int c = 0; c < CH; c++)
+      first_seen[c] = qp_out_seen[c].size();
+
+    for (int i = 0; i < 20; i++) begin
+      roce_header_t f = model.roce_header(0, 0, OP_ONLY, model.rows[0][0].roce_expected_psn + 24'(i + 1));
+      model.send_roce(0, f, pattern(0, 0, 1800 + i, 0), 0, -1, i >= kept[0]);
+    end
+    for (int i = 0; i < 20; i++) begin
+      ib_header_t h = model.ib_header(1, 0, OP_ONLY, model.rows[1][0].ib_expected_psn + 24'(i + 1));
+      model.send_ib(1, h, pattern(1, 0, 1820 + i, 16));
+      if (i >= kept[1])
+        model.qp_out_expect[1][model.qp_out_expect[1].size() - 1].optional = 1;
+    end
+    for (int i = 0; i < 12; i++) begin
+      bit [95:0] record;
+      if (i % 2 == 0) begin
+        record = record_flush(i);
+        record[95:92] = (i == 0) ? 4'd0 : 4'(7 + i / 2);
+      end else begin
+        record = record_keys(ROWS + 2 * i, 1, 0, 24'h00_0001, 24'h80_0001);
+      end
+      model.qp_in_queue[2].push_back(record);
+      model.qp_out_expect[2].push_back('{report_record_error(int'(record[91:87]), record[95:92]), 0});
+    end
+    model.qp_in_queue[3].push_back(record_flush(1));
+    model.qp_out_expect[3].push_back('{report_flush_done(1), 0});
+    model.rows[3][1].valid = 0;
+    for (int c = 0; c < CH; c++) begin
+      foreach (model.qp_out_expect[c][i])
+        wanted[c].push_back(model.qp_out_expect[c][i].value);
+      model.ib_message(c, 0, 1500, 1840 + c);
+      model.roce_message(c, 0, 1500, 1850 + c);
+    end
+
+    while (!data_path_done() && guard < 20000) begin
+      guard++;
+      step();
+    end
+    if (guard >= 20000)
+      error("reports: the data path waited for qp_out");
+    step(100);
+    qp_out_blocked = '0;
+    drain();
+
+    for (int c = 0; c < CH; c++) begin
+      int at = 0;
+      int count = qp_out_seen[c].size() - first_seen[c];
+      for (int j = first_seen[c]; j < qp_out_seen[c].size(); j++) begin
+        while (at < wanted[c].size() && wanted[c][at] != qp_out_seen[c][j])
+          at++;
+        if (at == wanted[c].size())
+          error($sformatf("reports channel %0d: %s out of order", c, record_text(qp_out_seen[c][j])));
+      end
+      if (count < kept[c])
+        error($sformatf("reports channel %0d: %0d records, at least %0d expected", c, count, kept[c]));
+      else if (count == wanted[c].size() && c < 2)
+        error($sformatf("reports channel %0d: all %0d reports kept, more than the queues hold", c, count));
+    end
+    model.random_row(3, 1);
+    model.load_row(3, 1);
+    wait_records();
+  endtask
+
+  function automatic bit data_path_done();
+    for (int c = 0; c < CH; c++) begin
+      if (model.link_rx_queue[c].size() || model.mac_rx_queue[c].size() || link_rx_current[c] != null ||
+          mac_rx_current[c] != null)
+        return 0;
+      foreach (model.link_tx_expect[c][i])
+        if (!model.link_tx_expect[c][i].optional)
+          return 0;
+      foreach (model.mac_tx_expect[c][i])
+        if (!model.mac_tx_expect[c][i].optional)
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  // a disabled channel finishes its packets in progress, then holds its
+  // readys low and starts no new output packet
+  task automatic review_enable();
+    int unsigned link_count;
+    int unsigned mac_count;
+    note("enable: channel 1 disabled in mid-traffic");
+    for (int c = 0; c < CH; c++)
+      for (int i = 0; i < 6; i++) begin
+        model.ib_message(c, 0, 4096, 1860 + i);
+        model.roce_message(c, 0, 4096, 1870 + i);
+      end
+    step(300);
+    apb_write(A_CONTROL, 32'hD);
+    step(800);
+    link_count = link_tx_packets[1];
+    mac_count = mac_tx_frames[1];
+    for (int i = 0; i < 1000; i++) begin
+      step();
+      if (link_rx_ready[1] || mac_rx_ready[1]) begin
+        error($sformatf("enable: channel 1 ready while disabled (link_rx %0d mac_rx %0d)", link_rx_ready[1], mac_rx_ready[1]));
+        break;
+      end
+    end
+    if (link_tx_packets[1] != link_count || mac_tx_frames[1] != mac_count)
+      error("enable: channel 1 started an output packet while disabled");
+    if (model.link_rx_queue[1].size() == 0 || model.mac_rx_queue[1].size() == 0)
+      error("enable: channel 1 had no traffic left to hold");
+    apb_write(A_CONTROL, 32'hF);
+    drain();
+  endtask
+
+  // r3: the guarantee holder stays open while another queue pair streams 4 KB messages
+  task automatic review_slow_qp();
+    bytes_t whole[CH];
+    bit [23:0] base[CH];
+    note("slow queue pair: row 0 holds the guarantee open while row 1 sends 4 KB messages");
+    for (int c = 0; c < CH; c++) begin
+      model.rows[c][1].mtu_4k = 0;
+      model.load_row(c, 1);
+    end
+    wait_records();
+    for (int c = 0; c < CH; c++) begin
+      whole[c] = pattern(c, 0, 1900, 4096);
+      base[c] = model.rows[c][0].roce_expected_psn;
+      model.roce_send_piece(c, 0, whole[c], 0, 4, base[c], 0);
+    end
+    drain(20000, 20);
+    mac_rx_paced = 1;
+    for (int c = 0; c < CH; c++)
+      for (int i = 0; i < 5; i++)
+        model.roce_message(c, 1, 4096, 1901 + i);
+    drain();
+    mac_rx_paced = 0;
+    for (int c = 0; c < CH; c++)
+      for (int k = 1; k < 4; k++)
+        model.roce_send_piece(c, 0, whole[c], k, 4, base[c] + 24'(k), 0);
+    drain();
   endtask
 
   // model vectors

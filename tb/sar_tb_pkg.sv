@@ -259,11 +259,9 @@ package sar_tb_pkg;
 
   function automatic bytes_t roce_frame(roce_header_t h, bytes_t payload);
     bytes_t data;
-    bytes_t masked;
     int pad = pad_count(payload.size());
     int udp_length = 8 + 12 + payload.size() + pad + 4;
     bit [15:0] checksum;
-    bit [31:0] icrc;
 
     put16(data, h.dst_mac[47:32]);
     put32(data, h.dst_mac[31:0]);
@@ -296,7 +294,13 @@ package sar_tb_pkg;
     repeat (pad)
       data.push_back(8'h00);
 
-    // icrc: ones in place of the lrh, tos, ttl and both checksums masked
+    put_le32(data, roce_icrc(data));
+    return data;
+  endfunction
+
+  // icrc: ones in place of the lrh, tos, ttl and both checksums masked
+  function automatic bit [31:0] roce_icrc(const ref bytes_t data);
+    bytes_t masked;
     for (int i = 0; i < 8; i++)
       masked.push_back(8'hFF);
     for (int i = 14; i < data.size(); i++)
@@ -308,9 +312,7 @@ package sar_tb_pkg;
     masked[8 + 26] = 8'hFF;
     masked[8 + 27] = 8'hFF;
     masked[8 + 28 + 4] = 8'hFF;
-    icrc = crc32(masked);
-    put_le32(data, icrc);
-    return data;
+    return crc32(masked);
   endfunction
 
   // payload pattern, distinct per channel, queue pair, message and offset
@@ -472,6 +474,7 @@ package sar_tb_pkg;
     bytes_t data;
     bit error;
     bit optional;
+    int skip_from = -1;
     int row = -1;
     int stream = -1;
     longint offered;
@@ -558,7 +561,6 @@ package sar_tb_pkg;
       end
     endfunction
 
-
     function bytes_t slice(bytes_t data, int first, int count);
       bytes_t part;
       for (int i = first; i < first + count && i < data.size(); i++)
@@ -606,15 +608,17 @@ package sar_tb_pkg;
     endfunction
 
     // an ib packet on link_rx and what the segmenter must do with it;
-    // corrupt: 0 none, 1 bad icrc, 2 bad vcrc, 3 link_rx_error at eop
+    // corrupt: 0 none, 1 bad icrc, 2 bad vcrc, 3 link_rx_error at eop,
+    // 4 length on the bus changed by the given bytes (added, or cut when negative)
     function void send_ib(int c, ib_header_t h, bytes_t payload, input int corrupt = 0,
-                                    input int stream = -1);
+                                    input int stream = -1, input int change = 0);
       packet p = new;
       int r = find_ib_row(c, h.dest_qp);
       int mtu;
       int pieces;
       bit message_end = (h.opcode == OP_LAST || h.opcode == OP_ONLY);
       int last_byte;
+      int kept = payload.size();
 
       p.data = ib_packet(h, payload);
       last_byte = p.data.size() - 1;
@@ -623,6 +627,14 @@ package sar_tb_pkg;
       if (corrupt == 2)
         p.data[last_byte] ^= 8'h80;
       p.error = (corrupt == 3);
+      if (corrupt == 4) begin
+        for (int i = 0; i < change; i++)
+          p.data.push_back(8'(8'hA5 + i));
+        repeat (-change)
+          void'(p.data.pop_back());
+        if (-change > pad_count(payload.size()) + 6)
+          kept = payload.size() + pad_count(payload.size()) + 6 + change;
+      end
       p.label = $sformatf("ib psn %06x", h.psn);
       link_rx_queue[c].push_back(p);
 
@@ -675,6 +687,11 @@ package sar_tb_pkg;
         if (last && corrupt != 0)
           for (int i = 1; i <= 4; i++)
             q.data[q.data.size() - i] = ~q.data[q.data.size() - i];
+
+        // payload missing on the bus leaves the rest of the piece and its icrc unspecified
+        if (kept < k * mtu + part.size())
+          q.skip_from = 54 + ((kept > k * mtu) ? kept - k * mtu : 0);
+
         q.label = $sformatf("rocev2 row %0d psn %06x piece %0d of %0d", r, f.psn, k + 1, pieces);
         q.row = r;
         if (stream >= 0) begin

@@ -42,10 +42,13 @@ place-sar_channel: floorplan-sar_channel
 	  "$(CHANNEL) do-place && cp $(CHANNEL_RESULTS)/3_place.odb $(BUILD)/sar_channel/placed.odb" \
 	  -- flow/sar_channel/place.mk flow/common/scan_stitch.tcl
 
-timing-sar_channel: place-sar_channel
-	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
-	  REPORT_ODB=3_place.odb REPORT_OUT=$(abspath $(BUILD))/sar_channel/timing-placed.txt \
-	  IMAGE=$(abspath $(BUILD))/sar_channel/placed.png
+# timing of any saved stage: make timing-sar_channel REPORT_STAGE=4_cts
+REPORT_STAGE ?= 3_place
+
+timing-sar_channel:
+	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) \
+	  REPORT_ODB=$(REPORT_STAGE).odb REPORT_SDC=$(CURDIR)/sdc/sar_channel.func.sdc \
+	  REPORT_OUT=$(abspath $(BUILD))/sar_channel/timing-$(REPORT_STAGE).txt IMAGE=$(abspath $(BUILD))/sar_channel/$(REPORT_STAGE).png
 
 # clock trees, routing and GDS on eight threads
 CHANNEL_BIG := $(ORFS) DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_BIG)
@@ -58,7 +61,7 @@ cts-sar_channel: place-sar_channel
 grt-sar_channel: cts-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/grt.sha $(CHANNEL_STAMPS)/cts.sha $(CHANNEL_RESULTS)/5_1_grt.odb \
 	  "$(CHANNEL_BIG) do-5_1_grt" \
-	  -- $(wildcard flow/sar_channel/route.mk)
+	  -- flow/sar_channel/route.mk flow/sar_channel/fastroute.tcl
 
 route-sar_channel: grt-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/route.sha $(CHANNEL_STAMPS)/grt.sha $(CHANNEL_RESULTS)/5_route.odb \
@@ -145,10 +148,10 @@ check-floorplan-ananas_sar: place-ananas_sar
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=3_place.odb CHECK_SETTINGS=$(CURDIR)/flow/ananas_sar/targets.tcl
 
-timing-ananas_sar: place-ananas_sar
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
-	  REPORT_ODB=3_place.odb REPORT_OUT=$(abspath $(BUILD))/ananas_sar/timing-placed.txt \
-	  IMAGE=$(abspath $(BUILD))/ananas_sar/placed.png
+timing-ananas_sar:
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) \
+	  REPORT_ODB=$(REPORT_STAGE).odb REPORT_SDC=$(CURDIR)/sdc/ananas_sar.func.sdc \
+	  REPORT_OUT=$(abspath $(BUILD))/ananas_sar/timing-$(REPORT_STAGE).txt IMAGE=$(abspath $(BUILD))/ananas_sar/$(REPORT_STAGE).png
 
 early: early-sar_channel early-ananas_sar
 

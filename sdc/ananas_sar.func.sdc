@@ -73,23 +73,53 @@ set_false_path -setup -to [get_ports scan_out*]
 # input that scan_en at 0 deselects
 set_false_path -setup -from [get_ports scan_in*]
 
-# MAC client, north edge, clk_div2
-set div2 [at_mean_arrival clk_div2]
-set mac_in [get_ports -filter "direction == input" mac_*]
-set mac_out [get_ports -filter "direction == output" mac_*]
-set_input_delay {*}$div2 -max 940 $mac_in
-set_input_delay {*}$div2 -min 0 $mac_in
-set_output_delay {*}$div2 -max 940 $mac_out
-set_output_delay {*}$div2 -min 0 $mac_out
+# MAC client and QP records, north edge, by channel
+# every register behind these ports lies in a partition, which at_mean_arrival leaves out, so
+# once the tree is built each channel's budget counts from its own partition's clock pin
+proc channel_ports {direction pattern channel} {
+  set lanes {}
+  foreach port [get_ports -filter "direction == $direction" $pattern] {
+    regexp {^(\w+)\[(\d+)\]$} [get_full_name $port] -> base index
+    dict lappend lanes $base [list $index $port]
+  }
+  set found {}
+  dict for {base bits} $lanes {
+    set width [expr {[llength $bits] / 4}]
+    foreach bit $bits {
+      if {[lindex $bit 0] / $width == $channel} {
+        lappend found [lindex $bit 1]
+      }
+    }
+  }
+  return $found
+}
 
-# QP records, north edge, clk_div4
-set div4 [at_mean_arrival clk_div4]
-set qp_in [get_ports -filter "direction == input" qp_*]
-set qp_out [get_ports -filter "direction == output" qp_*]
-set_input_delay {*}$div4 -max 2000 $qp_in
-set_input_delay {*}$div4 -min 0 $qp_in
-set_output_delay {*}$div4 -max 2000 $qp_out
-set_output_delay {*}$div4 -min 0 $qp_out
+proc partition_clock {clock channel} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return [list -clock $clock -reference_pin [get_pins u_channel_$channel/$clock]]
+  }
+  return [list -clock $clock]
+}
+
+for {set channel 0} {$channel < 4} {incr channel} {
+  # MAC client, clk_div2
+  set div2 [partition_clock clk_div2 $channel]
+  set mac_in [channel_ports input mac_* $channel]
+  set mac_out [channel_ports output mac_* $channel]
+  set_input_delay {*}$div2 -max 940 $mac_in
+  set_input_delay {*}$div2 -min 0 $mac_in
+  set_output_delay {*}$div2 -max 940 $mac_out
+  set_output_delay {*}$div2 -min 0 $mac_out
+
+  # QP records, clk_div4
+  set div4 [partition_clock clk_div4 $channel]
+  set qp_in [channel_ports input qp_* $channel]
+  set qp_out [channel_ports output qp_* $channel]
+  set_input_delay {*}$div4 -max 2000 $qp_in
+  set_input_delay {*}$div4 -min 0 $qp_in
+  set_output_delay {*}$div4 -max 2000 $qp_out
+  set_output_delay {*}$div4 -min 0 $qp_out
+}
 
 # APB, west edge, pclk
 set apb [at_mean_arrival pclk]

@@ -1,5 +1,50 @@
-# each SRAM clock pin onto the nearest leaf buffer of the register tree
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# divided trunks: a copy of the clk_core trunk to the partitions, root buffer included, buffer for
+# buffer on each divided clock's gate, so that both reach the partition pins through matched trunks
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sar_channel"} {
+    lappend partitions $inst
+  }
+}
+set port_net [[$block findBTerm clk_core] getNet]
+set offset 0
+foreach clock {clk_div2 clk_div4} source [lmap name $::divided_nets {$block findNet $name}] {
+  incr offset
+  set copies {}
+  foreach partition $partitions {
+    set chain {}
+    set net [[$partition findITerm clk_core] getNet]
+    while {$net ne $port_net} {
+      set buffer [[driver_of $net] getInst]
+      set chain [linsert $chain 0 $buffer]
+      set net [[$buffer findITerm A] getNet]
+    }
+    set upstream $source
+    foreach buffer $chain {
+      set name [$buffer getName]
+      if {![dict exists $copies $name]} {
+        set copy [odb::dbInst_create $block [$buffer getMaster] ${clock}_trunk_[dict size $copies]]
+        lassign [$buffer getLocation] x y
+        $copy setLocation [expr {$x + round(1.5 * $offset * $micron)}] $y
+        $copy setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${clock}_trunk_[dict size $copies]]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $upstream
+        [$copy findITerm Y] connect $net
+        dict set copies $name $net
+      }
+      set upstream [dict get $copies $name]
+    }
+    [$partition findITerm $clock] disconnect
+    [$partition findITerm $clock] connect $upstream
+  }
+  utl::info FLW 924 "$clock trunk: [dict size $copies] buffers copied from the clk_core trunk"
+}
+
+# each SRAM clock pin onto the nearest leaf buffer of the register tree
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_*clk_core_root* [$inst getName]]} {

@@ -158,6 +158,8 @@ foreach inst [$block getInsts] {
 }
 
 
-# the tree builder's own arguments, with the nets above
+# the tree builder's own arguments and nets
+# it skips a net whose only sinks are macros, so the divided trunks are copied from the core's after it
+set ::divided_nets [lrange $::clock_tree_nets 1 2]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  -clk_nets $::clock_tree_nets]
+  -clk_nets [concat [lindex $::clock_tree_nets 0] [lrange $::clock_tree_nets 3 end]]]

@@ -6,6 +6,9 @@ source $::env(CLOCKED_SDC)
 # and the sign-off modes hold it by case analysis
 unset_case_analysis [get_ports scan_en]
 
+# placement left the enable unbuffered while it was a constant, so its tree is built here
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,11 +1,23 @@
-# slow-corner setup and hold by clock, the worst paths, and a picture of the placement
+# slow-corner setup and hold by clock, the worst paths, clock arrivals and a picture of the layout
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
-read_sdc $::env(SDC_FILE)
+set odb $::env(REPORT_ODB)
+read_db $::env(RESULTS_DIR)/$odb
+
+# placement estimates before the tree and after it, global routes, or extraction once routed
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+if {[regexp {^(5_[2-9]|5_route|6_)} $odb]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[string match 5_1* $odb]} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built [regexp {^[456]_} $odb]
+read_sdc $::env(REPORT_SDC)
 
 set out [open $::env(REPORT_OUT) w]
 
@@ -47,6 +59,25 @@ foreach path [lrange $paths 0 9] {
   puts $out [format "%8.1f  %-10s %-10s  %s -> %s" [get_property $path slack] \
     [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# register clock arrivals by clock and corner once the tree is built, as the SDC's port budgets measure them
+if {$::clock_tree_built} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend arrivals [list $corner $clock] [expr {$time * 1e12}]
+      }
+    }
+  }
+  puts $out ""
+  puts $out [format "%-6s %-10s %8s %8s %8s %8s" corner clock sinks min_ps mean_ps max_ps]
+  foreach key [lsort [dict keys $arrivals]] {
+    set times [lsort -real [dict get $arrivals $key]]
+    puts $out [format "%-6s %-10s %8d %8.1f %8.1f %8.1f" {*}$key [llength $times] \
+      [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+  }
 }
 close $out
 

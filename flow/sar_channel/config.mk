@@ -9,3 +9,4 @@ include $(FLOW_DIR)/sar_channel/synth.mk
 include $(FLOW_DIR)/sar_channel/floorplan.mk
 include $(FLOW_DIR)/sar_channel/place.mk
 include $(FLOW_DIR)/sar_channel/cts.mk
+include $(FLOW_DIR)/sar_channel/route.mk

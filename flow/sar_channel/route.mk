@@ -1,0 +1,2 @@
+# routing
+export FASTROUTE_TCL = $(FLOW_DIR)/sar_channel/fastroute.tcl

@@ -1,10 +1,16 @@
 include = "signoff/sar_channel.limits.toml"
 design = "designs/sar_channel.json"
+# the top divides clk_div2 and clk_div4 from clk_core, and their rising edges coincide with core edges
+related_clocks = [["clk_core", "clk_div2", "clk_div4"]]
+
+# make signoff BUILD=... points the run at another build folder
+[vars]
+build = "build"
 
 [files]
-synth = "build/sar_channel/results/asap7/sar_channel/base/1_2_yosys.v"
-odb = "build/sar_channel/results/asap7/sar_channel/base/6_final.odb"
-gds = "build/sar_channel/results/asap7/sar_channel/base/6_final.gds"
+synth = "$build/sar_channel/results/asap7/sar_channel/base/1_2_yosys.v"
+odb = "$build/sar_channel/results/asap7/sar_channel/base/6_final.odb"
+gds = "$build/sar_channel/results/asap7/sar_channel/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -60,3 +66,24 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching places where a chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["link_tx_empty[0]"]
+reason = "an InfiniBand packet with its VCRC is always 2 bytes past a multiple of 4 long, so the count of unused bytes in its last word is even"
+
+[[allow]]
+what = "unread_input"
+names = ["qp_in_record[0]", "qp_in_record[1]", "qp_in_record[2]", "qp_in_record[3]", "qp_in_record[4]", "qp_in_record[5]", "qp_in_record[6]"]
+reason = "no qp_in record has a field below bit 7, and unused record bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the clock muxes that scan_mode selects are in the top, and the partition keeps the port so that both levels have the same scan ports"

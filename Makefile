@@ -16,6 +16,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 	abstract-sar_channel-placed abstract-sar_channel-cts abstract-sar_channel-final \
 	cts-sar_channel grt-sar_channel route-sar_channel gds-sar_channel \
 	synth-ananas_sar floorplan-ananas_sar place-ananas_sar cts-ananas_sar grt-ananas_sar route-ananas_sar gds-ananas_sar \
+	signoff signoff-sar_channel signoff-ananas_sar checks scan-shift four-state slvt-share flat-timing clock-figures check-floorplan-final \
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
 	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth picture-sar_channel picture-ananas_sar
 
@@ -131,6 +132,35 @@ route-ananas_sar: grt-ananas_sar
 gds-ananas_sar: route-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/6_final.gds \
 	  "$(TOP) do-finish do-gds"
+
+# sign-off: both levels from a clean checkout to GDS, the command at each, and the project's own checks
+SIGNOFF_OUT = $(BUILD)/signoff
+
+signoff: signoff-sar_channel signoff-ananas_sar checks
+
+signoff-sar_channel: gds-sar_channel
+	signoff run signoff/sar_channel.toml -D build=$(BUILD) -j $(THREADS_BIG) --out $(SIGNOFF_OUT)/sar_channel
+
+signoff-ananas_sar: gds-ananas_sar abstract-sar_channel-final
+	signoff run signoff/ananas_sar.toml -D build=$(BUILD) -j $(THREADS_BIG) --out $(SIGNOFF_OUT)/ananas_sar
+
+checks: scan-shift four-state slvt-share flat-timing clock-figures check-floorplan-final
+
+scan-shift: gds-sar_channel gds-ananas_sar
+	tests/scan_shift/run.sh -w $(BUILD)/scan_shift/sar_channel sar_channel $(CHANNEL_RESULTS)/6_final.odb
+	tests/scan_shift/run.sh -w $(BUILD)/scan_shift/ananas_sar ananas_sar $(TOP_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.odb
+
+four-state:
+	tests/four_state/run.sh -w $(BUILD)/four_state/rtl rtl
+
+slvt-share: gds-sar_channel gds-ananas_sar
+	python3 scripts/slvt_share.py $(CHANNEL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+check-floorplan-final: gds-sar_channel gds-ananas_sar
+	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=6_final.odb CHECK_SETTINGS=$(CURDIR)/flow/sar_channel/targets.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=6_final.odb CHECK_SETTINGS=$(CURDIR)/flow/ananas_sar/targets.tcl
 
 # checks held to every landing
 ci-flow: place-sar_channel

@@ -44,7 +44,8 @@ foreach clock {clk_div2 clk_div4} source [lmap name $::divided_nets {$block find
   utl::info FLW 924 "$clock trunk: [dict size $copies] buffers copied from the clk_core trunk"
 }
 
-# each SRAM clock pin onto the nearest leaf buffer of the register tree
+# each SRAM clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest
+# leaf buffer of the register tree, so that it switches with that leaf's flip-flops
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_*clk_core_root* [$inst getName]]} {
@@ -66,8 +67,86 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  [$sram findITerm clk] connect [[$best findITerm Y] getNet]
-  utl::info FLW 923 "[$sram getName] clock on [$best getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um away"
+  set buffer [odb::dbInst_create $block [$best getMaster] "[$sram getName]_clock"]
+  set net [odb::dbNet_create $block "[$sram getName]_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  $buffer setLocation [expr {[$pin xMin] + round(([$sram getOrient] eq "MY" ? -3 : 2) * $micron)}] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 923 "[$sram getName] clock beside its pin, fed with [$best getName], [expr {$best_distance / $micron}] um away"
 }
+
+# the partitions' flops sit their own tree's insertion behind their clock pins, which the tree builder
+# does not balance, so the register tree gets a delay chain at its root until the top's registers
+# reach the partitions' flops at the slow corner
+set ::clock_tree_built 1
+source $::env(CLOCKED_SDC)
+estimate_parasitics -placement
+
+set library [open $::env(CHANNEL_ABSTRACT)/sar_channel_slow.lib]
+set text [read $library]
+close $library
+regexp {pin\("clk_core"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> insertion
+
+proc top_arrival {} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    lappend times [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# the register tree's root buffer, found from any top flip-flop on clk_core
+set regs_root ""
+foreach inst [$block getInsts] {
+  if {$regs_root ne "" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set last ""
+  while {[set driver [driver_of $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {[[$driver getInst] getName] eq "clock_root"} {
+      set regs_root $last
+      break
+    }
+    set last [$driver getInst]
+    set net [[$last findITerm A] getNet]
+  }
+}
+if {$regs_root eq ""} {
+  utl::error FLW 927 "no register tree below clock_root"
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain 0
+for {set round 0} {$round < 12} {incr round} {
+  set target 0.0
+  foreach partition $partitions {
+    set target [expr {$target + [get_property [get_pins [$partition getName]/clk_core] arrival_max_rise] + $insertion}]
+  }
+  set target [expr {$target / [llength $partitions]}]
+  set gap [expr {$target - [top_arrival]}]
+  utl::info FLW 925 "register tree [format %.1f [top_arrival]] ps against the partitions' flops at [format %.1f $target] ps"
+  if {$gap < 10} {
+    break
+  }
+  lassign [$regs_root getLocation] x y
+  for {set step 0} {$step < max(1, int($gap / 30))} {incr step} {
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_$chain]
+    set net [odb::dbNet_create $block clock_delay_$chain]
+    $net setSigType CLOCK
+    set upstream [[$regs_root findITerm A] getNet]
+    [$regs_root findITerm A] disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    [$regs_root findITerm A] connect $net
+    $buffer setLocation [expr {$x - round(($chain % 10) * 0.9 * $micron)}] [expr {$y + round(($chain / 10 + 1) * 0.27 * $micron)}]
+    $buffer setPlacementStatus PLACED
+    incr chain
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 926 "register tree delayed by $chain buffers"
 
 source $::env(FLOW_DIR)/common/post_cts.tcl

@@ -27,6 +27,35 @@ proc output_of {inst} {
   return "NULL"
 }
 
+# buffers that placement's repair put on a clock net come out, so that the tree builder starts from
+# the bare net; left in, three of them put clk_core 276 ps late at the root buffer
+proc flatten_buffers {net} {
+  set found 1
+  set removed 0
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      incr removed
+      set found 1
+      break
+    }
+  }
+  return $removed
+}
+
 # cells from a divided clock's net back to the divider flip-flops and clk_core, through the mux gates
 proc clock_cone {net port_net} {
   set cone {}
@@ -81,6 +110,9 @@ proc strip_buffers {net} {
 
 # the divided clocks' nets at the partitions, and pclk's net two gates past its pin
 # the pclk mux stays by its registers, and only the divider's cone moves to the clk_core pin
+set removed [flatten_buffers $port_net]
+incr removed [flatten_buffers [[$block findBTerm pclk] getNet]]
+
 set ::clock_tree_nets [list clk_core_root]
 foreach clock_pin {clk_div2 clk_div4} {
   foreach inst [$block getInsts] {
@@ -97,6 +129,11 @@ foreach iterm [[[output_of $pclk_leg] getNet] getITerms] {
   }
 }
 lappend ::clock_tree_nets [$pclk_net getName]
+
+foreach name [lrange $::clock_tree_nets 1 end] {
+  incr removed [flatten_buffers [$block findNet $name]]
+}
+utl::info FLW 928 "$removed placement buffers taken off the clock nets"
 
 set divider {}
 foreach name [lrange $::clock_tree_nets 1 2] {
@@ -116,7 +153,7 @@ foreach inst $divider {
   }
   $inst setLocation [expr {$pin_x + round((3 + 1.2 * ($column % 6)) * $micron)}] \
     [expr {$pin_y + round((1.08 * ($column / 6) - 2) * $micron)}]
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
   incr column
 }
 
@@ -128,7 +165,8 @@ set root_net [odb::dbNet_create $block clk_core_root]
 $root_net setSigType CLOCK
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_root]
 $root setLocation [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y + round(2.16 * $micron)}]
-$root setPlacementStatus PLACED
+# firm, or the tree builder takes the root to the middle of its sinks and rebuffers the wire behind it
+$root setPlacementStatus FIRM
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   $iterm disconnect
@@ -142,7 +180,7 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm Y] connect $root_net
 set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] clock_tap]
 $tap setLocation [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y - round(3.24 * $micron)}]
-$tap setPlacementStatus PLACED
+$tap setPlacementStatus FIRM
 [$tap findITerm A] connect $port_net
 [$tap findITerm Y] connect $tap_net
 
@@ -162,4 +200,4 @@ foreach inst [$block getInsts] {
 # it skips a net whose only sinks are macros, so the divided trunks are copied from the core's after it
 set ::divided_nets [lrange $::clock_tree_nets 1 2]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  -clk_nets [concat [lindex $::clock_tree_nets 0] [lrange $::clock_tree_nets 3 end]]]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [concat [lindex $::clock_tree_nets 0] [lrange $::clock_tree_nets 3 end]]]

@@ -1,6 +1,8 @@
 # clock trees
 # divider at the pin, the SRAMs on the register tree, trees only on the nets that clock_prepare.tcl names
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# the trunk crosses up to 700 um from the west pin, so it is rebuffered every 60 um
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(FLOW_DIR)/ananas_sar/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # hold repaired to 8 ps over the SDC's own 8 ps, for the wiring still to come

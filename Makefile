@@ -156,6 +156,25 @@ four-state:
 slvt-share: gds-sar_channel gds-ananas_sar
 	python3 scripts/slvt_share.py $(CHANNEL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 
+# flat timing across the hierarchy in sta, one session a mode and corner, from each level's final
+# netlist and SPEF; the partition's SPEF is read once for each instance
+FLAT = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_PARTITION_NETLIST=$(CHANNEL_RESULTS)/6_final.v \
+	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_PARTITION_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	FLAT_THREADS=$(THREADS_CI)
+
+flat-timing: gds-sar_channel gds-ananas_sar
+	mkdir -p $(BUILD)/flat
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(FLAT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/timing-$$mode-$$corner.txt \
+	    FLAT_REPORT=$(BUILD)/flat/timing-$$mode-$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    || status=1; done; done; exit $$status
+
+clock-figures: gds-sar_channel gds-ananas_sar
+	mkdir -p $(BUILD)/flat
+	status=0; for corner in slow fast; do \
+	  $(FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/clocks-$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/clock_figures.tcl || status=1; done; exit $$status
+
 check-floorplan-final: gds-sar_channel gds-ananas_sar
 	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	  CHECK_ODB=6_final.odb CHECK_SETTINGS=$(CURDIR)/flow/sar_channel/targets.tcl

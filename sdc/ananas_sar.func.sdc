@@ -95,10 +95,16 @@ proc channel_ports {direction pattern channel} {
 }
 
 proc partition_clock {clock channel} {
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    return [list -clock $clock -reference_pin [get_pins u_channel_$channel/$clock]]
+  if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    return [list -clock $clock]
   }
-  return [list -clock $clock]
+  set pin [get_pins u_channel_$channel/$clock]
+  # read flat with the partition's netlist, that pin is hierarchical, which OpenSTA can't take as a
+  # reference, so the first load inside the partition stands for it
+  if {[get_property [get_cells u_channel_$channel] is_hierarchical]} {
+    set pin [lindex [get_pins -leaf -filter "direction == input" -of_objects [get_nets u_channel_$channel/$clock]] 0]
+  }
+  return [list -clock $clock -reference_pin $pin]
 }
 
 for {set channel 0} {$channel < 4} {incr channel} {

@@ -98,26 +98,42 @@ proc top_arrival {} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# the register tree's root buffer, found from any top flip-flop on clk_core
+# buffers from a clock pin up to clock_root, root side first
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {[set driver [driver_of $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    if {[$buffer getName] eq "clock_root"} {
+      return $path
+    }
+    set path [linsert $path 0 $buffer]
+    set net [[$buffer findITerm A] getNet]
+  }
+  return {}
+}
+
+# the register tree's root: the first buffer on a top flip-flop's path that no partition shares
+set shared {}
+foreach partition $partitions {
+  set shared [concat $shared [clock_path [$partition findITerm clk_core]]]
+}
 set regs_root ""
 foreach inst [$block getInsts] {
   if {$regs_root ne "" || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  set last ""
-  while {[set driver [driver_of $net]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    if {[[$driver getInst] getName] eq "clock_root"} {
-      set regs_root $last
+  foreach buffer [clock_path [$inst findITerm CLK]] {
+    if {$buffer ni $shared} {
+      set regs_root $buffer
       break
     }
-    set last [$driver getInst]
-    set net [[$last findITerm A] getNet]
   }
 }
 if {$regs_root eq ""} {
-  utl::error FLW 927 "no register tree below clock_root"
+  utl::error FLW 927 "no register tree below clock_root apart from the partitions"
 }
+utl::info FLW 929 "register tree root [$regs_root getName]"
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set chain 0
 for {set round 0} {$round < 12} {incr round} {

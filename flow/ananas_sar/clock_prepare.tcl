@@ -27,33 +27,21 @@ proc output_of {inst} {
   return "NULL"
 }
 
-# buffers that placement's repair put on a clock net come out, so that the tree builder starts from
-# the bare net; left in, three of them put clk_core 276 ps late at the root buffer
-proc flatten_buffers {net} {
-  set found 1
-  set removed 0
-  while {$found} {
-    set found 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set below [[$inst findITerm Y] getNet]
-      foreach load [$below getITerms] {
-        if {[$load isInputSignal]} {
-          $load disconnect
-          $load connect $net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $below
-      incr removed
-      set found 1
-      break
+# a location on the nearest row's site grid, since firm cells are not legalized
+proc place_firm {inst x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set distance [expr {abs([lindex [$row getOrigin] 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
     }
   }
-  return $removed
+  lassign [$best getOrigin] origin_x origin_y
+  set site [[$best getSite] getWidth]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {$origin_x + round(double($x - $origin_x) / $site) * $site}] $origin_y
+  $inst setPlacementStatus FIRM
 }
 
 # cells from a divided clock's net back to the divider flip-flops and clk_core, through the mux gates
@@ -110,9 +98,6 @@ proc strip_buffers {net} {
 
 # the divided clocks' nets at the partitions, and pclk's net two gates past its pin
 # the pclk mux stays by its registers, and only the divider's cone moves to the clk_core pin
-set removed [flatten_buffers $port_net]
-incr removed [flatten_buffers [[$block findBTerm pclk] getNet]]
-
 set ::clock_tree_nets [list clk_core_root]
 foreach clock_pin {clk_div2 clk_div4} {
   foreach inst [$block getInsts] {
@@ -130,11 +115,6 @@ foreach iterm [[[output_of $pclk_leg] getNet] getITerms] {
 }
 lappend ::clock_tree_nets [$pclk_net getName]
 
-foreach name [lrange $::clock_tree_nets 1 end] {
-  incr removed [flatten_buffers [$block findNet $name]]
-}
-utl::info FLW 928 "$removed placement buffers taken off the clock nets"
-
 set divider {}
 foreach name [lrange $::clock_tree_nets 1 2] {
   set divider [concat $divider [clock_cone [$block findNet $name] $port_net]]
@@ -151,9 +131,8 @@ foreach inst $divider {
   if {$fast ne $name && [$db findMaster $fast] ne "NULL"} {
     $inst swapMaster [$db findMaster $fast]
   }
-  $inst setLocation [expr {$pin_x + round((3 + 1.2 * ($column % 6)) * $micron)}] \
+  place_firm $inst [expr {$pin_x + round((3 + 1.62 * ($column % 6)) * $micron)}] \
     [expr {$pin_y + round((1.08 * ($column / 6) - 2) * $micron)}]
-  $inst setPlacementStatus FIRM
   incr column
 }
 
@@ -164,9 +143,8 @@ $tap_net setSigType CLOCK
 set root_net [odb::dbNet_create $block clk_core_root]
 $root_net setSigType CLOCK
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_root]
-$root setLocation [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y + round(2.16 * $micron)}]
 # firm, or the tree builder takes the root to the middle of its sinks and rebuffers the wire behind it
-$root setPlacementStatus FIRM
+place_firm $root [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y + round(2.16 * $micron)}]
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   $iterm disconnect
@@ -179,8 +157,7 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $root_net
 set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] clock_tap]
-$tap setLocation [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y - round(3.24 * $micron)}]
-$tap setPlacementStatus FIRM
+place_firm $tap [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y - round(3.24 * $micron)}]
 [$tap findITerm A] connect $port_net
 [$tap findITerm Y] connect $tap_net
 

@@ -16,7 +16,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 	abstract-sar_channel-placed abstract-sar_channel-cts abstract-sar_channel-final \
 	cts-sar_channel grt-sar_channel route-sar_channel gds-sar_channel \
 	synth-ananas_sar floorplan-ananas_sar place-ananas_sar cts-ananas_sar grt-ananas_sar route-ananas_sar gds-ananas_sar \
-	signoff signoff-sar_channel signoff-ananas_sar checks scan-shift four-state slvt-share flat-timing clock-figures check-floorplan-final \
+	handoff signoff signoff-sar_channel signoff-ananas_sar checks scan-shift four-state slvt-share flat-timing clock-figures check-floorplan-final \
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
 	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth picture-sar_channel picture-ananas_sar
 
@@ -132,6 +132,20 @@ route-ananas_sar: grt-ananas_sar
 gds-ananas_sar: route-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/6_final.gds \
 	  "$(TOP) do-finish do-gds"
+
+# hand-off views for chip integration: GDS, LEF, Liberty with clock latencies by corner, netlist,
+# SPEF and the SDC of each mode, for the top and for the partition
+HANDOFF = $(BUILD)/handoff
+TOP_VIEWS = $(abspath $(BUILD))/ananas_sar/views-final
+
+handoff: gds-ananas_sar abstract-sar_channel-final
+	for corner in slow fast typical; do $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_final_$$corner \
+	  ABSTRACT_ODB=6_final.odb ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS) || exit 1; done
+	mkdir -p $(HANDOFF)/ananas_sar $(HANDOFF)/sar_channel
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/* \
+	  sdc/ananas_sar.func.sdc sdc/ananas_sar.shift.sdc $(HANDOFF)/ananas_sar/
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.spef \
+	  $(CHANNEL_VIEWS)/* sdc/sar_channel.func.sdc sdc/sar_channel.shift.sdc $(HANDOFF)/sar_channel/
 
 # sign-off: both levels from a clean checkout to GDS, the command at each, and the project's own checks
 SIGNOFF_OUT = $(BUILD)/signoff

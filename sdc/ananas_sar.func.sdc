@@ -102,7 +102,7 @@ proc partition_clock {clock channel} {
   # read flat with the partition's netlist, that pin is hierarchical, which OpenSTA can't take as a
   # reference, so the first load inside the partition stands for it
   if {[get_property [get_cells u_channel_$channel] is_hierarchical]} {
-    set pin [lindex [get_pins -leaf -filter "direction == input" -of_objects [get_nets u_channel_$channel/$clock]] 0]
+    set pin [lindex [get_pins -of_objects [get_nets u_channel_$channel/$clock] -filter "direction == input"] 0]
   }
   return [list -clock $clock -reference_pin $pin]
 }

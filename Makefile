@@ -73,11 +73,11 @@ gds-sar_channel: route-sar_channel
 	  "$(CHANNEL_BIG) do-finish do-gds"
 
 # the partition's views for the top, one OpenROAD run a corner; signoff also wants a typical view
-# the top is synthesized and placed against the placed partition's views, and its trees and
-# routing are built against those of VIEWS_FROM: cts to start the top early, final for hand-off
+# VIEWS_FROM picks the stage: placed for CI, which synthesizes the top only, final for the layout,
+# because the top's database keeps the LEF that its floorplan read, and only the routed
+# partition's obstructions leave its pins reachable and its wires covered
 VIEWS_FROM ?= final
 CHANNEL_VIEWS := $(abspath $(BUILD))/sar_channel/views-$(VIEWS_FROM)
-PLACED_VIEWS := $(abspath $(BUILD))/sar_channel/views-placed
 
 define channel_views
 abstract-sar_channel-$(1): $(2)-sar_channel
@@ -91,34 +91,32 @@ $(eval $(call channel_views,cts,cts,4_cts.odb))
 $(eval $(call channel_views,final,gds,6_final.odb))
 
 # ananas_sar
-TOP_PLACE := $(ORFS) DESIGN_CONFIG=flow/ananas_sar/config.mk WORK_HOME=$(BUILD)/ananas_sar NUM_CORES=$(THREADS_BIG) \
-	CHANNEL_ABSTRACT=$(PLACED_VIEWS)
 TOP := $(ORFS) DESIGN_CONFIG=flow/ananas_sar/config.mk WORK_HOME=$(BUILD)/ananas_sar NUM_CORES=$(THREADS_BIG) \
 	CHANNEL_ABSTRACT=$(CHANNEL_VIEWS)
 TOP_RESULTS := $(BUILD)/ananas_sar/results/asap7/ananas_sar/base
 TOP_STAMPS := $(BUILD)/ananas_sar/stamps
 TOP_CONFIG := flow/ananas_sar/config.mk
 
-synth-ananas_sar: abstract-sar_channel-placed
-	$(STAGE) $(TOP_STAMPS)/synth.sha $(CHANNEL_STAMPS)/abstract-placed.sha $(TOP_RESULTS)/1_synth.odb \
-	  "$(TOP_PLACE) do-yosys-canonicalize do-yosys do-1_synth" \
+synth-ananas_sar: abstract-sar_channel-$(VIEWS_FROM)
+	$(STAGE) $(TOP_STAMPS)/synth.sha $(CHANNEL_STAMPS)/abstract-$(VIEWS_FROM).sha $(TOP_RESULTS)/1_synth.odb \
+	  "$(TOP) do-yosys-canonicalize do-yosys do-1_synth" \
 	  -- $(RTL) sdc/ananas_sar.func.sdc $(TOP_CONFIG) flow/ananas_sar/synth.mk flow/common/scan_swap.tcl
 
 floorplan-ananas_sar: synth-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.sha $(TOP_RESULTS)/2_floorplan.odb \
-	  "$(TOP_PLACE) do-floorplan" \
+	  "$(TOP) do-floorplan" \
 	  -- flow/ananas_sar/floorplan.mk flow/ananas_sar/macros.tcl flow/ananas_sar/pins.tcl flow/ananas_sar/pdn.tcl
 
 place-ananas_sar: floorplan-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/3_place.odb \
-	  "$(TOP_PLACE) do-place && cp $(TOP_RESULTS)/3_place.odb $(BUILD)/ananas_sar/placed.odb" \
+	  "$(TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(BUILD)/ananas_sar/placed.odb" \
 	  -- flow/ananas_sar/place.mk flow/common/scan_stitch.tcl
 
-cts-ananas_sar: place-ananas_sar abstract-sar_channel-$(VIEWS_FROM)
+cts-ananas_sar: place-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/4_cts.odb \
 	  "$(TOP) do-cts" \
 	  -- flow/ananas_sar/cts.mk flow/ananas_sar/clock_prepare.tcl flow/ananas_sar/clock_finish.tcl \
-	  flow/common/post_cts.tcl sdc/ananas_sar.func.sdc $(CHANNEL_STAMPS)/abstract-$(VIEWS_FROM).sha
+	  flow/common/post_cts.tcl sdc/ananas_sar.func.sdc
 
 grt-ananas_sar: cts-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/5_1_grt.odb \
@@ -229,7 +227,7 @@ model:
 
 # the test command of every landing
 ci: ci-bench ci-flow early-sar_channel
-	$(MAKE) --no-print-directory early-ananas_sar-synth
+	$(MAKE) --no-print-directory VIEWS_FROM=placed early-ananas_sar-synth
 
 ci-bench:
 	signoff run signoff/sar_channel.toml --only lock,design,bench --out $(BUILD)/ci-sar_channel

@@ -72,10 +72,10 @@ corners. At SS the core mean is 37 ps behind the divided means, against the
 plan's 40 ps, and the spread within each clock is at most 57 ps. At FF the
 same 105 ps overstates the top's divider, so the FF window is judged only by
 flat timing at the top. The worst setup path is the reset input to a clock
-gate's enable, 0.2 ps short. Utilization is 60% (19,270 um2).
+gate's enable, 0.2 ps short. Utilization is 61% (19,630 um2).
 
 The first global route of this tree ended with 20 gcells over capacity at the
 north pin edge (M3 and M5, GRT-0116) while the layers were 1.5% to 46% used,
-so the routing reserve above M2 was lowered from 25% to 15% for run 05.
+so the routing reserve above M2 was lowered from 25% to 15% for run 06.
 
 Not checked here: shift-mode timing, which the sign-off runs cover.

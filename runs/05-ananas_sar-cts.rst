@@ -8,8 +8,7 @@ script ``flow/ananas_sar/clock_prepare.tcl`` moves the divider and its muxes
 to the clk_core pin on an early tap and builds trees only on the root, pclk
 and divided nets; ``clock_finish.tcl`` copies the core trunk onto the divided
 clocks, gives each SRAM a clock buffer of its own and balances the register
-tree to the partitions' flops. Six tries were needed, each stopped or failed
-at the tree step.
+tree to the partitions' flops. Seven tries were made; none reached a routed top.
 
 .. list-table::
    :header-rows: 1
@@ -46,22 +45,27 @@ at the tree step.
      - the chain sat on a buffer that both trees share; it now sits on the
        first buffer of a flip-flop's path that no partition shares
    * - 6
-     - tree built, repaired and legal; the routing of this database stopped
-       at ``DRT-0073 No access point for u_channel_0/clk_core``
+     - tree built, repaired and legal; global routing of this database
+       stopped at ``DRT-0073 No access point for u_channel_0/clk_core``
      - the partitions and SRAMs stood off the routing tracks; their origins
-       are now on a 0.432 um grid in x and 0.144 um in y, and the top is
-       placed again (run 07)
+       are now on a 0.432 um grid in x and 0.144 um in y, and the top was
+       placed again
+   * - 7
+     - the same tree figures; global routing stopped at the same DRT-0073
+     - the partition's abstract obstructs the whole block on M1 to M6, and
+       the M5 pin (100.164 to 100.212 um, 191.644 to 192.028 um at the top)
+       lies inside that obstruction; the top's database keeps the LEF that
+       its floorplan read, so the top must be floor-planned again against a
+       routed partition's abstract with its exact shapes
 
-Figures of try 6, at SS with placement parasitics:
+Figures of try 7, at SS with placement parasitics:
 
 .. code-block:: text
 
-   [INFO FLW-0925] register tree 537.2 ps against the partitions' flops at 860.8 ps
-   [INFO FLW-0925] register tree 859.9 ps against the partitions' flops at 860.3 ps
-   [INFO FLW-0926] register tree delayed by 13 buffers
-   final |  11 |  61 |  27 |  1 |  2 | +0.0% | -322.154 | ... | u_clock_div.div4_state$_SDFFE_PP1N_/D
-   [INFO RSZ-0032] Inserted 9821 hold buffers.
-   final |   2 | 9821 |  0 | +0.5% | -78.438 | -301.774 | u_channel_0/link_rx_valid
+   [INFO FLW-0926] register tree delayed by 12 buffers
+   final |  13 |  93 |  30 |  0 |  0 | +0.0% | -382.418 | ... | u_clock_div.div4_state$_SDFFE_PP1N_/D
+   [INFO RSZ-0046] Found 2734 endpoints with hold violations.
+   final |   2 | 8099 |  0 | +0.4% | -71.354 | -255.734 | u_channel_0/link_rx_valid
 
 The partitions' clock pins are reached 541 ps after the pin, so their flops
 sit at 860 ps, against the insertion target of 595 ps. The trunk runs from
@@ -74,4 +78,5 @@ and the delay chain and the partitions' trees do not scale alike to FF.
 
 Next: a trunk of its own from the west pin along the band, with larger
 buffers, built before the tree builder runs, so that the partitions' pins are
-reached in about 250 ps as planned.
+reached in about 250 ps as planned, and the top floor-planned against the
+routed partition's abstract.

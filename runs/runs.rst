@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every flow run that decided something, newest last. Timing is at placement,
-SS for setup and FF for hold, with ideal clocks; a dash means the stage was
-not reached. Areas are placed cell area. The top's pool figures rest on the
-SRAM's typical-only view and are estimates.
+Every flow run that decided something, newest last. Timing is SS for setup
+and FF for hold, with ideal clocks at placement and propagated clocks from the
+clock tree on, with the parasitics of the stage reached (placement estimates,
+global routes, or extraction once routed). Areas are cell area. The top's pool
+figures rest on the SRAM's typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +54,28 @@ SRAM's typical-only view and are estimates.
      - not routed
      - 149,651 with partitions and SRAMs (50.3%)
      - 03-ananas_sar-placed.rst
+   * - 04
+     - sar_channel
+     - fffcf4e
+     - clock tree
+     - -0.2
+     - -0.2
+     - +5.3
+     - 0.10
+     - not routed
+     - 19,630 (61%)
+     - 04-sar_channel-cts.rst
+   * - 05
+     - ananas_sar
+     - fffcf4e
+     - clock tree
+     - -382.5
+     - -1,763.2
+     - -70.6
+     - 0.099
+     - not routed
+     - 150,453 with partitions and SRAMs (51%)
+     - 05-ananas_sar-cts.rst
 
 Cell counts per level
 ---------------------

@@ -19,15 +19,21 @@ foreach inst [$block getInsts] {
 set partitions [lsort -dictionary $partitions]
 set srams [lsort -dictionary $srams]
 
+# macro origins on the placement sites and on every routing track (M3 0.036, M4 and M5 0.048 um),
+# or the router finds no access point on the macros' pins
+proc on_grid {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
 # partitions in a row along the south edge, channel 0 at the west
-set x $edge
+set x [on_grid $edge 0.432]
 foreach name $partitions {
   set inst [$block findInst $name]
   lassign [size $inst] width height
-  place_macro -macro_name $name -location [list $x $edge] -orientation R0
-  set x [expr {$x + $width + $channel}]
+  place_macro -macro_name $name -location [list $x [on_grid $edge 0.144]] -orientation R0
+  set x [on_grid [expr {$x + $width + $channel}] 0.432]
 }
-set band_bottom [expr {$edge + $height}]
+set band_bottom [expr {[on_grid $edge 0.144] + $height}]
 
 # SRAMs in four pairs across the middle of the band, the pair's pin edges facing
 # the west bank of a pair is mirrored (MY) so that its pins, on the west edge in R0, face east
@@ -36,12 +42,12 @@ set band_bottom [expr {$edge + $height}]
 set gap 24
 set west_end 40
 lassign [size [$block findInst [lindex $srams 0]]] sram_width sram_height
-set sram_y [expr {($band_bottom + $die_top - $sram_height) / 2}]
+set sram_y [on_grid [expr {($band_bottom + $die_top - $sram_height) / 2}] 0.144]
 set pitch [expr {($die_right - $west_end) / ([llength $srams] / 2)}]
 for {set pair 0} {$pair < [llength $srams] / 2} {incr pair} {
   set centre [expr {$west_end + ($pair + 0.5) * $pitch}]
   place_macro -macro_name [lindex $srams [expr {2 * $pair}]] \
-    -location [list [expr {$centre - $gap / 2 - $sram_width}] $sram_y] -orientation MY
+    -location [list [on_grid [expr {$centre - $gap / 2 - $sram_width}] 0.432] $sram_y] -orientation MY
   place_macro -macro_name [lindex $srams [expr {2 * $pair + 1}]] \
-    -location [list [expr {$centre + $gap / 2}] $sram_y] -orientation R0
+    -location [list [on_grid [expr {$centre + $gap / 2}] 0.432] $sram_y] -orientation R0
 }

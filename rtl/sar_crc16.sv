@@ -37,49 +37,51 @@ module sar_crc16 (
     return value;
   endfunction
 
-  // matrices over gf(2), row i is the mask of output bit i
-  function automatic logic [15:0][127:0] data_matrix();
-    logic [15:0][127:0] matrix;
+  // matrices over gf(2), row i at [width * i +: width] is the mask of output bit i
+  // The matrices are flat vectors because Icarus Verilog has no packed array
+  // parameters.
+  function automatic logic [16*128-1:0] data_matrix();
+    logic [16*128-1:0] matrix;
     logic [15:0] column;
     for (int j = 0; j < 128; j++) begin
       column = advance(16'h0, 128'(1) << j);
       for (int i = 0; i < 16; i++) begin
-        matrix[i][j] = column[i];
+        matrix[128 * i + j] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  function automatic logic [15:0][15:0] state_matrix();
-    logic [15:0][15:0] matrix;
+  function automatic logic [16*16-1:0] state_matrix();
+    logic [16*16-1:0] matrix;
     logic [15:0] column;
     for (int j = 0; j < 16; j++) begin
       column = advance(16'(1) << j, 128'h0);
       for (int i = 0; i < 16; i++) begin
-        matrix[i][j] = column[i];
+        matrix[16 * i + j] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  function automatic logic [15:0][15:0] retreat_matrix(input int bytes);
-    logic [15:0][15:0] matrix;
+  function automatic logic [16*16-1:0] retreat_matrix(input int bytes);
+    logic [16*16-1:0] matrix;
     logic [15:0] column;
     for (int j = 0; j < 16; j++) begin
       column = retreat(16'(1) << j, bytes);
       for (int i = 0; i < 16; i++) begin
-        matrix[i][j] = column[i];
+        matrix[16 * i + j] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [15:0][127:0] DATA_MATRIX = data_matrix();
-  localparam logic [15:0][15:0] STATE_MATRIX = state_matrix();
-  localparam logic [15:0][15:0] BACK_1 = retreat_matrix(1);
-  localparam logic [15:0][15:0] BACK_2 = retreat_matrix(2);
-  localparam logic [15:0][15:0] BACK_4 = retreat_matrix(4);
-  localparam logic [15:0][15:0] BACK_8 = retreat_matrix(8);
+  localparam logic [16*128-1:0] DATA_MATRIX = data_matrix();
+  localparam logic [16*16-1:0] STATE_MATRIX = state_matrix();
+  localparam logic [16*16-1:0] BACK_1 = retreat_matrix(1);
+  localparam logic [16*16-1:0] BACK_2 = retreat_matrix(2);
+  localparam logic [16*16-1:0] BACK_4 = retreat_matrix(4);
+  localparam logic [16*16-1:0] BACK_8 = retreat_matrix(8);
 
   // input masking
   // The register starts at zero and the first two bytes are inverted,
@@ -134,7 +136,7 @@ module sar_crc16 (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      data_term[i] = ^(DATA_MATRIX[i] & stage1_data);
+      data_term[i] = ^(DATA_MATRIX[128 * i +: 128] & stage1_data);
     end
   end
 
@@ -163,7 +165,7 @@ module sar_crc16 (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      state_term[i] = ^(STATE_MATRIX[i] & state);
+      state_term[i] = ^(STATE_MATRIX[16 * i +: 16] & state);
     end
   end
 
@@ -199,7 +201,7 @@ module sar_crc16 (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      back_8[i] = ^(BACK_8[i] & state);
+      back_8[i] = ^(BACK_8[16 * i +: 16] & state);
     end
   end
 
@@ -207,7 +209,7 @@ module sar_crc16 (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      back_4[i] = ^(BACK_4[i] & coarse);
+      back_4[i] = ^(BACK_4[16 * i +: 16] & coarse);
     end
   end
 
@@ -233,7 +235,7 @@ module sar_crc16 (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      back_2[i] = ^(BACK_2[i] & stage4_value);
+      back_2[i] = ^(BACK_2[16 * i +: 16] & stage4_value);
     end
   end
 
@@ -241,7 +243,7 @@ module sar_crc16 (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      back_1[i] = ^(BACK_1[i] & fine);
+      back_1[i] = ^(BACK_1[16 * i +: 16] & fine);
     end
   end
 

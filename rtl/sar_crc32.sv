@@ -38,49 +38,51 @@ module sar_crc32 (
     return value;
   endfunction
 
-  // matrices over gf(2), row i is the mask of output bit i
-  function automatic logic [31:0][127:0] data_matrix();
-    logic [31:0][127:0] matrix;
+  // matrices over gf(2), row i at [width * i +: width] is the mask of output bit i
+  // The matrices are flat vectors because Icarus Verilog has no packed array
+  // parameters.
+  function automatic logic [32*128-1:0] data_matrix();
+    logic [32*128-1:0] matrix;
     logic [31:0] column;
     for (int j = 0; j < 128; j++) begin
       column = advance(32'h0, 128'(1) << j);
       for (int i = 0; i < 32; i++) begin
-        matrix[i][j] = column[i];
+        matrix[128 * i + j] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  function automatic logic [31:0][31:0] state_matrix();
-    logic [31:0][31:0] matrix;
+  function automatic logic [32*32-1:0] state_matrix();
+    logic [32*32-1:0] matrix;
     logic [31:0] column;
     for (int j = 0; j < 32; j++) begin
       column = advance(32'(1) << j, 128'h0);
       for (int i = 0; i < 32; i++) begin
-        matrix[i][j] = column[i];
+        matrix[32 * i + j] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  function automatic logic [31:0][31:0] retreat_matrix(input int bytes);
-    logic [31:0][31:0] matrix;
+  function automatic logic [32*32-1:0] retreat_matrix(input int bytes);
+    logic [32*32-1:0] matrix;
     logic [31:0] column;
     for (int j = 0; j < 32; j++) begin
       column = retreat(32'(1) << j, bytes);
       for (int i = 0; i < 32; i++) begin
-        matrix[i][j] = column[i];
+        matrix[32 * i + j] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [31:0][127:0] DATA_MATRIX = data_matrix();
-  localparam logic [31:0][31:0] STATE_MATRIX = state_matrix();
-  localparam logic [31:0][31:0] BACK_1 = retreat_matrix(1);
-  localparam logic [31:0][31:0] BACK_2 = retreat_matrix(2);
-  localparam logic [31:0][31:0] BACK_4 = retreat_matrix(4);
-  localparam logic [31:0][31:0] BACK_8 = retreat_matrix(8);
+  localparam logic [32*128-1:0] DATA_MATRIX = data_matrix();
+  localparam logic [32*32-1:0] STATE_MATRIX = state_matrix();
+  localparam logic [32*32-1:0] BACK_1 = retreat_matrix(1);
+  localparam logic [32*32-1:0] BACK_2 = retreat_matrix(2);
+  localparam logic [32*32-1:0] BACK_4 = retreat_matrix(4);
+  localparam logic [32*32-1:0] BACK_8 = retreat_matrix(8);
 
   // input masking
   // The register starts at zero and the first four covered bytes are
@@ -138,7 +140,7 @@ module sar_crc32 (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      data_term[i] = ^(DATA_MATRIX[i] & stage1_data);
+      data_term[i] = ^(DATA_MATRIX[128 * i +: 128] & stage1_data);
     end
   end
 
@@ -167,7 +169,7 @@ module sar_crc32 (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      state_term[i] = ^(STATE_MATRIX[i] & state);
+      state_term[i] = ^(STATE_MATRIX[32 * i +: 32] & state);
     end
   end
 
@@ -203,7 +205,7 @@ module sar_crc32 (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      back_8[i] = ^(BACK_8[i] & state);
+      back_8[i] = ^(BACK_8[32 * i +: 32] & state);
     end
   end
 
@@ -211,7 +213,7 @@ module sar_crc32 (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      back_4[i] = ^(BACK_4[i] & coarse);
+      back_4[i] = ^(BACK_4[32 * i +: 32] & coarse);
     end
   end
 
@@ -237,7 +239,7 @@ module sar_crc32 (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      back_2[i] = ^(BACK_2[i] & stage4_value);
+      back_2[i] = ^(BACK_2[32 * i +: 32] & stage4_value);
     end
   end
 
@@ -245,7 +247,7 @@ module sar_crc32 (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      back_1[i] = ^(BACK_1[i] & fine);
+      back_1[i] = ^(BACK_1[32 * i +: 32] & fine);
     end
   end
 

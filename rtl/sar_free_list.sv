@@ -140,8 +140,10 @@ module sar_free_list
   // in one hand while another channel's grant counts on it
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      stock[c] = hand_count[c] + {2'b00, picked_valid & (picked_channel == 2'(c))};
-      fill_wanted[c] = ~stock[c][2] & (8'(stock[c]) < untaken[c]);
+      logic [2:0] channel_stock;
+      channel_stock = hand_count[c] + {2'b00, picked_valid & (picked_channel == 2'(c))};
+      stock[c] = channel_stock;
+      fill_wanted[c] = ~channel_stock[2] & (8'(channel_stock) < untaken[c]);
     end
     for (int c = 0; c < CHANNELS; c++) begin
       fill_target[c] = fill_wanted[c];
@@ -197,8 +199,10 @@ module sar_free_list
     for (int c = 0; c < CHANNELS; c++) begin
       release_found[c] = allocated[free_page[c]];
       release_repeat[c] = 1'b0;
-      for (int d = 0; d < c; d++) begin
-        release_repeat[c] = release_repeat[c] | (free_valid[d] & (free_page[d] == free_page[c]));
+      for (int d = 0; d < CHANNELS; d++) begin
+        if (d < c) begin
+          release_repeat[c] = release_repeat[c] | (free_valid[d] & (free_page[d] == free_page[c]));
+        end
       end
     end
   end
@@ -234,33 +238,41 @@ module sar_free_list
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < CHANNELS; c++) begin
+  // generate indices, because Icarus Verilog takes no select below a
+  // variable index of a packed array
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_hand
+    logic [1:0] push_index;
+
+    assign push_index = 2'(hand_count[c] - {2'b00, pop[c]});
+
+    always_ff @(posedge clk_core) begin
       if (pop[c]) begin
         for (int i = 0; i < HAND - 1; i++) begin
           hand[c][i] <= hand[c][i+1];
         end
       end
       if (push[c]) begin
-        hand[c][2'(hand_count[c] - {2'b00, pop[c]})] <= picked_page;
+        for (int i = 0; i < HAND; i++) begin
+          if (push_index == 2'(i)) begin
+            hand[c][i] <= picked_page;
+          end
+        end
       end
     end
-  end
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      page[c] = hand[c][0];
-    end
+    assign page[c] = hand[c][0];
   end
 
   // accounting updates
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      return_pages[c] = (acct_valid[c] & (acct_op[c][1:0] == CODE_RETURN)) ? acct_pages[c] : 5'd0;
-      promote_pages[c] = (acct_valid[c] & (acct_op[c][1:0] == CODE_PROMOTE)) ? acct_pages[c] : 5'd0;
-      class_down[c] = acct_valid[c] & ((acct_op[c][1:0] == CODE_RETURN) | (acct_op[c][1:0] == CODE_UNCHARGE));
-      guaranteed_down[c] = (class_down[c] & acct_op[c][2]) ? acct_pages[c] : 5'd0;
-      shared_down[c] = (class_down[c] & ~acct_op[c][2]) ? acct_pages[c] : 5'd0;
+      logic [2:0] op;
+      op = acct_op[c];
+      return_pages[c] = (acct_valid[c] & (op[1:0] == CODE_RETURN)) ? acct_pages[c] : 5'd0;
+      promote_pages[c] = (acct_valid[c] & (op[1:0] == CODE_PROMOTE)) ? acct_pages[c] : 5'd0;
+      class_down[c] = acct_valid[c] & ((op[1:0] == CODE_RETURN) | (op[1:0] == CODE_UNCHARGE));
+      guaranteed_down[c] = (class_down[c] & op[2]) ? acct_pages[c] : 5'd0;
+      shared_down[c] = (class_down[c] & ~op[2]) ? acct_pages[c] : 5'd0;
     end
     event_all = event_valid ? event_pages : 5'd0;
     event_shared = (event_valid & ~event_oldest) ? event_pages : 5'd0;

@@ -135,10 +135,10 @@ module sar_ib_sender
 
   // page release, delayed until the last read of the page has returned
   localparam int RELEASE_DELAY = READ_LATENCY + 2;
-  logic [RELEASE_DELAY-1:0] release_valid;
-  logic [6:0]               release_pipe [RELEASE_DELAY];
-  logic                     release_now;
-  logic [6:0]               release_which;
+  logic [RELEASE_DELAY-1:0]      release_valid;
+  logic [RELEASE_DELAY-1:0][6:0] release_pipe;
+  logic                          release_now;
+  logic [6:0]                    release_which;
 
   assign release_now = (issue && ((read_word[3:0] == 4'hF) || last_issue)) || releasing;
   assign release_which = releasing ? read_pages[7 * release_page +: 7] : issue_page;
@@ -334,7 +334,9 @@ module sar_ib_sender
   logic        active;
   logic [8:0]  word;
   logic [8:0]  last_word;
+  // verilator lint_off UNUSEDSIGNAL
   logic [3:0]  frame_empty;
+  // verilator lint_on UNUSEDSIGNAL
   logic [8:0]  body_words;
   logic [8:0]  end_word;
   logic [3:0]  end_lane;
@@ -482,21 +484,22 @@ module sar_ib_sender
     return value;
   endfunction
 
-  function automatic logic [15:0][47:0] extend_matrix();
-    logic [15:0][47:0] matrix;
+  // row i at [48 * i +: 48] is the mask of output bit i, flat for Icarus Verilog
+  function automatic logic [16*48-1:0] extend_matrix();
+    logic [16*48-1:0] matrix;
     logic [47:0] unit;
     logic [15:0] column;
     for (int j = 0; j < 48; j++) begin
       unit = 48'(1) << j;
       column = extend(unit[47:32], unit[31:0]);
       for (int i = 0; i < 16; i++) begin
-        matrix[i][j] = column[i];
+        matrix[48 * i + j] = column[i];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [15:0][47:0] EXTEND_MATRIX = extend_matrix();
+  localparam logic [16*48-1:0] EXTEND_MATRIX = extend_matrix();
 
   logic        result_ready;
   logic [31:0] icrc_wire;
@@ -520,12 +523,15 @@ module sar_ib_sender
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      vcrc_final[i] = ~(^(EXTEND_MATRIX[i] & {vcrc_state, icrc_wire}));
+      vcrc_final[i] = ~(^(EXTEND_MATRIX[48 * i +: 48] & {vcrc_state, icrc_wire}));
     end
   end
 
   // delay queue, eight words
-  localparam int TAG_BITS = 1 + 1 + 4 + 1 + 2 + 1 + 2;
+  // A packet with its VCRC ends 2 bytes past a multiple of 4, so bit 0 of the
+  // unused byte count is always 0 and is not stored. Synthesis would drop the
+  // constant lane and renumber the others.
+  localparam int TAG_BITS = 1 + 1 + 3 + 1 + 2 + 1 + 2;
   logic [127:0]        queue_data [8];
   logic [TAG_BITS-1:0] queue_tag [8];
   logic [2:0]          queue_write;
@@ -554,7 +560,7 @@ module sar_ib_sender
   always_ff @(posedge clk) begin
     if (emit) begin
       queue_data[queue_write] <= frame_word;
-      queue_tag[queue_write] <= {word == 9'd0, word == last_word, frame_empty, word == icrc_word, icrc_lane, word == vcrc_word, vcrc_lane};
+      queue_tag[queue_write] <= {word == 9'd0, word == last_word, frame_empty[3:1], word == icrc_word, icrc_lane, word == vcrc_word, vcrc_lane};
     end
   end
 
@@ -593,7 +599,7 @@ module sar_ib_sender
   logic [127:0] head_data;
   logic         head_sop;
   logic         head_eop;
-  logic [3:0]   head_empty;
+  logic [3:1]   head_empty;
   logic         head_icrc;
   logic [1:0]   head_icrc_lane;
   logic         head_vcrc;
@@ -626,7 +632,8 @@ module sar_ib_sender
   end
 
   // link_tx through two slots, so link_tx_ready only moves the read side
-  logic [133:0] tx_slot [2];
+  logic [132:0] tx_slot [2];
+  logic [3:1]   tx_empty;
   logic         tx_write;
   logic         tx_read;
   logic [1:0]   tx_count;
@@ -635,7 +642,8 @@ module sar_ib_sender
   assign tx_room = tx_count != 2'd2;
   assign tx_pop = link_tx_valid && link_tx_ready;
   assign link_tx_valid = tx_count != 2'd0;
-  assign {link_tx_sop, link_tx_eop, link_tx_empty, link_tx_data} = tx_slot[tx_read];
+  assign {link_tx_sop, link_tx_eop, tx_empty, link_tx_data} = tx_slot[tx_read];
+  assign link_tx_empty = {tx_empty, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

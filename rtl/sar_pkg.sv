@@ -3,6 +3,7 @@ package sar_pkg;
   // sizing
   parameter int QP_COUNT = 8;
   parameter int ROW_BITS = 5;
+  parameter int ROW_INDEX_BITS = $clog2(QP_COUNT);
   parameter int CHANNELS = 4;
   parameter int POOL_PAGES = 128;
   parameter int PAGE_BITS = 7;

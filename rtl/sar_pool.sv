@@ -18,6 +18,8 @@ module sar_pool
   // that the select stays local to the bank
   logic [BANKS-1:0][2*CHANNELS-1:0] owner;
   logic [CHANNELS-1:0][BANKS-1:0]   pick;
+  logic [BANKS-1:0][2*CHANNELS-1:0] owner_turned;
+  logic [CHANNELS-1:0][BANKS-1:0]   pick_turned;
   logic [BANKS-1:0]                 bank_enable;
   logic [BANKS-1:0]                 bank_write;
   logic [BANKS-1:0][7:0]            bank_addr;
@@ -27,6 +29,16 @@ module sar_pool
   logic [CHANNELS-1:0][127:0]       read_select;
 
   // bank rotation
+  // Icarus Verilog takes no select below a variable index of a packed array,
+  // so selects inside an element use generate indices or a local copy.
+  for (genvar b = 0; b < BANKS; b++) begin : gen_owner
+    assign owner_turned[b] = {owner[b][0], owner[b][2*CHANNELS-1:1]};
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_pick
+    assign pick_turned[c] = {pick[c][BANKS-2:0], pick[c][BANKS-1]};
+  end
+
   // with slot counter s, bank b belongs to port (b - s) mod 8, channel c reads
   // bank (s + 2c) mod 8 one cycle after its request, and pool_slot runs one
   // ahead to cover the port register above the partition
@@ -41,10 +53,10 @@ module sar_pool
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        owner[b] <= {owner[b][0], owner[b][2*CHANNELS-1:1]};
+        owner[b] <= owner_turned[b];
       end
       for (int c = 0; c < CHANNELS; c++) begin
-        pick[c] <= {pick[c][BANKS-2:0], pick[c][BANKS-1]};
+        pick[c] <= pick_turned[c];
         slot[c] <= slot[c] + 3'd1;
       end
     end
@@ -53,15 +65,17 @@ module sar_pool
   // bank inputs
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      logic [2*CHANNELS-1:0] bank_owner;
+      bank_owner = owner[b];
       bank_enable[b] = 1'b0;
       bank_write[b] = 1'b0;
       bank_addr[b] = '0;
       bank_write_data[b] = '0;
       for (int c = 0; c < CHANNELS; c++) begin
-        bank_enable[b] = bank_enable[b] | (owner[b][2*c] & write_valid[c]) | (owner[b][2*c+1] & read_valid[c]);
-        bank_write[b] = bank_write[b] | owner[b][2*c];
-        bank_addr[b] = bank_addr[b] | ({8{owner[b][2*c]}} & write_addr[c]) | ({8{owner[b][2*c+1]}} & read_addr[c]);
-        bank_write_data[b] = bank_write_data[b] | ({128{owner[b][2*c]}} & write_data[c]);
+        bank_enable[b] = bank_enable[b] | (bank_owner[2*c] & write_valid[c]) | (bank_owner[2*c+1] & read_valid[c]);
+        bank_write[b] = bank_write[b] | bank_owner[2*c];
+        bank_addr[b] = bank_addr[b] | ({8{bank_owner[2*c]}} & write_addr[c]) | ({8{bank_owner[2*c+1]}} & read_addr[c]);
+        bank_write_data[b] = bank_write_data[b] | ({128{bank_owner[2*c]}} & write_data[c]);
       end
     end
   end
@@ -80,9 +94,11 @@ module sar_pool
   // crossbar output
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
+      logic [BANKS-1:0] channel_pick;
+      channel_pick = pick[c];
       read_select[c] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        read_select[c] = read_select[c] | ({128{pick[c][b]}} & bank_read_data[b]);
+        read_select[c] = read_select[c] | ({128{channel_pick[b]}} & bank_read_data[b]);
       end
     end
   end

@@ -390,17 +390,24 @@ module sar_psn_check
   // drop reports, lost when the queue is full
   localparam int REPORTS = 4;
 
-  logic [95:0] report_queue [REPORTS];
-  logic [1:0]  report_write;
-  logic [1:0]  report_read;
-  logic [2:0]  report_count;
-  logic        report_push;
-  logic        report_pop;
+  // The queue holds only the fields that vary. Synthesis drops constant lanes
+  // of a memory and renumbers the rest, so their names would no longer match.
+  logic [ROW_INDEX_BITS+49:0] report_queue [REPORTS];
+  logic [1:0]                 report_write;
+  logic [1:0]                 report_read;
+  logic [2:0]                 report_count;
+  logic                       report_push;
+  logic                       report_pop;
+  logic [ROW_INDEX_BITS-1:0]  report_row;
+  logic [1:0]                 report_reason;
+  logic [23:0]                report_expected;
+  logic [23:0]                report_psn;
 
   assign report_push = fragment && report && (report_count != 3'(REPORTS));
   assign report_pop = drop_report_valid && drop_report_ready;
   assign drop_report_valid = report_count != 3'd0;
-  assign drop_report_record = report_queue[report_read];
+  assign {report_row, report_reason, report_expected, report_psn} = report_queue[report_read];
+  assign drop_report_record = {OUT_DROP, ROW_BITS'(report_row), 1'b0, report_reason, report_expected, report_psn, 36'd0};
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -420,7 +427,7 @@ module sar_psn_check
 
   always_ff @(posedge clk_core) begin
     if (report_push) begin
-      report_queue[report_write] <= {OUT_DROP, d_row, reason, expected_psn, d_psn, 36'd0};
+      report_queue[report_write] <= {d_row[ROW_INDEX_BITS-1:0], reason[1:0], expected_psn, d_psn};
     end
   end
 

@@ -117,14 +117,18 @@ module sar_qp_records (
   // report sources in fixed priority: table, drop, segmenter, sender
   // A source that finds the queue full waits. The drop and segmenter
   // sources keep their own queues and lose a report rather than stall.
-  logic [95:0] queue [8];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [3:0]  queue_count;
-  logic        queue_room;
-  logic        queue_push;
-  logic        queue_pop;
-  logic [95:0] queue_record;
+  // No report uses bits 35:0 or a type above 7, so only bits 94:36 are
+  // stored. Synthesis would drop the constant lanes and renumber the rest.
+  logic [94:36] queue [8];
+  logic [2:0]   queue_write;
+  logic [2:0]   queue_read;
+  logic [3:0]   queue_count;
+  logic         queue_room;
+  logic         queue_push;
+  logic         queue_pop;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [95:0]  queue_record;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign queue_room = domains_ready && (queue_count != 4'd8);
   assign table_report_ready = queue_room;
@@ -163,7 +167,7 @@ module sar_qp_records (
 
   always_ff @(posedge clk_core) begin
     if (queue_push) begin
-      queue[queue_write] <= queue_record;
+      queue[queue_write] <= queue_record[94:36];
     end
   end
 
@@ -186,7 +190,7 @@ module sar_qp_records (
 
   always_ff @(posedge clk_core) begin
     if (queue_pop) begin
-      box_record <= queue[queue_read];
+      box_record <= {1'b0, queue[queue_read], 36'd0};
     end
   end
 

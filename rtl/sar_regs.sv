@@ -81,6 +81,9 @@ module sar_regs
   logic [3:0]                                    ib_vl;
   logic [CHANNELS-1:0][STAT_EVENTS-1:0]          event_sample;
   logic [CHANNELS-1:0][STAT_EVENTS-1:0][31:0]    counter;
+  logic [CHANNELS-1:0][STAT_EVENTS-1:0]          counter_address;
+  logic [CHANNELS-1:0][STAT_EVENTS-1:0][31:0]    counter_next;
+  logic [CHANNELS*STAT_EVENTS-1:0][31:0]         counter_read;
 
   // apb front end
   sar_reset_sync u_apb_reset (
@@ -189,6 +192,17 @@ module sar_regs
     end
   end
 
+  // counter decode, update and read back per counter
+  // Generate indices, because Icarus Verilog takes no select below a
+  // variable index of a packed array.
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
+    for (genvar k = 0; k < STAT_EVENTS; k++) begin : gen_counter
+      assign counter_address[c][k] = core_addr == (REG_COUNTER_BASE + 12'(64 * c + 4 * k));
+      assign counter_next[c][k] = write_counter[c][k] ? core_wdata : counter[c][k] + 32'(event_sample[c][k]);
+      assign counter_read[STAT_EVENTS * c + k] = {32{select_counter[c][k]}} & counter[c][k];
+    end
+  end
+
   // address decode
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -205,11 +219,7 @@ module sar_regs
       select_register[SEL_IP_CONFIG] <= core_addr == REG_IP_CONFIG;
       select_register[SEL_IB_CONFIG] <= core_addr == REG_IB_CONFIG;
       select_register[SEL_POOL_FREE] <= core_addr == REG_POOL_FREE;
-      for (int c = 0; c < CHANNELS; c++) begin
-        for (int k = 0; k < STAT_EVENTS; k++) begin
-          select_counter[c][k] <= core_addr == (REG_COUNTER_BASE + 12'(64 * c + 4 * k));
-        end
-      end
+      select_counter <= counter_address;
     end
   end
 
@@ -273,15 +283,7 @@ module sar_regs
     if (!rst_core_n) begin
       counter <= '0;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        for (int k = 0; k < STAT_EVENTS; k++) begin
-          if (write_counter[c][k]) begin
-            counter[c][k] <= core_wdata;
-          end else begin
-            counter[c][k] <= counter[c][k] + 32'(event_sample[c][k]);
-          end
-        end
-      end
+      counter <= counter_next;
     end
   end
 
@@ -301,10 +303,8 @@ module sar_regs
     for (int r = 0; r < REGISTERS; r++) begin
       read_value = read_value | ({32{select_register[r]}} & register_value[r]);
     end
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < STAT_EVENTS; k++) begin
-        read_value = read_value | ({32{select_counter[c][k]}} & counter[c][k]);
-      end
+    for (int i = 0; i < CHANNELS * STAT_EVENTS; i++) begin
+      read_value = read_value | counter_read[i];
     end
   end
 

@@ -7,7 +7,9 @@ module sar_segmenter
   input  logic                   desc_valid,
   output logic                   desc_ready,
   input  logic                   desc_report,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [4:0]             desc_row,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [12:0]            desc_length,
   input  logic [7:0]             desc_opcode,
   input  logic                   desc_se,
@@ -259,18 +261,18 @@ module sar_segmenter
   end
 
   // row and psn of every packet waiting for its verdict
-  logic [28:0] wait_entry [4];
-  logic [1:0]  wait_write;
-  logic [1:0]  wait_read;
-  logic [2:0]  wait_count;
-  logic        wait_push;
-  logic        wait_pop;
-  logic [4:0]  wait_row;
-  logic [23:0] wait_psn;
+  logic [ROW_INDEX_BITS+23:0] wait_entry [4];
+  logic [1:0]                 wait_write;
+  logic [1:0]                 wait_read;
+  logic [2:0]                 wait_count;
+  logic                       wait_push;
+  logic                       wait_pop;
+  logic [ROW_INDEX_BITS-1:0]  wait_index;
+  logic [23:0]                wait_psn;
 
   assign wait_push = start_packet;
   assign waits_full = wait_count == 3'd4;
-  assign {wait_row, wait_psn} = wait_entry[wait_read];
+  assign {wait_index, wait_psn} = wait_entry[wait_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,7 +292,7 @@ module sar_segmenter
 
   always_ff @(posedge clk) begin
     if (wait_push) begin
-      wait_entry[wait_write] <= {desc_row, desc_ib_psn};
+      wait_entry[wait_write] <= {desc_row[ROW_INDEX_BITS-1:0], desc_ib_psn};
     end
   end
 
@@ -318,30 +320,35 @@ module sar_segmenter
   // reports, two entries
   // A report that finds the queue full is lost, so the data path never
   // waits for qp_out. The event counters still count it.
-  logic [95:0] report_entry [2];
-  logic        report_write;
-  logic        report_read;
-  logic [1:0]  report_count;
-  logic        report_push;
-  logic        report_pop;
-  logic [95:0] report_record;
+  // Only the fields that vary are stored, because synthesis drops constant
+  // lanes of a memory and renumbers the rest.
+  logic [ROW_INDEX_BITS+48:0] report_entry [2];
+  logic                       report_write;
+  logic                       report_read;
+  logic [1:0]                 report_count;
+  logic                       report_push;
+  logic                       report_pop;
+  logic [ROW_INDEX_BITS+48:0] report_fields;
+  logic                       stored_psn_error;
+  logic [ROW_INDEX_BITS-1:0]  stored_row;
+  logic [23:0]                stored_first_psn;
+  logic [23:0]                stored_second_psn;
 
   assign report_push = (report_segment || report_psn) && (report_count != 2'd2);
   assign report_pop = seg_report_valid && seg_report_ready;
   assign seg_report_valid = report_count != 2'd0;
-  assign seg_report_record = report_entry[report_read];
+  assign {stored_psn_error, stored_row, stored_first_psn, stored_second_psn} = report_entry[report_read];
+  assign seg_report_record[95:92] = stored_psn_error ? OUT_IB_PSN_ERROR : OUT_SEG_ERROR;
+  assign seg_report_record[91:87] = 5'(stored_row);
+  assign seg_report_record[86:63] = stored_first_psn;
+  assign seg_report_record[62:39] = stored_second_psn;
+  assign seg_report_record[38:0] = '0;
 
   always_comb begin
-    report_record = '0;
     if (report_segment) begin
-      report_record[95:92] = OUT_SEG_ERROR;
-      report_record[91:87] = wait_row;
-      report_record[86:63] = wait_psn;
+      report_fields = {1'b0, wait_index, wait_psn, 24'd0};
     end else begin
-      report_record[95:92] = OUT_IB_PSN_ERROR;
-      report_record[91:87] = desc_row;
-      report_record[86:63] = desc_expected_psn;
-      report_record[62:39] = desc_ib_psn;
+      report_fields = {1'b1, desc_row[ROW_INDEX_BITS-1:0], desc_expected_psn, desc_ib_psn};
     end
   end
 
@@ -363,7 +370,7 @@ module sar_segmenter
 
   always_ff @(posedge clk) begin
     if (report_push) begin
-      report_entry[report_write] <= report_record;
+      report_entry[report_write] <= report_fields;
     end
   end
 

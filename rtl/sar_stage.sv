@@ -8,7 +8,9 @@ module sar_stage
   output logic                hdr_room,
   input  logic                hdr_valid,
   input  logic                hdr_flush,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [ROW_BITS-1:0] hdr_row,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [23:0]         hdr_psn,
   input  logic                hdr_start,
   input  logic                hdr_end,
@@ -183,7 +185,7 @@ module sar_stage
   // fragments in flight, in arrival order
   logic [DEPTH-1:0]    f_valid;
   logic [DEPTH-1:0]    f_flush;
-  logic [ROW_BITS-1:0] f_row [DEPTH];
+  logic [ROW_INDEX_BITS-1:0] f_row [DEPTH];
   logic [23:0]         f_psn [DEPTH];
   logic [DEPTH-1:0]    f_start;
   logic [DEPTH-1:0]    f_end;
@@ -227,7 +229,7 @@ module sar_stage
   // head toward the decision pipeline
   assign head_valid = f_valid[head] && f_answered[head] && f_written[head] && f_verdict[head];
   assign head_flush = f_flush[head];
-  assign head_row = f_row[head];
+  assign head_row = ROW_BITS'(f_row[head]);
   assign head_psn = f_psn[head];
   assign head_start = f_start[head];
   assign head_end = f_end[head];
@@ -255,7 +257,7 @@ module sar_stage
   always_comb begin
     holder_waiting = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (f_valid[e] && !f_flush[e] && f_requested[e] && f_oldest[e] && (f_row[e] == holder)) begin
+      if (f_valid[e] && !f_flush[e] && f_requested[e] && f_oldest[e] && (ROW_BITS'(f_row[e]) == holder)) begin
         holder_waiting = 1'b1;
       end
     end
@@ -326,7 +328,7 @@ module sar_stage
   always_ff @(posedge clk_core) begin
     if (resv_start) begin
       resv_pages <= f_pages[resv_index];
-      resv_oldest <= !holder_valid || (holder == f_row[resv_index]);
+      resv_oldest <= !holder_valid || (holder == ROW_BITS'(f_row[resv_index]));
     end
   end
 
@@ -341,7 +343,7 @@ module sar_stage
       holder <= promote_row;
     end else if (resv_start && !holder_valid) begin
       holder_valid <= 1'b1;
-      holder <= f_row[resv_index];
+      holder <= ROW_BITS'(f_row[resv_index]);
     end
   end
 
@@ -435,7 +437,7 @@ module sar_stage
   always_ff @(posedge clk_core) begin
     if (hdr_valid) begin
       f_flush[tail] <= hdr_flush;
-      f_row[tail] <= hdr_row;
+      f_row[tail] <= hdr_row[ROW_INDEX_BITS-1:0];
       f_psn[tail] <= hdr_psn;
       f_start[tail] <= hdr_start;
       f_end[tail] <= hdr_end;
@@ -453,7 +455,7 @@ module sar_stage
     end
     if (resv_start) begin
       f_requested[resv_index] <= 1'b1;
-      f_oldest[resv_index] <= !holder_valid || (holder == f_row[resv_index]);
+      f_oldest[resv_index] <= !holder_valid || (holder == ROW_BITS'(f_row[resv_index]));
     end
     if (resv_done && resv_req) begin
       f_answered[resv_index] <= 1'b1;
@@ -550,8 +552,9 @@ module sar_stage
   end
 
   // class charges per row
-  logic [4:0] charge_guaranteed [QP_COUNT];
-  logic [4:0] charge_shared [QP_COUNT];
+  // packed, so that synthesis keeps them as registers rather than memories
+  logic [QP_COUNT-1:0][4:0] charge_guaranteed;
+  logic [QP_COUNT-1:0][4:0] charge_shared;
   logic [4:0] unused_pages;
   logic [4:0] row_guaranteed;
   logic [4:0] row_shared;

@@ -968,6 +968,27 @@ M5 straps. The static IR drop limit of 2% per rail is shared out between the
 levels, since their drops add: 1.2% (7.6 mV at 0.63 V) inside the partition
 and 0.8% (5.0 mV) at the top, with 3 mW per pool SRAM, which is an estimate.
 
+RTL rules
+=========
+
+Every reset is synchronous, because the scan flip-flops have no asynchronous
+reset. SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through their wrappers. Beyond these, three rules keep the RTL, the netlist and
+the simulators in agreement.
+
+- A write to a part-select at a variable offset is decoded into writes at
+  fixed offsets. Yosys writes the variable form as a shift by a negative
+  amount, which Verilator 5.046 reads as a large offset.
+- A memory array stores only fields that vary, and the constant part of a
+  word is rebuilt where the word is read. Yosys removes constant lanes from an
+  array and names the remaining flip-flops by the shortened index, so their
+  names would no longer be the RTL's in the sign-off comparison of netlist and
+  RTL.
+- A select below a variable index of a packed array (``owner[b][0]`` with
+  ``b`` a loop variable) uses a generate index or a local copy, and a matrix
+  parameter is a flat vector. Icarus 13, which runs the four-state
+  simulation, rejects both forms.
+
 Protocol models
 ===============
 

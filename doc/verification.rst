@@ -110,13 +110,18 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        bypass.
      - R3, R7
    * - ``+test=review +part=space``
-     - ``POOL_LIMIT`` floor of 32. Open 1 KB stagings on all eight rows of
-       channels 0 and 3 and on two rows of channel 1 fill the 64 shared
-       pages: the next fragment is reported with no_space and its own PSN, an
-       out-of-order and a duplicate fragment keep their reasons, the
-       guarantee holders still grow, and every refused fragment goes through
-       once the stagings close. Then a ``POOL_LIMIT`` of 32 pages refuses the
-       eighth staging of channel 2.
+     - ``POOL_LIMIT`` floor of 32. Every row of every channel in turn
+       holds the guarantee with a 4 KB message at 1 KB MTU while the next
+       row has two fragments (8 pages) in the shared class, which are
+       promoted when the holder closes and grow to 16 pages in the
+       guarantee. A charge left behind by a turn refuses a fragment of the
+       next holder or of the fill that follows. Open 1 KB stagings on all
+       eight rows of channels 0 and 3 and on two rows of channel 1 fill the
+       64 shared pages: the next fragment is reported with no_space and its
+       own PSN, an out-of-order and a duplicate fragment keep their reasons,
+       the guarantee holders still grow, and every refused fragment goes
+       through once the stagings close. Then a ``POOL_LIMIT`` of 32 pages
+       refuses the eighth staging of channel 2.
      - R10
    * - ``+test=review +part=flush``
      - FLUSH with nothing staged, and FLUSH of all eight rows while a
@@ -300,11 +305,11 @@ once for the top and once for the partition.
      - Lines
      - Branches
    * - ``ananas_sar``
-     - 99.6% (2422 of 2431)
-     - 99.3% (982 of 989)
+     - 99.6% (2420 of 2429)
+     - 99.3% (988 of 995)
    * - ``sar_channel``
-     - 99.5% (2387 of 2399)
-     - 99.2% (978 of 986)
+     - 99.5% (2385 of 2397)
+     - 99.2% (984 of 992)
 
 The points that no run reaches cannot be reached from the ports.
 
@@ -314,7 +319,7 @@ The points that no run reaches cannot be reached from the ports.
 
    * - Point
      - Reason
-   * - ``sar_crc16.sv:258``, odd end of the VCRC
+   * - ``sar_crc16.sv:260``, odd end of the VCRC
      - The VCRC covers LRH through ICRC, whose length is a multiple of 4
        bytes in every packet checked or sent.
    * - ``sar_ib_sender.sv:101``, ``117`` and ``144``, release of pages
@@ -327,14 +332,14 @@ The points that no run reaches cannot be reached from the ports.
      - The parser holds the decision word for the lookup result, so a
        packet takes at least three cycles and two lookups are never two
        cycles apart, even for two-word packets back to back.
-   * - ``sar_regs.sv:136``, new access waiting for the previous
+   * - ``sar_regs.sv:139``, new access waiting for the previous
        acknowledge to fall
      - An APB master needs at least two pclk cycles from one response to
        the next access phase, the end of the transfer and the setup phase.
        The core half drops the acknowledge within a few core cycles, so it
        is back at 0 through the pclk synchronizer by then, even for
        back-to-back accesses.
-   * - ``sar_stage.sv:653``, accounting amount above 16 pages
+   * - ``sar_stage.sv:656``, accounting amount above 16 pages
      - Updates of one kind are sent one per cycle and each is at most 16
        pages, so an amount above 16 needs several to wait behind a
        promotion. No run makes them meet.
@@ -345,11 +350,11 @@ The points that no run reaches cannot be reached from the ports.
 Known survivors
 ===============
 
-Mutants are drawn at both levels. The top's draw catches 26 of 30 mutants
+Mutants are drawn at both levels. The top's draw catches 27 of 30 mutants
 over all modules and 19 of 20 in control logic, and the partition's draw 30
 of 30 and 18 of 20. The table below lists the survivors of both draws, the
-partition's first. None of them can change an output under
-any input that the bench can drive, for the reasons given.
+partition's first. None of them changes a byte, record or counter at the
+ports under any input that the bench can drive, for the reasons given.
 
 .. list-table::
    :header-rows: 1
@@ -363,25 +368,19 @@ any input that the bench can drive, for the reasons given.
        ``end_token``, which is set in a cycle where ``a_valid`` is 1. In
        such a cycle the register was loaded by ``in_take`` in the cycle
        before, so it holds the same value with or without the mutant.
-   * - ``sar_stage.sv:436``, ``hdr_valid`` stuck at 1 in the load of
+   * - ``sar_stage.sv:438``, ``hdr_valid`` stuck at 1 in the load of
        ``f_granted`` (partition)
      - The entry at ``tail`` is always free, because ``hdr_room`` admits a
        header only while at most two of the four entries are in use and at
        most one header is in flight. A free entry is rewritten whole when
        its header arrives, so the extra loads never reach a fragment.
-   * - ``sar_crc32.sv:248``, a constant of the one-byte step that unwinds
-       the ICRC end (``u_roce_builder.u_icrc``)
-     - The ICRC of a built frame starts at frame byte 6 and ends after the
-       pad, at byte 54 plus the payload and pad. Payload and pad together are
-       a multiple of 4 bytes, so the end always falls on an even byte and
-       the result of the one-byte step is never selected.
-   * - ``sar_crc16.sv:101``, a constant of the zero mask for the bytes past
-       the end (``u_ib_sender.u_vcrc``)
-     - The VCRC input ends before the ICRC on a multiple of 4 bytes, so its
-       last word has 0, 4, 8 or 12 bytes past the end. The workload already
-       ends words with 12 such bytes, which covers byte lanes 4 to 15, so
-       the surviving mutant is on one of lanes 0 to 3. Those lanes are past
-       the end only with 13 or more such bytes.
+   * - ``sar_crc16.sv:103``, a constant of the zero mask of byte lane 2
+       (``u_ib_sender.u_vcrc``)
+     - The sender's VCRC input runs from the LRH to the end of the pad and
+       its length is a multiple of 4 bytes, so its last word has 0, 4, 8 or
+       12 bytes past the end. Byte lane 2 is past the end only with 14 or
+       more such bytes, so its mask is never selected. The bytes of lanes 0
+       to 3 are always data.
    * - ``sar_ib_parser.sv:251``, bit 0 of the empty count of the last payload
        word stuck at 1
      - The count is odd exactly when the pad count is odd, and the mutant
@@ -392,11 +391,17 @@ any input that the bench can drive, for the reasons given.
        not used, because the builder takes the frame end from the payload
        length.
    * - ``sar_gearbox_up.sv:50``, ``clk_phase[0]`` inverted in ``even``
-     - The mailbox is then written in the core cycle that ends on a
-       clk_div2 edge instead of the one that starts on it. With zero delays
-       the workload sends every ``mac_tx`` word in the same cycle and with
-       the same data as without the mutant. Only the timing margin of the
-       path into the clk_div2 domain changes, which timing analysis covers.
+     - The mailbox is then written at the clk_div2 edge that reads it,
+       against the crossing rule in the Clocks section of the
+       specification. The simulation derives clk_div2 from clk_core, so the
+       clk_div2 register takes the word written at the same edge and every
+       frame leaves with the same data. A frame whose first two words are
+       complete at the gearbox in phase 1 or 3 leaves one clk_div2 cycle
+       earlier, which is 289 of the 578 frames of the mutated channel in
+       the workload. The segmenter's latency is not specified, so no check
+       at the ports can separate the two. On silicon the clk_div2 register
+       would take the old word at that edge, which only a simulation with
+       delays shows.
    * - ``sar_roce_parser.sv:385``, ``a_eop`` stuck at 1 in the load of
        ``end_early_accept``
      - The register is then loaded on every word, not only at the end of a

@@ -1411,6 +1411,29 @@ module sar_tb;
     model.roce_send_piece(c, r, pattern(c, r, message, 2048), 1, 2, model.rows[c][r].roce_expected_psn, 0);
   endfunction
 
+  // two 4 KB messages at 1 KB mtu. The holder reaches 16 guarantee pages
+  // while the other row has 8 shared, which move to the guarantee when the
+  // holder closes and grow to 16 there.
+  task automatic charge_turn(int holder, int shared, int message);
+    bytes_t first[CH];
+    bytes_t second[CH];
+    for (int c = 0; c < CH; c++) begin
+      first[c] = pattern(c, holder, message, 4096);
+      second[c] = pattern(c, shared, message + 1, 4096);
+      for (int k = 0; k < 2; k++) begin
+        model.roce_send_piece(c, holder, first[c], k, 4, model.rows[c][holder].roce_expected_psn, 0);
+        model.roce_send_piece(c, shared, second[c], k, 4, model.rows[c][shared].roce_expected_psn, 0);
+      end
+      for (int k = 2; k < 4; k++)
+        model.roce_send_piece(c, holder, first[c], k, 4, model.rows[c][holder].roce_expected_psn, 0);
+    end
+    drain(20000, 20);
+    for (int c = 0; c < CH; c++)
+      for (int k = 2; k < 4; k++)
+        model.roce_send_piece(c, shared, second[c], k, 4, model.rows[c][shared].roce_expected_psn, 0);
+    drain(20000, 20);
+  endtask
+
   // r10: open stagings fill the shared class, then the channel limit
   task automatic review_no_space();
     roce_header_t f;
@@ -1426,6 +1449,15 @@ module sar_tb;
         model.load_row(c, r);
       end
     wait_records();
+
+    // a charge that is not returned in full shows as a refusal, either for
+    // the holder of a later turn or in the exact fill below
+    note("no space: every row holds the guarantee once and is promoted once");
+    for (int k = 0; k < ROWS; k++)
+      charge_turn(k, (k + 1) % ROWS, 1150 + 2 * k);
+    for (int c = 0; c < CH; c++)
+      model.roce_message(c, 1, 4096, 1170);
+    drain(20000, 20);
     clear_counters();
 
     // the first staging of a channel holds its guarantee and every other one

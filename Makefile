@@ -16,6 +16,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 	abstract-sar_channel-placed abstract-sar_channel-cts abstract-sar_channel-final \
 	cts-sar_channel grt-sar_channel route-sar_channel gds-sar_channel \
 	synth-ananas_sar floorplan-ananas_sar place-ananas_sar cts-ananas_sar grt-ananas_sar route-ananas_sar gds-ananas_sar \
+	handoff signoff signoff-sar_channel signoff-ananas_sar checks scan-shift four-state slvt-share flat-timing clock-figures check-floorplan-final \
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
 	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth picture-sar_channel picture-ananas_sar
 
@@ -131,6 +132,68 @@ route-ananas_sar: grt-ananas_sar
 gds-ananas_sar: route-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/6_final.gds \
 	  "$(TOP) do-finish do-gds"
+
+# hand-off views for chip integration: GDS, LEF, Liberty with clock latencies by corner, netlist,
+# SPEF and the SDC of each mode, for the top and for the partition
+HANDOFF = $(BUILD)/handoff
+TOP_VIEWS = $(abspath $(BUILD))/ananas_sar/views-final
+
+handoff: gds-ananas_sar abstract-sar_channel-final
+	for corner in slow fast typical; do $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_final_$$corner \
+	  ABSTRACT_ODB=6_final.odb ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEWS) || exit 1; done
+	mkdir -p $(HANDOFF)/ananas_sar $(HANDOFF)/sar_channel
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/* \
+	  sdc/ananas_sar.func.sdc sdc/ananas_sar.shift.sdc $(HANDOFF)/ananas_sar/
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.spef \
+	  $(CHANNEL_VIEWS)/* sdc/sar_channel.func.sdc sdc/sar_channel.shift.sdc $(HANDOFF)/sar_channel/
+
+# sign-off: both levels from a clean checkout to GDS, the command at each, and the project's own checks
+SIGNOFF_OUT = $(BUILD)/signoff
+
+signoff: signoff-sar_channel signoff-ananas_sar checks
+
+signoff-sar_channel: gds-sar_channel
+	signoff run signoff/sar_channel.toml -D build=$(BUILD) -j $(THREADS_BIG) --out $(SIGNOFF_OUT)/sar_channel
+
+signoff-ananas_sar: gds-ananas_sar abstract-sar_channel-final
+	signoff run signoff/ananas_sar.toml -D build=$(BUILD) -j $(THREADS_BIG) --out $(SIGNOFF_OUT)/ananas_sar
+
+checks: scan-shift four-state slvt-share flat-timing clock-figures check-floorplan-final
+
+scan-shift: gds-sar_channel gds-ananas_sar
+	tests/scan_shift/run.sh -w $(BUILD)/scan_shift/sar_channel sar_channel $(CHANNEL_RESULTS)/6_final.odb
+	tests/scan_shift/run.sh -w $(BUILD)/scan_shift/ananas_sar ananas_sar $(TOP_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.odb
+
+four-state:
+	tests/four_state/run.sh -w $(BUILD)/four_state/rtl rtl
+
+slvt-share: gds-sar_channel gds-ananas_sar
+	python3 scripts/slvt_share.py $(CHANNEL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+# flat timing across the hierarchy in sta, one session a mode and corner, from each level's final
+# netlist and SPEF; the partition's SPEF is read once for each instance
+FLAT = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_PARTITION_NETLIST=$(CHANNEL_RESULTS)/6_final.v \
+	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_PARTITION_SPEF=$(CHANNEL_RESULTS)/6_final.spef \
+	FLAT_THREADS=$(THREADS_CI)
+
+flat-timing: gds-sar_channel gds-ananas_sar
+	mkdir -p $(BUILD)/flat
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(FLAT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/timing-$$mode-$$corner.txt \
+	    FLAT_REPORT=$(BUILD)/flat/timing-$$mode-$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    || status=1; done; done; exit $$status
+
+clock-figures: gds-sar_channel gds-ananas_sar
+	mkdir -p $(BUILD)/flat
+	status=0; for corner in slow fast; do \
+	  $(FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/clocks-$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/clock_figures.tcl || status=1; done; exit $$status
+
+check-floorplan-final: gds-sar_channel gds-ananas_sar
+	$(CHANNEL) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=6_final.odb CHECK_SETTINGS=$(CURDIR)/flow/sar_channel/targets.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=6_final.odb CHECK_SETTINGS=$(CURDIR)/flow/ananas_sar/targets.tcl
 
 # checks held to every landing
 ci-flow: place-sar_channel

@@ -27,6 +27,23 @@ proc output_of {inst} {
   return "NULL"
 }
 
+# a location on the nearest row's site grid, since firm cells are not legalized
+proc place_firm {inst x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set distance [expr {abs([lindex [$row getOrigin] 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  lassign [$best getOrigin] origin_x origin_y
+  set site [[$best getSite] getWidth]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {$origin_x + round(double($x - $origin_x) / $site) * $site}] $origin_y
+  $inst setPlacementStatus FIRM
+}
+
 # cells from a divided clock's net back to the divider flip-flops and clk_core, through the mux gates
 proc clock_cone {net port_net} {
   set cone {}
@@ -114,9 +131,8 @@ foreach inst $divider {
   if {$fast ne $name && [$db findMaster $fast] ne "NULL"} {
     $inst swapMaster [$db findMaster $fast]
   }
-  $inst setLocation [expr {$pin_x + round((3 + 1.2 * ($column % 6)) * $micron)}] \
+  place_firm $inst [expr {$pin_x + round((3 + 1.62 * ($column % 6)) * $micron)}] \
     [expr {$pin_y + round((1.08 * ($column / 6) - 2) * $micron)}]
-  $inst setPlacementStatus PLACED
   incr column
 }
 
@@ -127,8 +143,8 @@ $tap_net setSigType CLOCK
 set root_net [odb::dbNet_create $block clk_core_root]
 $root_net setSigType CLOCK
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_root]
-$root setLocation [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y + round(2.16 * $micron)}]
-$root setPlacementStatus PLACED
+# firm, or the tree builder takes the root to the middle of its sinks and rebuffers the wire behind it
+place_firm $root [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y + round(2.16 * $micron)}]
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   $iterm disconnect
@@ -141,8 +157,7 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $root_net
 set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] clock_tap]
-$tap setLocation [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y - round(3.24 * $micron)}]
-$tap setPlacementStatus PLACED
+place_firm $tap [expr {$pin_x + round(3 * $micron)}] [expr {$pin_y - round(3.24 * $micron)}]
 [$tap findITerm A] connect $port_net
 [$tap findITerm Y] connect $tap_net
 
@@ -162,4 +177,4 @@ foreach inst [$block getInsts] {
 # it skips a net whose only sinks are macros, so the divided trunks are copied from the core's after it
 set ::divided_nets [lrange $::clock_tree_nets 1 2]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  -clk_nets [concat [lindex $::clock_tree_nets 0] [lrange $::clock_tree_nets 3 end]]]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [concat [lindex $::clock_tree_nets 0] [lrange $::clock_tree_nets 3 end]]]

@@ -1,2 +1,2 @@
 # routing
-export FASTROUTE_TCL = $(FLOW_DIR)/sar_channel/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sar_channel/fastroute.tcl

@@ -233,7 +233,7 @@ ci: ci-bench ci-flow early-sar_channel
 
 ci-bench:
 	signoff run signoff/sar_channel.toml --only lock,design,bench --out $(BUILD)/ci-sar_channel
-	signoff run signoff/ananas_sar.toml --only lock,design,bench,mutants -j $(THREADS_CI) --out $(BUILD)/ci-ananas_sar
+	signoff run signoff/ananas_sar.toml --only lock,design,bench,coverage,mutants -j $(THREADS_CI) --out $(BUILD)/ci-ananas_sar
 
 # the top is not placed in CI, so its constraints are held to the synthesized netlist
 early-ananas_sar-synth: synth-ananas_sar

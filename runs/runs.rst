@@ -17,7 +17,7 @@ figures rest on the SRAM's typical-only view and are estimates.
      - WNS (ps)
      - TNS (ps)
      - Hold WNS (ps)
-     - GPL overflow
+     - Overflow (placement, or global route)
      - DRC
      - Area (um2)
      - Record
@@ -76,6 +76,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - not routed
      - 150,453 with partitions and SRAMs (51%)
      - 05-ananas_sar-cts.rst
+   * - 06
+     - sar_channel
+     - fffcf4e
+     - global route (detailed route running)
+     - +35.8
+     - 0.0
+     - -52.4
+     - 0 (global route)
+     - not routed yet
+     - 19,656 (61%)
+     - 06-sar_channel-routed.rst
 
 Cell counts per level
 ---------------------

@@ -9,16 +9,17 @@ fragment pool of eight 256x128 SRAMs with its bank crossbar and free list, the
 register bank and the clock divider. It is built in ASAP7 for a 1.0625 GHz core
 clock with divide-by-2 and divide-by-4 clocks.
 
-![PICTURE_ALT](PICTURE_PATH)
+![ananas_sar placed: four partitions on the south, SRAM pairs in the band](runs/03-ananas_sar-placed.png)
 
-The design is **not signed off**. PARTITION_STATE The top has clock trees but
+The design is **not signed off**. The partition has clock trees and is routed
+globally without overflow (runs 04 and 06). The top has clock trees but
 no routing: its database carries the placed partition's abstract, whose
 obstructions cover the partition's pins, so global routing stops at the first
 partition pin. It is to be floor-planned again against the routed partition's
 abstract.
 
-**RTL freeze** is declared at commit FREEZE_COMMIT. The layout runs below
-were made on the RTL of commit `fffcf4e`, before the freeze; the freeze
+**RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). The
+layout runs below were made on the RTL of commit `fffcf4e`, before the freeze; the freeze
 changed how memory arrays store constant fields and a few forms that Icarus
 rejects, and reduced the partition's synthesis from 120,915 to 118,917 cells.
 Later RTL changes need a reason from a report, a review finding or a failing
@@ -33,7 +34,23 @@ view and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-TARGET_ROWS
+| Setup at SS, partition | met | +35.8 ps at global route | 06 |
+| Hold at FF, partition | met | -52.4 ps at global route, core to divided paths | 06 |
+| Setup at SS, top | met | -382.5 ps at the tree, divider next-state path | 05 |
+| Hold at FF, top | met | -70.6 ps at the tree, link inputs | 05 |
+| Insertion delay, clk_core | 595 ps | 860 ps at SS to the partitions' flops, tree estimate | 05 |
+| Insertion delay, divided clocks | 714 ps | not measured flat | |
+| Skew per domain | 100 ps | partition alone: 55 ps clk_core, 28 ps clk_div2 at SS (global route); flat not measured | 06 |
+| Core/divided launch and capture window | 100 ps | partition alone: 10 ps at SS, 52 ps at FF between the means (global route); flat not measured | 06 |
+| Line rate, workload on RTL | at least 100% | 99.9% | bench |
+| Partition size | 27,000 cells planned | 118,917 cells on the frozen RTL at QP_COUNT 8 | synthesis |
+| Top's own logic | 17,000 cells planned | 27,124 cells | 03 |
+| Partition starting utilization | 56% | 56% at the floorplan, 61% after the tree and repair | 04, 06 |
+| Channels between partitions | 12 um at most | 10.3 um, floorplan check of the top placed for run 05 | 05 |
+| Outline | about 2:1 | 777.8 x 388.9 um | 03 |
+| SLVT share | 28% of cells at most | 18.0% partition, 17.4% top, placed | 02, 03 |
+| Static IR drop | 2% per rail | not measured, not routed | |
+| Sign-off | SIGNOFF PASS at both levels | not run whole yet | |
 
 ## Closed and open
 
@@ -52,7 +69,24 @@ Closed:
   global route (run 06).
 
 Open (each stands in `signoff/pending` with its figure):
-OPEN_ITEMS
+- The top is not routed: its database carries the placed partition's
+  abstract, whose obstructions cover the partition's pins (run 05). The top
+  is to be floor-planned again against the routed partition's exact abstract.
+- The clk_core trunk from the west pin reaches the partitions' flops 860 ps
+  after the pin against 595 ps, which also makes the divider's next-state
+  path miss setup by 382 ps (run 05). A trunk of its own with large buffers
+  is the next fix.
+- The partition's divided clocks carry 105 ps of source latency at both
+  corners, which overstates the top's divider at FF and gives 52 ps of hold
+  misses from clk_core into the divided domains (run 06).
+- `signoff run` has not run whole at either level, and flat timing, the clock
+  figures, and the scan shift simulation have not run on final netlists.
+- The partition is 4.4 times its planned size at the lowest accepted QP_COUNT
+  (pending `sar_channel:size`).
+- The line-rate figure reads 99.9% against the specification's 100%.
+- CI takes about 75 minutes against an aim of 20, mostly the mutant draw and
+  the partition's synthesis and placement at 119,000 cells.
+- The register bank is not yet held at the west end of the band.
 
 ## Use
 

@@ -217,10 +217,11 @@ timing-ananas_sar:
 early: early-sar_channel early-ananas_sar
 
 early-sar_channel: place-sar_channel
-	signoff run signoff/sar_channel.toml --early $(BUILD)/sar_channel/placed.odb --out $(BUILD)/early-sar_channel
+	signoff run signoff/sar_channel.toml -D build=$(BUILD) --early $(BUILD)/sar_channel/placed.odb --out $(BUILD)/early-sar_channel
 
 early-ananas_sar: place-ananas_sar
-	signoff run signoff/ananas_sar.toml --early $(BUILD)/ananas_sar/placed.odb --out $(BUILD)/early-ananas_sar
+	signoff run signoff/ananas_sar.toml -D build=$(BUILD) -D views=views-$(VIEWS_FROM) --early $(BUILD)/ananas_sar/placed.odb \
+	  --out $(BUILD)/early-ananas_sar
 
 model:
 	$(MAKE) -C model
@@ -235,7 +236,8 @@ ci-bench:
 
 # the top is not placed in CI, so its constraints are held to the synthesized netlist
 early-ananas_sar-synth: synth-ananas_sar
-	signoff run signoff/ananas_sar.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/early-ananas_sar-synth
+	signoff run signoff/ananas_sar.toml -D build=$(BUILD) -D views=views-$(VIEWS_FROM) --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out $(BUILD)/early-ananas_sar-synth
 
 # small layout pictures of the placed levels, cells coloured by unit
 picture-sar_channel: place-sar_channel

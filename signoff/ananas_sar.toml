@@ -4,6 +4,8 @@ design = "design.json"
 # make signoff BUILD=... points the run at another build folder
 [vars]
 build = "build"
+# the partition's views that stand for it; CI's early run takes the placed ones
+views = "views-final"
 
 [files]
 synth = "$build/ananas_sar/results/asap7/ananas_sar/base/1_2_yosys.v"
@@ -24,9 +26,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "sar_channel"
-lef = "$build/sar_channel/views-final/sar_channel.lef"
+lef = "$build/sar_channel/$views/sar_channel.lef"
 gds = "$build/sar_channel/results/asap7/sar_channel/base/6_final.gds"
-lib = { slow = "$build/sar_channel/views-final/sar_channel_slow.lib", typical = "$build/sar_channel/views-final/sar_channel_typical.lib", fast = "$build/sar_channel/views-final/sar_channel_fast.lib" }
+lib = { slow = "$build/sar_channel/$views/sar_channel_slow.lib", typical = "$build/sar_channel/$views/sar_channel_typical.lib", fast = "$build/sar_channel/$views/sar_channel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

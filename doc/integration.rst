@@ -7,9 +7,9 @@ channels, and is placed sixteen times on the chip. It is an ASAP7 hard block
 about 778 x 389 um, with its link pins on the south edge, MAC client and QP
 record pins on the north edge, and clocks, reset, alignment, APB and scan on
 the west edge. The outline is derived from the partition size of flow run 01
-(182 x 182 um per partition), and the block as a whole has not yet been
-placed. It is clocked from
-the chip's clk_core root and makes its own clk_div2 and clk_div4.
+(182 x 182 um per partition). The block is placed and has clock trees, but is
+not yet routed, so no view below has been delivered. It is clocked from the
+chip's clk_core root and makes its own clk_div2 and clk_div4.
 
 Hand-off views
 ==============
@@ -33,13 +33,14 @@ Hand-off views
      - Verilog, hierarchical (``ananas_sar`` above four ``sar_channel``),
        scan chains stitched
    * - SPEF
-     - one per corner, both levels
+     - one per level, since the kit has one extraction rule set
    * - SDC
      - one per mode, ``func`` and ``shift``
 
 The SRAM has only a typical timing view, derated by 10% for the slow corner,
-so every pool timing figure in these views is an estimate. The Makefile
-builds every view from a clean checkout.
+so every pool timing figure in these views is an estimate. ``make handoff``
+builds every view from a clean checkout and collects them in
+``build/handoff``.
 
 Clocks
 ======

@@ -84,8 +84,11 @@ Open (each stands in `signoff/pending` with its figure):
 - The partition is 4.4 times its planned size at the lowest accepted QP_COUNT
   (pending `sar_channel:size`).
 - The line-rate figure reads 99.9% against the specification's 100%.
-- CI takes about 75 minutes against an aim of 20, mostly the mutant draw and
-  the partition's synthesis and placement at 119,000 cells.
+- CI took 67 minutes on the frozen RTL against an aim of 20, mostly the
+  mutant draw (18 minutes) and the partition's synthesis and placement at
+  119,000 cells. That run failed only in the top's early run, which named
+  views CI never builds; with that fixed (`0a05e57`) the early run passes
+  and the rest of CI was not repeated.
 - The register bank is not yet held at the west end of the band.
 
 ## Use

@@ -59,8 +59,30 @@ against the SDC that it wrote at the tree step; this is not yet explained.
 Detailed routing
 ----------------
 
-Detailed routing was in its first pass when this record was written (14,741
-violations at 60% of the first pass, 07:00). Its result, the GDS and the final
-views are not recorded here.
+The first pass of the detailed router took 56 minutes on eight threads and
+35.6 GB, and left 38,456 violations, most of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    297      0    169      0      2      0
+   EOL                  0   1611      0    431      0    146      0      7      0      0
+   Metal Spacing      355    814      0   2533      0    285      0     84      0      1
+   Recheck             38   7830      0   4731      0    836      0     77      0      1
+   Short                0   3289    157   1086     29    264     26     95      2      0
+   eolKeepOut           0  11145      0   1361      0    724      0     30      0      0
+
+   Total wire length on LAYER M2 = 170403 um.
+   Total wire length on LAYER M3 = 316472 um.
+   Total wire length on LAYER M4 = 133005 um.
+   Total wire length on LAYER M5 = 31238 um.
+   Total wire length on LAYER M6 = 3683 um.
+
+M2 and M3 carry three quarters of the wire while M5 and M6 are nearly empty,
+the same picture as the global route. The repair passes were still running
+when this record was written, so the routed result, the GDS and the final
+views are not recorded here. A larger reserve on M2 and M3 at global routing,
+which would move wire to M4 to M6, is the first thing to try if the repair
+passes do not converge.
 
 Utilization is 61% (19,656 um2 at global route).

@@ -79,12 +79,12 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 06
      - sar_channel
      - fffcf4e
-     - global route (detailed route running)
+     - detailed route, first pass (38,456 violations; repair running)
      - +35.8
      - 0.0
      - -52.4
      - 0 (global route)
-     - not routed yet
+     - 38,456 after the first pass
      - 19,656 (61%)
      - 06-sar_channel-routed.rst
 

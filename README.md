@@ -12,7 +12,8 @@ clock with divide-by-2 and divide-by-4 clocks.
 ![ananas_sar placed: four partitions on the south, SRAM pairs in the band](runs/03-ananas_sar-placed.png)
 
 The design is **not signed off**. The partition has clock trees and is routed
-globally without overflow (runs 04 and 06). The top has clock trees but
+globally without overflow (runs 04 and 06); its detailed routing left 38,456
+violations after the first pass and was still repairing them. The top has clock trees but
 no routing: its database carries the placed partition's abstract, whose
 obstructions cover the partition's pins, so global routing stops at the first
 partition pin. It is to be floor-planned again against the routed partition's
@@ -65,8 +66,8 @@ Closed:
 - The project's own checks exist and are each seen to fail once on a bad
   input: scan shift simulation, four-state simulation in Icarus, flat timing
   and clock figures in sta, SLVT share, and the floorplan check.
-- Partition: clock trees and global routing without overflow, timing met at
-  global route (run 06).
+- Partition: clock trees and global routing without overflow, with setup met
+  at global route (run 06).
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not routed: its database carries the placed partition's

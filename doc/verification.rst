@@ -430,3 +430,49 @@ Not covered
        cannot place it in a chosen core cycle.
    * - scan shift
      - checked by the scan shift simulation, not by this bench
+
+Checks outside the testbench
+============================
+
+These checks cover what the sign-off command does not. Each was seen to fail
+on the bad input named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - What it does
+     - Bad input that fails it
+   * - scan shift simulation (``tests/scan_shift/run.sh``)
+     - walks every chain in a level's netlist, then shifts a random stream
+       through each chain in Verilator with zero-delay models of the
+       sequential cells and compares ``scan_out`` after exactly the chain's
+       length, with the SDFH inversion applied
+     - ``-b enable`` (one flip-flop's scan enable tied low) fails in
+       simulation, ``-b link`` (one scan input tied low) in the walk
+   * - four-state simulation (``tests/four_state/run.sh``)
+     - Icarus on the RTL or on the synthesized netlists: after the resets at
+       their minimum lengths, no valid, ready, APB response or scan output is
+       unknown in any core cycle
+     - ``-f`` forces ``link_tx_valid[2]`` to x
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - sta on both final netlists with each level's SPEF, one mode and corner
+       a session, setup and hold by clock
+     - ``tests/cases/flat_timing_tight.sdc``
+   * - clock figures (``scripts/clock_figures.tcl``)
+     - insertion and skew per domain and the launch/capture window of every
+       path between clk_core and a divided clock, at SS and FF
+     - ``tests/cases/clock_limits_tight.tcl``
+   * - SLVT share (``scripts/slvt_share.py``)
+     - SLVT cells against all standard cells of each level's netlist
+     - ``tests/cases/slvt_over_limit.v``
+   * - floorplan check (``scripts/check_floorplan.tcl``)
+     - utilization, pin sides, macro orientation and halos, channels,
+       routing layers and scan chains of a placed or final database
+     - ``tests/cases/sar_channel_routing_m7.mk``
+
+The four-state simulation passes on the frozen RTL, and the scan shift
+simulation on the placed netlists of both levels. Flat timing and the clock
+figures have run only on development data, because the top has no final
+netlist yet.

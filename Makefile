@@ -74,8 +74,7 @@ gds-sar_channel: route-sar_channel
 
 # the partition's views for the top, one OpenROAD run a corner; signoff also wants a typical view
 # VIEWS_FROM picks the stage: placed for CI, which synthesizes the top only, final for the layout,
-# because the top's database keeps the LEF that its floorplan read, and only the routed
-# partition's obstructions leave its pins reachable and its wires covered
+# so that the top is built against the partition's final timing from its synthesis on
 VIEWS_FROM ?= final
 CHANNEL_VIEWS := $(abspath $(BUILD))/sar_channel/views-$(VIEWS_FROM)
 

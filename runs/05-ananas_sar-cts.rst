@@ -52,11 +52,13 @@ tree to the partitions' flops. Seven tries were made; none reached a routed top.
        placed again
    * - 7
      - the same tree figures; global routing stopped at the same DRT-0073
-     - the partition's abstract obstructs the whole block on M1 to M6, and
-       the M5 pin (100.164 to 100.212 um, 191.644 to 192.028 um at the top)
-       lies inside that obstruction; the top's database keeps the LEF that
-       its floorplan read, so the top must be floor-planned again against a
-       routed partition's abstract with its exact shapes
+     - the pin (M5, 100.164 to 100.212 um by 191.644 to 192.028 um at the
+       top) is on the top's M5 track grid. Pin access still failed after
+       each of three changes made to a copy of this database in scratch
+       sessions: the partition's routing obstructions trimmed by 0.6 um
+       along its north and south edges, all of them removed, and the
+       non-default rules taken off the 15 clock nets that had one. The
+       cause is not found yet
 
 Figures of try 7, at SS with placement parasitics:
 
@@ -78,5 +80,5 @@ and the delay chain and the partitions' trees do not scale alike to FF.
 
 Next: a trunk of its own from the west pin along the band, with larger
 buffers, built before the tree builder runs, so that the partitions' pins are
-reached in about 250 ps as planned, and the top floor-planned against the
-routed partition's abstract.
+reached in about 250 ps as planned, and the cause of DRT-0073 found before
+the top is routed.

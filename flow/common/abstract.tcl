@@ -37,13 +37,6 @@ unset_clock_latency -source [all_clocks]
 set design $::env(DESIGN_NAME)
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
-# a routed block gets its exact shapes as obstructions, because the bloated form covers the pins
-# too and the top's router then finds no access point on them (DRT-0073); an unrouted block keeps
-# the bloated form, since its wires are still to come
 if {$corner eq "slow"} {
-  if {[regexp {^[56]_} $odb]} {
-    write_abstract_lef $::env(ABSTRACT_DIR)/$design.lef
-  } else {
-    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
-  }
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
 }

@@ -14,10 +14,8 @@ clock with divide-by-2 and divide-by-4 clocks.
 The design is **not signed off**. The partition has clock trees and is routed
 globally without overflow (runs 04 and 06); its detailed routing left 38,456
 violations after the first pass and was still repairing them. The top has clock trees but
-no routing: its database carries the placed partition's abstract, whose
-obstructions cover the partition's pins, so global routing stops at the first
-partition pin. It is to be floor-planned again against the routed partition's
-abstract.
+no routing: pin access stops on the first partition clock pin (DRT-0073), for
+a cause not yet found (run 05).
 
 **RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). The
 layout runs below were made on the RTL of commit `fffcf4e`, before the freeze; the freeze
@@ -70,9 +68,10 @@ Closed:
   at global route (run 06).
 
 Open (each stands in `signoff/pending` with its figure):
-- The top is not routed: its database carries the placed partition's
-  abstract, whose obstructions cover the partition's pins (run 05). The top
-  is to be floor-planned again against the routed partition's exact abstract.
+- The top is not routed: pin access stops on `u_channel_0/clk_core`
+  (DRT-0073). The pin is on the track grid, and removing the partition's
+  routing obstructions or the clock nets' non-default rules did not help
+  (run 05).
 - The clk_core trunk from the west pin reaches the partitions' flops 860 ps
   after the pin against 595 ps, which also makes the divider's next-state
   path miss setup by 382 ps (run 05). A trunk of its own with large buffers

@@ -57,8 +57,10 @@ tree to the partitions' flops. Seven tries were made; none reached a routed top.
        each of three changes made to a copy of this database in scratch
        sessions: the partition's routing obstructions trimmed by 0.6 um
        along its north and south edges, all of them removed, and the
-       non-default rules taken off the 15 clock nets that had one. The
-       cause is not found yet
+       non-default rules taken off the 15 clock nets that had one. With
+       the twelve partition clock pins disconnected, pin access of every
+       other partition pin (4,675 pins) completed, so only the clock pins
+       are refused; the cause is not found yet
 
 Figures of try 7, at SS with placement parasitics:
 

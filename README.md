@@ -69,9 +69,10 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not routed: pin access stops on `u_channel_0/clk_core`
-  (DRT-0073). The pin is on the track grid, and removing the partition's
-  routing obstructions or the clock nets' non-default rules did not help
-  (run 05).
+  (DRT-0073). Only the partitions' clock pins are refused: with them
+  disconnected, every other partition pin has access. The pin is on the
+  track grid, and removing the partition's routing obstructions or the clock
+  nets' non-default rules did not help (run 05).
 - The clk_core trunk from the west pin reaches the partitions' flops 860 ps
   after the pin against 595 ps, which also makes the divider's next-state
   path miss setup by 382 ps (run 05). A trunk of its own with large buffers

@@ -79,8 +79,9 @@ The first pass of the detailed router took 56 minutes on eight threads and
    Total wire length on LAYER M6 = 3683 um.
 
 M2 and M3 carry three quarters of the wire while M5 and M6 are nearly empty,
-the same picture as the global route. The repair passes were still running
-when this record was written, so the routed result, the GDS and the final
+the same picture as the global route. The second pass was falling, with
+20,456 violations at 60% of its regions after 36 minutes. The repair passes
+were still running when this record was written, so the routed result, the GDS and the final
 views are not recorded here. A larger reserve on M2 and M3 at global routing,
 which would move wire to M4 to M6, is the first thing to try if the repair
 passes do not converge.

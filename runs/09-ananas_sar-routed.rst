@@ -203,5 +203,9 @@ Flat timing
 
 The worst setup paths run from the top's configuration registers
 (``u_regs/cfg_src_ip``) at the west end into partition 3's header checksum
-(``u_roce_builder/static_sum``). The shift mode and the top's whole sign-off
-run were still running when this record was written.
+(``u_roce_builder/static_sum``). In shift mode the first attempt stopped in
+the script itself (an endpoint without a clock reads as ``NULL`` in sta, which
+the script then asked for a name); with that fixed, shift misses hold by
+404.5 ps at SS on 81 clk_core endpoints and by 297.5 ps at FF on 626, and
+meets setup by 896 ps at SS and 916.7 ps at FF. The top's whole sign-off run
+was still running when this record was written.

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] flat_session.tcl]
 
 proc group_of {path} {
   set clock [get_property $path endpoint_clock]
-  if {$clock eq ""} {
+  if {$clock eq "" || $clock eq "NULL"} {
     return unclocked
   }
   return [get_name $clock]
@@ -53,7 +53,7 @@ foreach {check delay} {setup max hold min} {
     }
     set launch [get_property $path startpoint_clock]
     record ${check}_path_$rank [format "%.1f %s %s %s %s" [get_property $path slack] \
-      [expr {$launch eq "" ? "unclocked" : [get_name $launch]}] [group_of $path] \
+      [expr {$launch in {"" NULL} ? "unclocked" : [get_name $launch]}] [group_of $path] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }

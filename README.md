@@ -98,7 +98,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Flat timing in func mode (run 09) misses setup at SS by 208 ps on 2,300
   clk_core endpoints, the top's configuration registers (`cfg_src_ip`) into
   the far partition's header checksum, and hold at FF by 41 ps on 42
-  endpoints. Shift mode was still running at this commit.
+  endpoints. In shift mode it misses hold by 404.5 ps at SS (81 clk_core
+  endpoints) and 297.5 ps at FF (626), with setup met by 896 ps or more.
 - The scan shift simulation passes on the partition's final netlist and
   cannot build the top's, for the net naming clash above.
 - The partition's open sign-off items have causes: the rtl check cannot pair

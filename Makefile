@@ -31,7 +31,7 @@ CHANNEL_CONFIG := flow/sar_channel/config.mk
 synth-sar_channel:
 	$(STAGE) $(CHANNEL_STAMPS)/synth.sha - $(CHANNEL_RESULTS)/1_synth.odb \
 	  "$(CHANNEL) do-yosys-canonicalize do-yosys do-1_synth" \
-	  -- $(RTL) sdc/sar_channel.func.sdc $(CHANNEL_CONFIG) flow/sar_channel/synth.mk flow/common/scan_swap.tcl
+	  -- $(RTL) sdc/sar_channel.func.sdc $(CHANNEL_CONFIG) flow/sar_channel/synth.mk flow/common/scan_swap.tcl flow/common/canonicalize.tcl
 
 floorplan-sar_channel: synth-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/floorplan.sha $(CHANNEL_STAMPS)/synth.sha $(CHANNEL_RESULTS)/2_floorplan.odb \

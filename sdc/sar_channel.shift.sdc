@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en selects the scan input of every flip-flop for the whole shift
 set_case_analysis 1 [get_ports scan_en]
+# so no scan flip-flop samples its D input while shifting. The library gives D's setup and hold
+# checks once under the condition !SE and once with no condition, and OpenSTA times the
+# unconditioned pair whatever SE holds; those D checks are taken off the scan cells in this mode,
+# and the checks on SI stay. The scan shift simulation shifts every chain with scan_en at 1.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

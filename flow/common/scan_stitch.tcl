@@ -114,6 +114,39 @@ proc drive_scan_out {block bterm net} {
   }
 }
 
+# the chain's first stage hangs behind a port buffer, as buffer_ports gives every other input:
+# the port's own buffer where it has one, else a new one beside the pin, because a scan_in the
+# RTL leaves open has no net when buffer_ports runs
+proc drive_from_scan_in {block bterm} {
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && [llength [$net getITerms]] == 1} {
+        return [[$inst findITerm Y] getNet]
+      }
+    }
+  } else {
+    set net [new_net $block "[string map {[ _ ] {}} [$bterm getName]]_port"]
+    $bterm connect $net
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "${name}_buffer"]
+  # loads already on the port's net stay behind the buffer with the chain
+  set out [new_net $block "${name}_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 set first 0
 if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
   set first $::env(SCAN_FIRST_CHAIN)
@@ -134,11 +167,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     utl::error FLW 914 "scan_in\[$port\] or scan_out\[$port\] is missing"
   }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [new_net $block "scan_in_$chain"]
-    $scan_in connect $net
-  }
+  set net [drive_from_scan_in $block $scan_in]
 
   set previous_tree [lindex $members 0 0]
   set previous_clock "NULL"

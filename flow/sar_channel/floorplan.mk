@@ -6,6 +6,8 @@ export MAX_ROUTING_LAYER = M6
 export IO_CONSTRAINTS = $(FLOW_DIR)/sar_channel/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# pins two tracks apart at least: at one track the placer packed 28 pins into 0.57 um at the
+# MAC/QP boundary of the north edge, a gcell column of 24 tracks, and global routing overflowed there
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 export PDN_TCL = $(FLOW_DIR)/sar_channel/pdn.tcl

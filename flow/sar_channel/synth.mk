@@ -10,6 +10,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# constants across the hierarchy: the realigners' tied in_drop otherwise leaves gates with a
+# constant input whose nets repair skips, and their loads miss the slew limit
+export SYNTH_OPT_HIER = 1
+# arrays to flip-flops with their pointers kept by name (flow/common/canonicalize.tcl)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/common/canonicalize.tcl
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 .PHONY: all synth-sar_channel floorplan-sar_channel place-sar_channel \
 	abstract-sar_channel-placed abstract-sar_channel-cts abstract-sar_channel-final \
 	cts-sar_channel grt-sar_channel route-sar_channel gds-sar_channel \
-	synth-ananas_sar floorplan-ananas_sar place-ananas_sar cts-ananas_sar grt-ananas_sar route-ananas_sar gds-ananas_sar \
+	synth-ananas_sar floorplan-ananas_sar place-ananas_sar cts-ananas_sar grt-ananas_sar route-ananas_sar eco-ananas_sar gds-ananas_sar \
 	handoff signoff signoff-sar_channel signoff-ananas_sar checks scan-shift four-state slvt-share flat-timing clock-figures check-floorplan-final \
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
 	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth picture-sar_channel picture-ananas_sar
@@ -134,13 +134,28 @@ grt-ananas_sar: cts-ananas_sar
 TOP_ROUTE_PASSES ?= 8
 
 route-ananas_sar: grt-ananas_sar
-	$(STAGE) $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.sha $(TOP_RESULTS)/5_route.odb \
-	  "$(TOP) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	$(STAGE) $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.sha $(TOP_RESULTS)/5_2_route_drt.odb \
+	  "$(TOP) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route \
+	  && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb"
+
+# hold ECO on the routed database before the filler cells (flow/common/eco.tcl): the router's
+# database stays as 5_2_route_drt.odb, and 5_2_route.odb is written only by a finished ECO
+TOP_ECO_HOLD_MARGIN ?= 4
+TOP_ECO_ROUTE_PASSES ?= 4
+
+eco-ananas_sar: route-ananas_sar
+	$(STAGE) $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_route.odb \
+	  "rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_route.odb \
+	  && $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	     ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/ananas_sar/eco.txt \
+	     ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
+	  && test -f $(TOP_RESULTS)/5_2_route.odb \
+	  && $(TOP) do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  -- flow/common/eco.tcl
 
 # the partitions' layout comes from the partition's own GDS, which the merge needs by name
-gds-ananas_sar: route-ananas_sar gds-sar_channel
-	$(STAGE) $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/6_final.gds \
+gds-ananas_sar: eco-ananas_sar gds-sar_channel
+	$(STAGE) $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/eco.sha $(TOP_RESULTS)/6_final.gds \
 	  "$(TOP) ADDITIONAL_GDS=$(abspath $(CHANNEL_RESULTS))/6_final.gds do-finish do-gds" \
 	  -- $(CHANNEL_STAMPS)/gds.sha
 

@@ -144,6 +144,12 @@ missed once extracted, by up to 41 ps on 632 endpoints; the routed core tree is
 divided trees now trail it at FF by 23 ps, where they led by 21 ps. The views
 give the top an insertion of 230 ps at SS (168 ps least) and 133 ps at FF.
 
+The figures of the project's report above were timed with no wire delay:
+the report extracted the routed database without reading the result back
+(found in run 10, ``10-sar_channel-routed.rst``). The views written from this
+database had the same fault. Sign-off, which extracts and reads its own SPEF,
+found func hold met.
+
 Sign-off
 --------
 

@@ -144,7 +144,12 @@ REPORT_STAGE=6_final``) disagrees with the flow's on the same path:
    fast   min   clk_div4        -16.5        -76.0        8
    146.9  clk_core   clk_core    u_clock_div.clk_phase[0]$_DFF_P_/QN -> u_channel_3/clk_phase[0]
 
-The two reports were not reconciled. The SLVT share of the final netlists is
+The two reports were not reconciled at the time. Run 10 found the cause in
+the project's report: it extracted the routed database without reading the
+result back, so it timed the top with no wire delay; the flow's report (-183.0
+ps) stands. The partition's views that run 09 was built against had the same
+fault, which put the partition's core insertion about 100 ps short at SS
+(``10-sar_channel-routed.rst``). The SLVT share of the final netlists is
 15.3% at the partition and 16.8% at the top (``scripts/slvt_share.py``).
 
 Flat clock figures

@@ -17,7 +17,14 @@ read_db $::env(RESULTS_DIR)/$odb
 # parasitics ahead of the SDC, whose port budgets count from the built tree's mean arrival
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[regexp {^[56]_} $odb]} {
+  # the timer sees extracted parasitics only through a SPEF; without it, the views of runs 07
+  # and 10 were written with no wire delay at all
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(ABSTRACT_DIR)/${corner}_[file rootname $odb].spef
+  file mkdir $::env(ABSTRACT_DIR)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

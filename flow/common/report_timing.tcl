@@ -9,7 +9,13 @@ read_db $::env(RESULTS_DIR)/$odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[regexp {^(5_[2-9]|5_route|6_)} $odb]} {
+  # the timer sees extracted parasitics only through a SPEF: without it, routed stages were timed
+  # with no wire at all (runs 07 and 09 reported so)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join [file dirname $::env(REPORT_OUT)] report_[file rootname $odb].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } elseif {[string match 5_1* $odb]} {
   read_guides $::env(RESULTS_DIR)/route.guide
   estimate_parasitics -global_routing

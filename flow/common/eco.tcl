@@ -1,5 +1,7 @@
 # Hold ECO on the routed database, before filler cells: timing from extraction, hold buffers from
-# the resizer, global routes for the nets it touched, and the detailed router on those nets only.
+# the resizer, global routes for the nets it touched, whose wires are removed, and the detailed
+# router, which keeps the other nets' wires but walks the whole die in each pass (a trial on the
+# partition took 4 minutes a tenth of its first pass on four threads, 20 GB).
 # Reads ECO_INPUT (the router's database), writes 5_2_route.odb and reports to ECO_REPORT.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc

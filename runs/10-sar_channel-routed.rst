@@ -120,3 +120,5 @@ and without them (the figures of the report before the fix):
 Setup and hold are met in the flow's terms. The core tree's insertion at SS
 is 291 ps on average and 329 ps at most, about 100 ps more than the views
 without wires gave the top: run 09 was balanced against those.
+
+.. image:: 10-sar_channel-routed.png

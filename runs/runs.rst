@@ -120,6 +120,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 143 after the eighth repair pass
      - 147,722 with partitions and SRAMs (51%)
      - 09-ananas_sar-routed.rst
+   * - 10
+     - sar_channel
+     - 6a5cfb9 (frozen)
+     - GDS (router held to two passes); sign-off run whole
+     - +0.8 (project's report, extracted, read back)
+     - 0.0
+     - +2.0
+     - 0 (global route, pins two tracks apart)
+     - 3,563 after the second pass
+     - 19,435 (62%)
+     - 10-sar_channel-routed.rst
 
 Cell counts per level
 ---------------------

@@ -91,9 +91,9 @@ figures rest on the SRAM's typical-only view and are estimates.
      - sar_channel
      - 6a5cfb9 (frozen)
      - GDS (router held to two passes)
-     - +61.4
+     - +61.4 (project's report, without wire delay; see run 10)
      - 0.0
-     - -40.6
+     - -40.6 (the same)
      - 0 (global route)
      - 4,011 after the second pass
      - 19,472 (61%)

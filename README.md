@@ -11,51 +11,50 @@ clock with divide-by-2 and divide-by-4 clocks.
 
 ![ananas_sar routed (run 09): four partitions on the south, SRAM pairs in the band, power straps over all](runs/09-ananas_sar-routed.png)
 
-The design is **not signed off**. Both levels are built from the frozen RTL
-through the make flow (runs 07 and 09, flow of commit `b9ea328` and later;
-the figures below come from commit `0b927de` and its Makefile of `cd91b4a`). The partition reached GDS with
-its detailed router held to two passes, which left 4,011 violations, and
-`signoff run` ran whole on it twice (run 07), the second time recording
-`runs/signoff.csv`. The top was routed in detail against the routed
-partition's views (run 09): global routing without overflow, 143 violations
-left after the router's eighth repair pass, and a GDS. Its whole `signoff
-run` and flat timing were running at this commit; the clock trunks' nets
-share their buffers' names, which stops Yosys reading the final netlist in
-four sign-off checks, and the flow from the tree step on now names them
-apart.
+The design is **not signed off**. The partition was rebuilt to GDS with the
+fixes its first sign-off runs called for (run 10, commit `8caf848`), and
+`signoff run` ran whole on it with `--record` (`runs/signoff-10.txt`): it
+fails only on a pending row that it made stale (rtl now passes), with size,
+routing, drc, lvs, shift output hold and 28 slew pins open. Run 10 also found
+that the project's timing report and the partition's views had timed routed
+databases with no wire delay (the extraction was never read back), so the
+project's report figures of runs 07 and 09 and the partition views that run
+09 was built against were wrong; both now read the SPEF back (commit
+`062a0d4`). The top is being rebuilt against the corrected views (run 11,
+global routing at this commit). The layout picture is still the top of run 09.
 
 **RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). Runs 01
 to 06 were made on the RTL of commit `fffcf4e`, before the freeze; runs 07
-and 08 on the frozen RTL.
+to 11 on the frozen RTL.
 Later RTL changes need a reason from a report, a review finding or a failing
 test.
 
 ## Targets and results
 
 Each figure names the run that made it; records are in `runs/`. Timing of runs
-04 to 09 is from the flow's own reports (SS setup, FF hold, 5% derates),
-not from the sign-off command. Figures are from commit `b9ea328` and later. Pool figures rest on the SRAM's typical-only
-view and are estimates.
+04 to 11 is from the flow's own reports or the project's report (SS setup, FF
+hold, 5% derates), unless the sign-off command is named. Pool figures rest on
+the SRAM's typical-only view and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | met | +61.4 ps routed and extracted (project's report); -2.7 ps in sign-off | 07 |
-| Hold at FF, partition | met | -40.6 ps routed and extracted (project's report, 60 ps divider latency); func hold met and shift hold -46.2 ps in sign-off | 07 |
-| Setup at SS, top | met | +146.9 ps routed and extracted in the project's report; -183.0 ps in the flow's report of the same database, divider control to partition 3's clk_phase pin (not yet reconciled) | 09 |
-| Hold at FF, top | met | -113.2 ps on 868 clk_core endpoints routed and extracted (project's report); -78.2 ps in the flow's report | 09 |
-| Insertion delay, clk_core | 595 ps | 733 ps at SS and 511 ps at FF, flat over both levels' extracted netlists, with part of the trunks' parasitics dropped (see open items) | 09 |
-| Insertion delay, divided clocks | 714 ps | 506 ps clk_div2, 475 ps clk_div4 at SS (294 and 281 ps at FF), flat, with the same caveat | 09 |
+| Setup at SS, partition | met | +0.8 ps routed and extracted (project's report); +0.8 ps in sign-off, func | 10 |
+| Hold at FF, partition | met | +2.0 ps routed and extracted (project's report, 60 ps divider latency); func and shift hold met in sign-off, output hold in shift -35.3 ps on 321 outputs | 10 |
+| Setup at SS, top | met | run 11 is at global routing at this commit; run 09 read -183.0 ps in the flow's report, on partition views without wires | 11 |
+| Hold at FF, top | met | run 11 is at global routing at this commit; run 09 read -78.2 ps in the flow's report, on partition views without wires | 11 |
+| Insertion delay, clk_core | 595 ps | 733 ps at SS and 511 ps at FF, flat over both levels' extracted netlists, with part of the trunks' parasitics dropped, on a top balanced against partition views without wires | 09 |
+| Insertion delay, divided clocks | 714 ps | 506 ps clk_div2, 475 ps clk_div4 at SS (294 and 281 ps at FF), flat, with the same caveats | 09 |
 | Skew per domain | 100 ps | 699 ps clk_core at SS and 493 ps at FF, flat (the divider flip-flops on the early tap against the register tree and partitions), at most 21 ps on the divided clocks | 09 |
 | Core/divided launch and capture window | 100 ps | 113 ps at SS and 99 ps at FF, flat (rst_divided_stage2_n at 581 ps against a partition clk_div4 flop at 468 ps) | 09 |
 | Line rate, workload on RTL | at least 100% | 99.9% | bench |
-| Partition size | 27,000 cells planned | 118,917 cells on the frozen RTL at QP_COUNT 8 | synthesis |
+| Partition size | 27,000 cells planned | 119,148 cells on the frozen RTL at QP_COUNT 8 | 10 |
 | Top's own logic | 17,000 cells planned | 27,124 cells | 03 |
-| Partition starting utilization | 56% | 56% at the floorplan, 61% routed | 07 |
+| Partition starting utilization | 56% | 56% at the floorplan, 62% routed | 10 |
 | Channels between partitions | 12 um at most | 10.3 um, floorplan check of the top placed for run 05 | 05 |
 | Outline | about 2:1 | 777.8 x 388.9 um | 03 |
-| SLVT share | 28% of cells at most | 15.3% partition, 16.8% top (15.4% with its partitions), final netlists, `scripts/slvt_share.py` | 07, 09 |
-| Static IR drop | 2% per rail | not measured, not routed | |
-| Sign-off | SIGNOFF PASS at both levels | partition: two whole runs on the layout of run 07, the second with `--record`, SIGNOFF FAIL only through its own stale record row (now removed), with rtl, routing, drc, lvs, slack, electrical and size open, `runs/signoff-07.txt`; top: running at this commit | 07 |
+| SLVT share | 28% of cells at most | 14.4% partition (run 10), 16.8% top (run 09), final netlists, `scripts/slvt_share.py` | 10, 09 |
+| Static IR drop | 2% per rail | partition: passes sign-off's static check (run 10); top not measured | 10 |
+| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; run 11 is at global routing | 10 |
 
 ## Closed and open
 
@@ -66,62 +65,54 @@ Closed:
   runs at both levels. On the frozen RTL, coverage is 99.6% of lines and
   99.3% of branches at the top, and the mutant draw catches 27 of 30 and 19 of
   20 in control logic at the top, 30 of 30 and 18 of 20 at the partition.
-- Crossings and structure pass on the placed databases of both levels.
 - The project's own checks exist and are each seen to fail once on a bad
   input: scan shift simulation, four-state simulation in Icarus, flat timing
   and clock figures in sta, SLVT share, and the floorplan check.
-- Partition: clock trees and global routing without overflow, with setup and
-  hold met at global route in the flow (run 07).
+- Partition (run 10): global routing without overflow; setup and hold met
+  with extracted wires; in sign-off, rtl (every output proved, 223 of 70,584
+  compare points on random cycles), equiv, structure, crossings, gatesim,
+  clocks, constrained, exceptions, power and ir pass. Arrays are mapped to
+  flip-flops before synthesis so that their pointers keep their names,
+  constants cross the hierarchy, every scan chain starts behind a port
+  buffer, and pins stand two tracks apart. The scan shift simulation passes
+  on its final netlist (23,175 flip-flops, 4 chains).
+- In shift, the D inputs of scan flip-flops carry no setup or hold check
+  (`set_disable_timing` in both shift SDCs, with its reason): scan_en holds
+  them on SI, which the library's unconditioned D checks ignore.
 - Top: a clock trunk of its own, and pin access to every partition pin
   (DRT-0073 came from the partition's clock pin shape, run 07).
 
 Open (each stands in `signoff/pending` with its figure):
-- The partition's detailed routing does not converge in the time a session
-  allows: the first pass takes 52 minutes on eight threads and leaves 34,937
-  violations, most of them M2 end-of-line keep-outs at cell pins. Held to two
-  passes, the router left 4,011 (run 07), which the partition's GDS carries.
-- The top's router left 143 violations after its eighth repair pass (run
-  09), mostly M3 shorts and end-of-line keep-outs on M3 and M5.
-- The top misses setup by 183 ps after routing on the divider control's
-  path to the far partition's clk_phase pin: the control registers' own tap
-  was balanced to the register tree on placement estimates, which put the
-  tree about 200 ps later than its global routes do (run 09).
-- The top's clock trunks named their nets as their buffers (run 09): reading
-  the top's SPEF, sta takes such names for the instances and drops 5,908
-  nodes of the trunks' parasitics, so the flat figures of run 09 understate
-  the trunks, and Yosys cannot read the final netlist, so the rtl, structure,
-  crossings and equiv checks cannot run on it. The tree step now names the
-  nets apart; the top is not yet rebuilt from it.
-- The project's report and the flow's report of the top's extracted database
-  disagree on setup by 330 ps on the divider control's path (+146.9 ps
-  against -183.0 ps).
-- Flat timing in func mode (run 09) misses setup at SS by 208 ps on 2,300
-  clk_core endpoints, the top's configuration registers (`cfg_src_ip`) into
-  the far partition's header checksum, and hold at FF by 41 ps on 42
-  endpoints. In shift mode it misses hold by 404.5 ps at SS (81 clk_core
-  endpoints) and 297.5 ps at FF (626), with setup met by 896 ps or more.
-- The scan shift simulation passes on the partition's final netlist and
-  cannot build the top's, for the net naming clash above.
-- The partition's open sign-off items have causes: the rtl check cannot pair
-  29 array read pointers that synthesis copies without a name, the slew misses
-  are loads of constant nets in the realigners that repair skips, scan_in[1]
-  has no port buffer, and in shift mode the divided trees reach their flops
-  about 80 ps before the core tree with nothing in the shift SDC to cover it.
-  The first three fixes pass a trial synthesis and placement; the partition
-  is not yet rebuilt with them, and a trial global route of that netlist left
-  18 gcell edges over capacity along the north pin band.
+- The partition's detailed router is held to its first pass and one repair
+  pass (59 minutes on eight threads, 40 GB) and leaves 3,563 violations
+  (run 10), mostly M2 end-of-line keep-outs at cell pins; the GDS carries
+  them, and the trace finds 109 shorts.
+- Partition: output hold in shift misses by 35 ps on 321 outputs launched
+  by the divided trees, which reach their flip-flops before the core tree's
+  mean while one clock stands on all three clock ports; 28 pins miss the
+  320 ps slew limit at SS, loads of one buffer with 110 loads that repair
+  estimated inside the limit (next build: a slew margin and a fanout limit).
+- The partition's SDC keys the divided clocks' latency on `SIGNOFF_CORNER`,
+  which sign-off sets to SS, FF and TT, so sign-off takes 105 ps for setup
+  and 60 ps for hold at every corner; keying on `SIGNOFF_ROLE` waits for the
+  partition's next synthesis, since the SDC is an input of every stage.
+- The top (run 11) is at global routing at this commit. With the corrected
+  views the partitions' flip-flops sit at 660 ps at SS behind the top's pin
+  (580 ps on the old views), so the tree step delays the register tree by
+  four buffers to 651 ps, against the specification's 595 ps of insertion.
+- Run 09's figures (flat timing, clock figures, top slack) rest on partition
+  views without wires, which put the partition's core insertion about 100 ps
+  short at SS (291 ps mean and 329 ps at most with wires, run 10), and on
+  trunk nets named as their buffers, which dropped part of their parasitics.
+  Run 11 rebuilds the top on both fixes.
 - The trunk from the west pin takes about 350 ps at SS (run 08), against the
   plan's 250 ps: every partition pin is about 675 um of wire from the root.
-- `signoff run` on the top was running at this commit and has no recorded
-  result yet.
 - The partition is 4.4 times its planned size at the lowest accepted QP_COUNT
   (pending `sar_channel:size`).
 - The line-rate figure reads 99.9% against the specification's 100%.
 - CI took 67 minutes on the frozen RTL against an aim of 20, mostly the
   mutant draw (18 minutes) and the partition's synthesis and placement at
-  119,000 cells. That run failed only in the top's early run, which named
-  views CI never builds; with that fixed (`0a05e57`) the early run passes
-  and the rest of CI was not repeated.
+  119,000 cells.
 - The register bank is not yet held at the west end of the band.
 
 ## Use

@@ -131,6 +131,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 3,563 after the second pass
      - 19,435 (62%)
      - 10-sar_channel-routed.rst
+   * - 11
+     - ananas_sar
+     - 6a5cfb9 (frozen)
+     - global route; detailed route running at this commit
+     - -105.4 (flow, global route)
+     - -766.9 (flow, global route)
+     - -27.1 (flow, global route); -106.6 in the project's report
+     - 0 (global route)
+     - 20,202 after the first pass
+     - 147,055 with partitions and SRAMs (51%)
+     - 11-ananas_sar-views.rst
 
 Cell counts per level
 ---------------------

@@ -1,0 +1,98 @@
+Run 11: ananas_sar on the partition views with wires
+====================================================
+
+Run 11 builds the top from the frozen RTL (RTL of ``6a5cfb9``) against the
+views of run 10's partition, at commit ``062a0d4`` and later
+(``make gds-ananas_sar``, eight threads). Against run 09 it changes:
+
+- The partition's views are written from its extracted wires, read back
+  through a SPEF (run 10 found that run 09's views were timed without any
+  wire delay). The slow view now gives the partition's clk_core pin an
+  insertion of 305.1 ps at most (225.6 ps least), and the fast view 185.6 ps
+  (138.3 ps).
+- The clock trunk, delay and SRAM clock nets are named apart from their
+  buffers (``_out``), so that sta reads the top's SPEF whole and Yosys reads
+  its netlist.
+- The scan chains start behind a port buffer, as in the partition.
+- A hold ECO stage (``eco-ananas_sar``, ``flow/common/eco.tcl``) follows the
+  detailed router, before the filler cells.
+
+A first start of this run on the old views reached global routing and was
+stopped once the views' fault was found.
+
+Clock tree
+----------
+
+With the new views the partitions' flip-flops sit at 660 ps at SS behind the
+top's clk_core pin (580 ps on the old views). The tree step delays the
+register tree by four buffers to 650.8 ps and the divider control's tap by 23
+buffers to 646.1 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0925] register tree 546.6 ps against the partitions' flops at 660.9 ps
+   [INFO FLW-0925] register tree 650.8 ps against the partitions' flops at 659.8 ps
+   [INFO FLW-0926] register tree delayed by 4 buffers
+   [INFO FLW-0934] divider control tap delayed by 23 buffers to 646.1 ps against 650.7 ps
+
+The tree step added 657 hold buffers. The core insertion at SS is now about
+650 ps against the specification's 595 ps; the trunk from the west pin to
+the partitions takes about 350 ps of it (run 08).
+
+Global routing
+--------------
+
+Global routing took 47 minutes and ended without overflow:
+
+.. code-block:: text
+
+   M2             4374410        468064           10.70%             0 /  0 /  0
+   M3             5372420        993543           18.49%             0 /  0 /  0
+   M4             4142027        431028           10.41%             0 /  0 /  0
+   M5             4036969        441389           10.93%             0 /  0 /  0
+   M6             2672661        492446           18.43%             0 /  0 /  0
+   M7             2752828         93096            3.38%             0 /  0 /  0
+
+The flow's repair left setup at -105.4 ps on 18 endpoints, all on the path
+from the divider's control into the divider flip-flops (worst
+``u_clock_div.div2_state`` D): the control registers sit on the balanced
+tree at 646 ps, the divider flip-flops on the early tap, so the path has one
+period less the tree's insertion, and the tap is now 52 ps later than in
+run 09. It added 397 hold buffers and left hold at -27.1 ps (worst
+``port_wr_data[130]``). Area is 147,055 um2 with partitions and SRAMs (51%).
+
+The project's report of the global route (``make timing-ananas_sar
+REPORT_STAGE=5_1_grt``, guides read back, parasitics estimated from them)
+reads:
+
+.. code-block:: text
+
+   corner check clock        worst_ps     total_ps  failing
+   slow   max   clk_core         22.2          0.0        0
+   slow   max   clk_div2        354.0          0.0        0
+   slow   max   clk_div4        316.5          0.0        0
+   slow   max   pclk            552.2          0.0        0
+   fast   min   clk_core       -106.6     -11291.2      788
+   fast   min   clk_div2         -6.8       -252.7      126
+   fast   min   clk_div4         -5.3       -184.0       82
+   fast   min   pclk              8.9          0.0        0
+
+   corner clock         sinks   min_ps  mean_ps   max_ps
+   fast   clk_core       4095     15.5    256.9    344.5
+   slow   clk_core       4095     27.1    441.8    579.3
+
+It agrees with the flow neither on setup (+22.2 ps on clk_core, where the
+flow reads -105.4 ps on the divider flip-flops' D) nor on hold (-106.6
+against -27.1 ps). The two read the same database with different parasitics
+(the flow its own global routes in memory, the report the guides read back)
+and were not reconciled in this run. At the tree step, on placement estimates, the hold
+misses were SRAM inputs (``wd_in``, ``we_in`` from ``port_wr_data`` and
+``u_pool/owner``), partition outputs into ``port_wr_addr``, and scan inputs
+behind the divider control registers.
+
+Detailed routing
+----------------
+
+The first pass took about 25 minutes on eight threads and left 20,202
+violations (run 09: 22,315). The router's repair passes were running when
+this record was written.

@@ -21,7 +21,7 @@ databases with no wire delay (the extraction was never read back), so the
 project's report figures of runs 07 and 09 and the partition views that run
 09 was built against were wrong; both now read the SPEF back (commit
 `062a0d4`). The top is being rebuilt against the corrected views (run 11,
-global routing at this commit). The layout picture is still the top of run 09.
+in detailed routing at this commit). The layout picture is still the top of run 09.
 
 **RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). Runs 01
 to 06 were made on the RTL of commit `fffcf4e`, before the freeze; runs 07
@@ -40,8 +40,8 @@ the SRAM's typical-only view and are estimates.
 |---|---|---|---|
 | Setup at SS, partition | met | +0.8 ps routed and extracted (project's report); +0.8 ps in sign-off, func | 10 |
 | Hold at FF, partition | met | +2.0 ps routed and extracted (project's report, 60 ps divider latency); func and shift hold met in sign-off, output hold in shift -35.3 ps on 321 outputs | 10 |
-| Setup at SS, top | met | run 11 is at global routing at this commit; run 09 read -183.0 ps in the flow's report, on partition views without wires | 11 |
-| Hold at FF, top | met | run 11 is at global routing at this commit; run 09 read -78.2 ps in the flow's report, on partition views without wires | 11 |
+| Setup at SS, top | met | -105.4 ps at global route in the flow, on 18 endpoints of the divider control's path into the divider flip-flops (the project's report reads +22.2 ps, not reconciled) | 11 |
+| Hold at FF, top | met | -27.1 ps at global route in the flow after 397 hold buffers; -106.6 ps on 788 clk_core endpoints in the project's report (not reconciled) | 11 |
 | Insertion delay, clk_core | 595 ps | 733 ps at SS and 511 ps at FF, flat over both levels' extracted netlists, with part of the trunks' parasitics dropped, on a top balanced against partition views without wires | 09 |
 | Insertion delay, divided clocks | 714 ps | 506 ps clk_div2, 475 ps clk_div4 at SS (294 and 281 ps at FF), flat, with the same caveats | 09 |
 | Skew per domain | 100 ps | 699 ps clk_core at SS and 493 ps at FF, flat (the divider flip-flops on the early tap against the register tree and partitions), at most 21 ps on the divided clocks | 09 |
@@ -54,7 +54,7 @@ the SRAM's typical-only view and are estimates.
 | Outline | about 2:1 | 777.8 x 388.9 um | 03 |
 | SLVT share | 28% of cells at most | 14.4% partition (run 10), 16.8% top (run 09), final netlists, `scripts/slvt_share.py` | 10, 09 |
 | Static IR drop | 2% per rail | partition: passes sign-off's static check (run 10); top not measured | 10 |
-| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; run 11 is at global routing | 10 |
+| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; run 11 is in detailed routing | 10 |
 
 ## Closed and open
 
@@ -96,10 +96,16 @@ Open (each stands in `signoff/pending` with its figure):
   which sign-off sets to SS, FF and TT, so sign-off takes 105 ps for setup
   and 60 ps for hold at every corner; keying on `SIGNOFF_ROLE` waits for the
   partition's next synthesis, since the SDC is an input of every stage.
-- The top (run 11) is at global routing at this commit. With the corrected
-  views the partitions' flip-flops sit at 660 ps at SS behind the top's pin
-  (580 ps on the old views), so the tree step delays the register tree by
-  four buffers to 651 ps, against the specification's 595 ps of insertion.
+- The top (run 11) is in detailed routing at this commit (global route
+  without overflow, 20,202 violations after the first pass). With the
+  corrected views the partitions' flip-flops sit at 660 ps at SS behind the
+  top's clk_core pin (580 ps on the old views), so the register tree is
+  delayed to 651 ps, against the specification's 595 ps of insertion, and
+  the divider control's path into the early-tapped divider flip-flops, which
+  has one period less that insertion, misses setup by 105 ps at global
+  route. The hold ECO stage after the router has not yet run on the top.
+- The flow and the project's report disagree at the top's global route
+  (setup -105.4 against +22.2 ps, hold -27.1 against -106.6 ps).
 - Run 09's figures (flat timing, clock figures, top slack) rest on partition
   views without wires, which put the partition's core insertion about 100 ps
   short at SS (291 ps mean and 329 ps at most with wires, run 10), and on

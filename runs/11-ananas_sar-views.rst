@@ -93,6 +93,25 @@ behind the divider control registers.
 Detailed routing
 ----------------
 
-The first pass took about 25 minutes on eight threads and left 20,202
-violations (run 09: 22,315). The router's repair passes were running when
-this record was written.
+The router took 49 minutes on eight threads (23.8 GB at its peak) and ended
+with no violation, after five of its nine allowed passes (run 09: 143 left
+after nine):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20202.    (first pass, 18 minutes)
+   [INFO DRT-0199]   Number of violations = 3020.     (19 minutes)
+   [INFO DRT-0199]   Number of violations = 189.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Wire length is 1,672 mm.
+
+Hold ECO
+--------
+
+The ECO stage extracted the routed database and read the SPEF back; the
+resizer found 416 endpoints under its 4 ps hold margin (worst -23.5 ps at
+``return_rd_data[255]``) and brought the total from -1,596 to -37.8 ps,
+leaving -16.7 ps at ``port_wr_data[50]`` SI (RSZ-0064). The router was
+running on the nets it touched when this record was written.

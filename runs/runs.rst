@@ -134,12 +134,12 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 11
      - ananas_sar
      - 6a5cfb9 (frozen)
-     - global route; detailed route running at this commit
+     - detailed route (no violation left); hold ECO running at this commit
      - -105.4 (flow, global route)
      - -766.9 (flow, global route)
      - -27.1 (flow, global route); -106.6 in the project's report
      - 0 (global route)
-     - 20,202 after the first pass
+     - 0 after the fifth pass
      - 147,055 with partitions and SRAMs (51%)
      - 11-ananas_sar-views.rst
 

@@ -139,16 +139,25 @@ route-ananas_sar: grt-ananas_sar
 	  && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb"
 
 # hold ECO on the routed database before the filler cells (flow/common/eco.tcl): the router's
-# database stays as 5_2_route_drt.odb, and 5_2_route.odb is written only by a finished ECO
+# database stays as 5_2_route_drt.odb, and 5_2_route.odb is written only by a finished ECO.
+# TOP_ECO=0 (the default) takes the router's database as it is: in run 11 the ECO's repair worked
+# (416 endpoints, TNS -1,596 to -38 ps), but its detailed route, reading every net's guides over
+# the existing wires, counted 1.8 million violations at 60% of its first pass and was stopped
+TOP_ECO ?= 0
 TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_ROUTE_PASSES ?= 4
+ifeq ($(TOP_ECO),1)
+TOP_ECO_STEP = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/ananas_sar/eco.txt \
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
+else
+TOP_ECO_STEP = cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
+endif
 
 eco-ananas_sar: route-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_route.odb \
 	  "rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_route.odb \
-	  && $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	     ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/ananas_sar/eco.txt \
-	     ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
+	  && $(TOP_ECO_STEP) \
 	  && test -f $(TOP_RESULTS)/5_2_route.odb \
 	  && $(TOP) do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  -- flow/common/eco.tcl

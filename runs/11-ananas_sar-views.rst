@@ -113,5 +113,10 @@ Hold ECO
 The ECO stage extracted the routed database and read the SPEF back; the
 resizer found 416 endpoints under its 4 ps hold margin (worst -23.5 ps at
 ``return_rd_data[255]``) and brought the total from -1,596 to -37.8 ps,
-leaving -16.7 ps at ``port_wr_data[50]`` SI (RSZ-0064). The router was
-running on the nets it touched when this record was written.
+leaving -16.7 ps at ``port_wr_data[50]`` SI (RSZ-0064). Its detailed
+route failed: reading the guides of every net (458,026) over the wires
+already there, it counted 1,787,304 violations at 60% of its first pass,
+and was stopped. The ECO stage is now off by default (``TOP_ECO=0``) and the
+top finishes from the router's database, whose hold misses stand. A working
+ECO needs the router to keep the routed nets' wires, or all wires destroyed
+and routed again from the guides (about the router's own 49 minutes).

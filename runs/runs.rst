@@ -134,7 +134,7 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 11
      - ananas_sar
      - 6a5cfb9 (frozen)
-     - detailed route (no violation left); hold ECO running at this commit
+     - detailed route (no violation left); hold ECO stopped (its router failed); finish running at this commit
      - -105.4 (flow, global route)
      - -766.9 (flow, global route)
      - -27.1 (flow, global route); -106.6 in the project's report

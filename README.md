@@ -21,7 +21,7 @@ databases with no wire delay (the extraction was never read back), so the
 project's report figures of runs 07 and 09 and the partition views that run
 09 was built against were wrong; both now read the SPEF back (commit
 `062a0d4`). The top is being rebuilt against the corrected views (run 11: routed in detail with no violation
-left; its hold ECO was running at this commit). The layout picture is still the top of run 09.
+left; finish and GDS were running at this commit). The layout picture is still the top of run 09.
 
 **RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). Runs 01
 to 06 were made on the RTL of commit `fffcf4e`, before the freeze; runs 07
@@ -54,7 +54,7 @@ the SRAM's typical-only view and are estimates.
 | Outline | about 2:1 | 777.8 x 388.9 um | 03 |
 | SLVT share | 28% of cells at most | 14.4% partition (run 10), 16.8% top (run 09), final netlists, `scripts/slvt_share.py` | 10, 09 |
 | Static IR drop | 2% per rail | partition: passes sign-off's static check (run 10); top not measured | 10 |
-| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; run 11 is in its hold ECO | 10 |
+| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; run 11 was finishing at this commit | 10 |
 
 ## Closed and open
 
@@ -97,8 +97,10 @@ Open (each stands in `signoff/pending` with its figure):
   and 60 ps for hold at every corner; keying on `SIGNOFF_ROLE` waits for the
   partition's next synthesis, since the SDC is an input of every stage.
 - The top (run 11) is routed in detail with no violation left (49 minutes,
-  five passes); its hold ECO (416 endpoints under a 4 ps margin, -16.7 ps
-  left) was routing at this commit, and finish, GDS and sign-off follow. With the
+  five passes). The hold ECO stage repaired 416 endpoints in its resizer
+  (-16.7 ps left), but its detailed route counted 1.8 million violations
+  over the existing wires and was stopped; the stage is off by default and
+  the top finishes from the router's database. With the
   corrected views the partitions' flip-flops sit at 660 ps at SS behind the
   top's clk_core pin (580 ps on the old views), so the register tree is
   delayed to 651 ps, against the specification's 595 ps of insertion, and

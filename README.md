@@ -106,7 +106,7 @@ Open (each stands in `signoff/pending` with its figure):
   delayed to 651 ps, against the specification's 595 ps of insertion, and
   the divider control's path into the early-tapped divider flip-flops, which
   has one period less that insertion, misses setup by 105 ps at global
-  route. The hold ECO stage after the router has not yet run on the top.
+  route.
 - The flow and the project's report disagree at the top's global route
   (setup -105.4 against +22.2 ps, hold -27.1 against -106.6 ps).
 - Run 09's figures (flat timing, clock figures, top slack) rest on partition

@@ -120,3 +120,24 @@ and was stopped. The ECO stage is now off by default (``TOP_ECO=0``) and the
 top finishes from the router's database, whose hold misses stand. A working
 ECO needs the router to keep the routed nets' wires, or all wires destroyed
 and routed again from the guides (about the router's own 49 minutes).
+
+Finish and GDS
+--------------
+
+Filler, density fill, the flow's final report and the GDS merge with the
+partition's GDS followed from the router's database (about 15 minutes). The
+flow's final report (its own extraction, read back once):
+
+.. code-block:: text
+
+   finish report_worst_slack
+   worst slack max -110.84
+   finish report_tns
+   tns max -504.39
+   clk_core period_min = 1052.01 fmax = 950.56
+
+and the worst hold path -23.5 ps at ``return_rd_data[255]`` from
+``u_pool/read_data[255]``. The SLVT share of the final netlists is 14.4% at
+the partition, 17.5% at the top and 14.6% with the partitions
+(``scripts/slvt_share.py``). The top's whole sign-off run with ``--record``
+was started on this database and was running when this record was written.

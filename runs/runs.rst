@@ -134,10 +134,10 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 11
      - ananas_sar
      - 6a5cfb9 (frozen)
-     - detailed route (no violation left); hold ECO stopped (its router failed); finish running at this commit
-     - -105.4 (flow, global route)
-     - -766.9 (flow, global route)
-     - -27.1 (flow, global route); -106.6 in the project's report
+     - GDS (router clean); hold ECO stopped (its router failed)
+     - -110.8 (flow, extracted)
+     - -504.4 (flow, extracted)
+     - -23.5 (flow, extracted); -27.1 at global route, -106.6 there in the project's report
      - 0 (global route)
      - 0 after the fifth pass
      - 147,055 with partitions and SRAMs (51%)

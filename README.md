@@ -21,7 +21,7 @@ databases with no wire delay (the extraction was never read back), so the
 project's report figures of runs 07 and 09 and the partition views that run
 09 was built against were wrong; both now read the SPEF back (commit
 `062a0d4`). The top is being rebuilt against the corrected views (run 11: routed in detail with no violation
-left; finish and GDS were running at this commit). The layout picture is still the top of run 09.
+left and a GDS; its whole sign-off run was running at this commit). The layout picture is still the top of run 09.
 
 **RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). Runs 01
 to 06 were made on the RTL of commit `fffcf4e`, before the freeze; runs 07
@@ -40,8 +40,8 @@ the SRAM's typical-only view and are estimates.
 |---|---|---|---|
 | Setup at SS, partition | met | +0.8 ps routed and extracted (project's report); +0.8 ps in sign-off, func | 10 |
 | Hold at FF, partition | met | +2.0 ps routed and extracted (project's report, 60 ps divider latency); func and shift hold met in sign-off, output hold in shift -35.3 ps on 321 outputs | 10 |
-| Setup at SS, top | met | -105.4 ps at global route in the flow, on 18 endpoints of the divider control's path into the divider flip-flops (the project's report reads +22.2 ps, not reconciled) | 11 |
-| Hold at FF, top | met | -27.1 ps at global route in the flow after 397 hold buffers; -106.6 ps on 788 clk_core endpoints in the project's report (not reconciled) | 11 |
+| Setup at SS, top | met | -110.8 ps in the flow's final report (TNS -504.4 ps), the divider control's path into the divider flip-flops; -105.4 ps there at global route, where the project's report reads +22.2 ps (not reconciled) | 11 |
+| Hold at FF, top | met | -23.5 ps in the flow's final report (u_pool/read_data into return_rd_data); -27.1 ps at global route, where the project's report reads -106.6 ps on 788 clk_core endpoints (not reconciled) | 11 |
 | Insertion delay, clk_core | 595 ps | 733 ps at SS and 511 ps at FF, flat over both levels' extracted netlists, with part of the trunks' parasitics dropped, on a top balanced against partition views without wires | 09 |
 | Insertion delay, divided clocks | 714 ps | 506 ps clk_div2, 475 ps clk_div4 at SS (294 and 281 ps at FF), flat, with the same caveats | 09 |
 | Skew per domain | 100 ps | 699 ps clk_core at SS and 493 ps at FF, flat (the divider flip-flops on the early tap against the register tree and partitions), at most 21 ps on the divided clocks | 09 |
@@ -52,9 +52,9 @@ the SRAM's typical-only view and are estimates.
 | Partition starting utilization | 56% | 56% at the floorplan, 62% routed | 10 |
 | Channels between partitions | 12 um at most | 10.3 um, floorplan check of the top placed for run 05 | 05 |
 | Outline | about 2:1 | 777.8 x 388.9 um | 03 |
-| SLVT share | 28% of cells at most | 14.4% partition (run 10), 16.8% top (run 09), final netlists, `scripts/slvt_share.py` | 10, 09 |
+| SLVT share | 28% of cells at most | 14.4% partition (run 10), 17.5% top (run 11), 14.6% with the partitions, final netlists, `scripts/slvt_share.py` | 10, 11 |
 | Static IR drop | 2% per rail | partition: passes sign-off's static check (run 10); top not measured | 10 |
-| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; run 11 was finishing at this commit | 10 |
+| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; the whole run on run 11 was running at this commit | 10 |
 
 ## Closed and open
 
@@ -100,7 +100,7 @@ Open (each stands in `signoff/pending` with its figure):
   five passes). The hold ECO stage repaired 416 endpoints in its resizer
   (-16.7 ps left), but its detailed route counted 1.8 million violations
   over the existing wires and was stopped; the stage is off by default and
-  the top finishes from the router's database. With the
+  the top finishes from the router's database and has a GDS. With the
   corrected views the partitions' flip-flops sit at 660 ps at SS behind the
   top's clk_core pin (580 ps on the old views), so the register tree is
   delayed to 651 ps, against the specification's 595 ps of insertion, and

@@ -139,5 +139,30 @@ flow's final report (its own extraction, read back once):
 and the worst hold path -23.5 ps at ``return_rd_data[255]`` from
 ``u_pool/read_data[255]``. The SLVT share of the final netlists is 14.4% at
 the partition, 17.5% at the top and 14.6% with the partitions
-(``scripts/slvt_share.py``). The top's whole sign-off run with ``--record``
-was started on this database and was running when this record was written.
+(``scripts/slvt_share.py``). The project's report of the final database (``make timing-ananas_sar
+REPORT_STAGE=6_final``, extraction read back) agrees with the flow's:
+
+.. code-block:: text
+
+   corner check clock        worst_ps     total_ps  failing
+   slow   max   clk_core       -110.8       -575.4       19
+   slow   max   clk_div2         42.2          0.0        0
+   slow   max   clk_div4        -16.2        -16.2        1
+   slow   max   pclk            602.5          0.0        0
+   fast   min   clk_core        -23.5      -1099.0      124
+   fast   min   clk_div2          2.0          0.0        0
+   fast   min   clk_div4          7.7          0.0        0
+   fast   min   pclk              8.2          0.0        0
+   -110.8  clk_core   clk_core    u_regs/cfg_src_ip[6]$_SDFFE_PN0P_/QN -> u_channel_3/cfg_src_ip[6]
+    -76.0  clk_core   clk_core    link_rx_valid[2] -> u_channel_2/link_rx_valid
+    -45.4  clk_core   clk_core    u_core_reset.rst_sync_n$_DFF_P_/QN -> u_clock_div.div2_state$_SDFFE_PP0N_/D
+
+   corner clock         sinks   min_ps  mean_ps   max_ps
+   fast   clk_core       4095     16.8    483.5    588.9
+   slow   clk_core       4095     33.1    733.4    860.2
+
+The register tree reaches the top's flip-flops at 733 ps on average at SS,
+860 ps at most. The top's whole sign-off run with ``--record`` was started on
+this database and was running when this record was written.
+
+.. image:: 11-ananas_sar-routed.png

@@ -9,7 +9,7 @@ fragment pool of eight 256x128 SRAMs with its bank crossbar and free list, the
 register bank and the clock divider. It is built in ASAP7 for a 1.0625 GHz core
 clock with divide-by-2 and divide-by-4 clocks.
 
-![ananas_sar routed (run 09): four partitions on the south, SRAM pairs in the band, power straps over all](runs/09-ananas_sar-routed.png)
+![ananas_sar routed (run 11): four partitions on the south, SRAM pairs in the band, power straps over all](runs/11-ananas_sar-routed.png)
 
 The design is **not signed off**. The partition was rebuilt to GDS with the
 fixes its first sign-off runs called for (run 10, commit `8caf848`), and
@@ -21,7 +21,7 @@ databases with no wire delay (the extraction was never read back), so the
 project's report figures of runs 07 and 09 and the partition views that run
 09 was built against were wrong; both now read the SPEF back (commit
 `062a0d4`). The top is being rebuilt against the corrected views (run 11: routed in detail with no violation
-left and a GDS; its whole sign-off run was running at this commit). The layout picture is still the top of run 09.
+left and a GDS; its whole sign-off run was running at this commit).
 
 **RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). Runs 01
 to 06 were made on the RTL of commit `fffcf4e`, before the freeze; runs 07
@@ -108,7 +108,11 @@ Open (each stands in `signoff/pending` with its figure):
   has one period less that insertion, misses setup by 105 ps at global
   route.
 - The flow and the project's report disagree at the top's global route
-  (setup -105.4 against +22.2 ps, hold -27.1 against -106.6 ps).
+  (setup -105.4 against +22.2 ps, hold -27.1 against -106.6 ps); on the
+  extracted final database they agree (-110.8 and -23.5 ps).
+- The top's register tree reaches its flip-flops at 733 ps on average and
+  860 ps at most at SS (run 11, project's report), against the
+  specification's 595 ps of insertion.
 - Run 09's figures (flat timing, clock figures, top slack) rest on partition
   views without wires, which put the partition's core insertion about 100 ps
   short at SS (291 ps mean and 329 ps at most with wires, run 10), and on

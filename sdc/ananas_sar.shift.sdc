@@ -43,12 +43,9 @@ set_input_delay {*}$core -min 0 $other_in
 set_output_delay {*}$core -max 2000 $other_out
 set_output_delay {*}$core -min 0 $other_out
 
-# asynchronous resets
-# rst_core_n is sampled by the two-stage synchronizer on clk_core, so only its wire is bounded
-set_max_delay 941.1765 -ignore_clock_latency -from [get_ports rst_core_n]
-# rst_core_n has no hold check, for the same reason
-set_false_path -hold -from [get_ports rst_core_n]
-# presetn reaches only its own synchronizer, clocked by clk_core through the bypass in shift
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-# presetn has no hold check, for the same reason
-set_false_path -hold -from [get_ports presetn]
+# asynchronous resets, held inactive by the tester for the whole shift: each reaches only the D
+# input of its synchronizer's first stage, which takes no check while scan_en is 1, so they are
+# budgeted as every other input (the bounds that stood here matched no path once the D checks
+# were off)
+set_input_delay {*}$core -max 2000 [get_ports {rst_core_n presetn}]
+set_input_delay {*}$core -min 0 [get_ports {rst_core_n presetn}]

@@ -42,10 +42,10 @@ the SRAM's typical-only view and are estimates.
 | Hold at FF, partition | met | +2.0 ps routed and extracted (project's report, 60 ps divider latency); func and shift hold met in sign-off, output hold in shift -35.3 ps on 321 outputs | 10 |
 | Setup at SS, top | met | -110.8 ps in the flow's final report (TNS -504.4 ps), the divider control's path into the divider flip-flops; -105.4 ps there at global route, where the project's report reads +22.2 ps (not reconciled) | 11 |
 | Hold at FF, top | met | -23.5 ps in the flow's final report (u_pool/read_data into return_rd_data); -27.1 ps at global route, where the project's report reads -106.6 ps on 788 clk_core endpoints (not reconciled) | 11 |
-| Insertion delay, clk_core | 595 ps | 733 ps at SS and 511 ps at FF, flat over both levels' extracted netlists, with part of the trunks' parasitics dropped, on a top balanced against partition views without wires | 09 |
-| Insertion delay, divided clocks | 714 ps | 506 ps clk_div2, 475 ps clk_div4 at SS (294 and 281 ps at FF), flat, with the same caveats | 09 |
-| Skew per domain | 100 ps | 699 ps clk_core at SS and 493 ps at FF, flat (the divider flip-flops on the early tap against the register tree and partitions), at most 21 ps on the divided clocks | 09 |
-| Core/divided launch and capture window | 100 ps | 113 ps at SS and 99 ps at FF, flat (rst_divided_stage2_n at 581 ps against a partition clk_div4 flop at 468 ps) | 09 |
+| Insertion delay, clk_core | 595 ps | 939.3 ps at SS and 658.8 ps at FF, flat over both levels' extracted netlists | 11 |
+| Insertion delay, divided clocks | 714 ps | 770.7 ps clk_div2, 740.9 ps clk_div4 at SS (530.1 and 506.1 ps at FF), flat | 11 |
+| Skew per domain | 100 ps | 903.1 ps clk_core at SS and 639.4 ps at FF, flat (the divider flip-flops on the early tap against the latest sink), 89.4 ps clk_div2 and 42.4 ps clk_div4 at SS | 11 |
+| Core/divided launch and capture window | 100 ps | 78.9 ps at SS and 59.9 ps at FF, flat | 11 |
 | Line rate, workload on RTL | at least 100% | 99.9% | bench |
 | Partition size | 27,000 cells planned | 119,148 cells on the frozen RTL at QP_COUNT 8 | 10 |
 | Top's own logic | 17,000 cells planned | 27,124 cells | 03 |
@@ -54,7 +54,7 @@ the SRAM's typical-only view and are estimates.
 | Outline | about 2:1 | 777.8 x 388.9 um | 03 |
 | SLVT share | 28% of cells at most | 14.4% partition (run 10), 17.5% top (run 11), 14.6% with the partitions, final netlists, `scripts/slvt_share.py` | 10, 11 |
 | Static IR drop | 2% per rail | partition: passes sign-off's static check (run 10); top not measured | 10 |
-| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: the whole run on run 09 had not finished when its session ended and left no record; the whole run on run 11 was running at this commit | 10 |
+| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: whole run on the layout of run 11 with `--record` still in its drc check at this commit; so far structure, equiv, rtl, parasitics, power, routing and macros pass (failing only on pending rows they made stale, since removed), crossings, gatesim, electrical, slack, lvs (5 shorts), clocks, ir (1.89%) open, exceptions and constrained fail, `runs/signoff-11.txt` | 10, 11 |
 
 ## Closed and open
 
@@ -79,8 +79,10 @@ Closed:
 - In shift, the D inputs of scan flip-flops carry no setup or hold check
   (`set_disable_timing` in both shift SDCs, with its reason): scan_en holds
   them on SI, which the library's unconditioned D checks ignore.
-- Top: a clock trunk of its own, and pin access to every partition pin
-  (DRT-0073 came from the partition's clock pin shape, run 07).
+- Top (run 11): global routing without overflow and detailed routing with
+  no violation left; in sign-off, structure, equiv, rtl, parasitics, power,
+  routing and macros pass now that the trunk nets are named apart. The scan
+  shift simulation passes through all 20 chains of the final netlists.
 
 Open (each stands in `signoff/pending` with its figure):
 - The partition's detailed router is held to its first pass and one repair
@@ -113,11 +115,11 @@ Open (each stands in `signoff/pending` with its figure):
 - The top's register tree reaches its flip-flops at 733 ps on average and
   860 ps at most at SS (run 11, project's report), against the
   specification's 595 ps of insertion.
-- Run 09's figures (flat timing, clock figures, top slack) rest on partition
-  views without wires, which put the partition's core insertion about 100 ps
-  short at SS (291 ps mean and 329 ps at most with wires, run 10), and on
-  trunk nets named as their buffers, which dropped part of their parasitics.
-  Run 11 rebuilds the top on both fixes.
+- Flat timing on run 11 misses func setup at SS by 238 ps (139 endpoints),
+  func hold at FF by 31 ps (1,610 clk_core endpoints, link_rx ports into the
+  partitions' skid buffers) and shift hold by 389 ps at SS on 35 APB outputs;
+  the flat clock figures miss insertion (939 ps clk_core at SS) and skew
+  (903 ps), and meet the launch and capture window (79 ps).
 - The trunk from the west pin takes about 350 ps at SS (run 08), against the
   plan's 250 ps: every partition pin is about 675 um of wire from the root.
 - The partition is 4.4 times its planned size at the lowest accepted QP_COUNT

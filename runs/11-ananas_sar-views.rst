@@ -162,7 +162,30 @@ REPORT_STAGE=6_final``, extraction read back) agrees with the flow's:
    slow   clk_core       4095     33.1    733.4    860.2
 
 The register tree reaches the top's flip-flops at 733 ps on average at SS,
-860 ps at most. The top's whole sign-off run with ``--record`` was started on
-this database and was running when this record was written.
+860 ps at most.
+
+Sign-off and the project's checks
+---------------------------------
+
+The top's whole sign-off run with ``--record`` (``runs/signoff-11.txt``) was
+still in its drc check when this record was written. Structure, equiv, rtl,
+parasitics, power, routing and macros pass, failing only on pending rows
+that named the net naming clash of run 09. Open: crossings (148 partition
+outputs without a clocked arc), gatesim (the bench's divider alignment error
+in every test on the final netlist), electrical (227 pins over the slew limit
+at SS), slack (setup -110.8 ps, func hold -21.7 ps at FF, shift output hold
+-439 ps on APB outputs), lvs (5 shorts), clocks (port register skew, clock
+slew at TT) and ir (1.89% at SS). Exceptions failed on the shift SDC's four
+reset bounds, which matched no path once the scan cells' D checks were off;
+constrained on 152 outputs tied low in the partition, a clk_core to pclk
+scan input without a bound, and the resets' missing input delays in shift.
+
+Flat over both levels' extracted netlists (``make flat-timing
+clock-figures``): func setup -238.0 ps at SS on 139 endpoints, func hold
+-31.1 ps at FF on 1,610 clk_core endpoints, shift hold -388.5 ps at SS on 35
+APB outputs; clk_core insertion 939.3 ps at SS (658.8 ps at FF), skew 903.1
+ps, clk_div2 770.7 ps and clk_div4 740.9 ps at SS, window 78.9 ps at SS and
+59.9 ps at FF. The scan shift simulation passes through all 20 chains of the
+final netlists (``tests/scan_shift/run.sh``).
 
 .. image:: 11-ananas_sar-routed.png

@@ -167,8 +167,10 @@ The register tree reaches the top's flip-flops at 733 ps on average at SS,
 Sign-off and the project's checks
 ---------------------------------
 
-The top's whole sign-off run with ``--record`` (``runs/signoff-11.txt``) was
-still in its drc check when this record was written. Structure, equiv, rtl,
+The top's whole sign-off run with ``--record`` (``runs/signoff-11.txt``)
+took 82 minutes and ended SIGNOFF FAIL; drc found five rules broken on 601
+of 3,003 windows (M4.S.2 26, M4.S.1 10, M4.AUX.3 10, V4.S.1-2-3 10,
+V5.S.1-2-3 1). Structure, equiv, rtl,
 parasitics, power, routing and macros pass, failing only on pending rows
 that named the net naming clash of run 09. Open: crossings (148 partition
 outputs without a clocked arc), gatesim (the bench's divider alignment error

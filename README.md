@@ -21,7 +21,7 @@ databases with no wire delay (the extraction was never read back), so the
 project's report figures of runs 07 and 09 and the partition views that run
 09 was built against were wrong; both now read the SPEF back (commit
 `062a0d4`). The top is being rebuilt against the corrected views (run 11: routed in detail with no violation
-left and a GDS; its whole sign-off run was running at this commit).
+left, a GDS, and a whole sign-off run with `--record`).
 
 **RTL freeze** is declared at commit `ab38ad7` (RTL of commit `6a5cfb9`). Runs 01
 to 06 were made on the RTL of commit `fffcf4e`, before the freeze; runs 07
@@ -54,7 +54,7 @@ the SRAM's typical-only view and are estimates.
 | Outline | about 2:1 | 777.8 x 388.9 um | 03 |
 | SLVT share | 28% of cells at most | 14.4% partition (run 10), 17.5% top (run 11), 14.6% with the partitions, final netlists, `scripts/slvt_share.py` | 10, 11 |
 | Static IR drop | 2% per rail | partition: passes sign-off's static check (run 10); top not measured | 10 |
-| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: whole run on the layout of run 11 with `--record` still in its drc check at this commit; so far structure, equiv, rtl, parasitics, power, routing and macros pass (failing only on pending rows they made stale, since removed), crossings, gatesim, electrical, slack, lvs (5 shorts), clocks, ir (1.89%) open, exceptions and constrained fail, `runs/signoff-11.txt` | 10, 11 |
+| Sign-off | SIGNOFF PASS at both levels | partition: whole run on the layout of run 10 with `--record`, SIGNOFF FAIL through the stale rtl row (since removed), with size, routing, drc, lvs, slack (shift output hold) and electrical open, `runs/signoff-10.txt`; top: whole run on the layout of run 11 with `--record`, SIGNOFF FAIL; structure, equiv, rtl, parasitics, power, routing and macros pass (failing only on pending rows they made stale, since removed), exceptions and constrained fail, crossings, gatesim, electrical, slack, lvs (5 shorts), drc (five rules), clocks, ir (1.89%), levels and goals open, `runs/signoff-11.txt` | 10, 11 |
 
 ## Closed and open
 

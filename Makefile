@@ -8,7 +8,11 @@ THREADS_BIG := 8
 
 # DFFHQx4 has no scan twin; the platform list is repeated because a command-line value replaces it
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base DONT_USE_CELLS='$(DONT_USE)'
+# the partition also leaves out the four multi-input masters whose adjacent input pins, one site
+# apart, held most of run 10's M2 end-of-line keep-outs (471 of its 1,425 pin-access markers)
+CHANNEL_DONT_USE := $(DONT_USE) AO221x1_ASAP7* AO221x2_ASAP7* OA33x2_ASAP7* AO32x1_ASAP7*
+ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base
+ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 STAGE := flow/common/stage.sh
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -24,7 +28,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 all: place-ananas_sar
 
 # sar_channel
-CHANNEL := $(ORFS) DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_CI)
+CHANNEL := $(ORFS_BASE) DONT_USE_CELLS='$(CHANNEL_DONT_USE)' DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_CI)
 CHANNEL_RESULTS := $(BUILD)/sar_channel/results/asap7/sar_channel/base
 CHANNEL_STAMPS := $(BUILD)/sar_channel/stamps
 CHANNEL_CONFIG := flow/sar_channel/config.mk
@@ -53,7 +57,7 @@ timing-sar_channel:
 	  REPORT_OUT=$(abspath $(BUILD))/sar_channel/timing-$(REPORT_STAGE).txt IMAGE=$(abspath $(BUILD))/sar_channel/$(REPORT_STAGE).png
 
 # clock trees, routing and GDS on eight threads
-CHANNEL_BIG := $(ORFS) DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_BIG)
+CHANNEL_BIG := $(ORFS_BASE) DONT_USE_CELLS='$(CHANNEL_DONT_USE)' DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_BIG)
 
 cts-sar_channel: place-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/cts.sha $(CHANNEL_STAMPS)/place.sha $(CHANNEL_RESULTS)/4_cts.odb \

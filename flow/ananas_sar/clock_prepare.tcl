@@ -278,13 +278,52 @@ dict for {index iterms} $groups {
 set left [lmap iterm [$core_net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
 utl::info FLW 938 "on the core root beside the trunk: $left"
 
-# pclk: its tree starts past the mux, which stays by the west pins
-set pclk_leg [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
-foreach iterm [[[output_of $pclk_leg] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    set pclk_net [[output_of [$iterm getInst]] getNet]
+# pclk: its tree starts at the bypass mux's output, which stays by the west pins. Run 15 took the
+# net one cell further on, as for a mux of two levels; synthesis now makes the mux one AO21 gate,
+# so that net was a pclk register's output: the tree and 15 delay buffers went onto a data net, and
+# the 86 pclk registers were left to the repair's buffers (94 to 201 ps at SS against 633 ps). Any
+# buffer that placement's repair puts on the mux's output goes, and every register pin below it
+# hangs on that net before the tree is built
+set pclk_mux [[lindex [[[$block findBTerm pclk] getNet] getITerms] 0] getInst]
+if {[string match BUF* [[$pclk_mux getMaster] getName]]} {
+  utl::error FLW 943 "pclk enters a buffer ([$pclk_mux getName]) ahead of its bypass mux"
+}
+set pclk_net [[output_of $pclk_mux] getNet]
+set pclk_buffers {}
+set pclk_sinks {}
+set pending [list $pclk_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pclk_buffers $inst
+      set output [output_of $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    } elseif {$net ne $pclk_net} {
+      lappend pclk_sinks $iterm
+    }
   }
 }
+foreach iterm $pclk_sinks {
+  $iterm disconnect
+  $iterm connect $pclk_net
+}
+foreach inst $pclk_buffers {
+  set output [output_of $inst]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+$pclk_net setSigType CLOCK
+utl::info FLW 944 "pclk tree on [$pclk_net getName]: [llength $pclk_buffers] repair buffers removed, [llength $pclk_sinks] pins moved onto it"
 set ::pclk_net [$pclk_net getName]
 
 # the trunks keep a wide rule, the trees' own nets the default one. 0.160 um is the narrowest width

@@ -12,4 +12,9 @@ foreach clock {clk_div2 clk_div4} {
   pad_tree [[[$block findBTerm $clock] getNet] getName] $target "$clock tree"
 }
 
+# hold buffers (BUFx2 R, a master nothing else uses) get a site of room on each side before the
+# repair's legalization: in run 10 they packed tiles over 80% along the north edge, where the M3
+# and M4 spacing markers beside the supply stacks gathered
+set_placement_padding -masters BUFx2_ASAP7_75t_R -left 1 -right 1
+
 source $::env(FLOW_DIR)/common/post_cts.tcl

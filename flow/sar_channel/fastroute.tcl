@@ -16,3 +16,7 @@ set_global_routing_region_adjustment [list $die_left $die_bottom $die_right [exp
 # clock nets on M4 to M6, where the tree's wire estimate (M5) lies: M2 and M3 carry half the signal
 # wiring on their narrower, more resistive tracks
 set_routing_layers -clock M4-M6
+
+# hold buffers keep a site of room on each side in the repair after global routing too, as in
+# clock_finish.tcl
+set_placement_padding -masters BUFx2_ASAP7_75t_R -left 1 -right 1

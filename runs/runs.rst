@@ -197,6 +197,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 router violations
      - 
      - 16-ananas_sar-eco.rst
+   * - 17
+     - ananas_sar
+     - 2311c75
+     - clock tree; global route stopped without converging (4,616 congested gcells at the pool, x 250 to 300 um)
+     - -13.5 (tree stage)
+     - -23.1 (tree stage)
+     - -0.2 before the routing stage's repair
+     - 
+     - not routed
+     - 
+     - 17-ananas_sar-pool.rst
 
 Cell counts per level
 ---------------------

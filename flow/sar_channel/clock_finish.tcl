@@ -12,6 +12,23 @@ foreach clock {clk_div2 clk_div4} {
   pad_tree [[[$block findBTerm $clock] getNet] getName] $target "$clock tree"
 }
 
+# the tree builder balances the clock gates' branches coarsely: in the first tree on the cell list
+# without AO221, OA33 and AO32 the gated registers of u_stage sat 70 ps ahead of the rest at FF
+# (135 against 205 ps), their scan and data paths into ungated registers missed hold by up to
+# 52 ps on 3,465 endpoints, and repair put in 11,311 hold buffers. Each gate's branch gets a delay
+# chain at the gate's output until its mean meets the core tree's
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      pad_tree [$net getName] $target "gated branch [$inst getName]"
+      incr gates
+    }
+  }
+}
+utl::info FLW 945 "$gates clock gates' branches padded toward $target ps"
+
 # hold buffers (BUFx2 R, a master nothing else uses) get a site of room on each side before the
 # repair's legalization: in run 10 they packed tiles over 80% along the north edge, where the M3
 # and M4 spacing markers beside the supply stacks gathered

@@ -15,6 +15,7 @@ ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=
 ORFS := $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 STAGE := flow/common/stage.sh
 RTL := $(sort $(wildcard rtl/*.sv))
+CHANNEL_RTL := $(filter-out rtl/ananas_sar.sv,$(RTL))
 
 .PHONY: all synth-sar_channel floorplan-sar_channel place-sar_channel \
 	abstract-sar_channel-placed abstract-sar_channel-cts abstract-sar_channel-final \
@@ -36,7 +37,7 @@ CHANNEL_CONFIG := flow/sar_channel/config.mk
 synth-sar_channel:
 	$(STAGE) $(CHANNEL_STAMPS)/synth.sha - $(CHANNEL_RESULTS)/1_synth.odb \
 	  "$(CHANNEL) do-yosys-canonicalize do-yosys do-1_synth" \
-	  -- $(RTL) sdc/sar_channel.func.sdc $(CHANNEL_CONFIG) flow/sar_channel/synth.mk flow/common/scan_swap.tcl flow/common/canonicalize.tcl
+	  -- $(CHANNEL_RTL) sdc/sar_channel.func.sdc $(CHANNEL_CONFIG) flow/sar_channel/synth.mk flow/common/scan_swap.tcl flow/common/canonicalize.tcl
 
 floorplan-sar_channel: synth-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/floorplan.sha $(CHANNEL_STAMPS)/synth.sha $(CHANNEL_RESULTS)/2_floorplan.odb \

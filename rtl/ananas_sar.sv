@@ -167,6 +167,31 @@ module ananas_sar
     end
   end
 
+  // configuration registers above each partition: the partitions take cfg_* as from a register
+  // at the band edge (the specification's 400 ps input budget), and the register block sits by
+  // the west pins, about 450 um from the fourth partition (run 17's tree stage missed setup by up
+  // to 48 ps from u_regs into u_channel_3). Configuration reaches the partitions one core cycle
+  // after the register block; cfg_enable has no other load
+  logic [CHANNELS-1:0]                   band_enable;
+  logic [CHANNELS-1:0][47:0]             band_src_mac;
+  logic [CHANNELS-1:0][31:0]             band_src_ip;
+  logic [CHANNELS-1:0][7:0]              band_ip_ttl;
+  logic [CHANNELS-1:0][7:0]              band_ip_tos;
+  logic [CHANNELS-1:0][15:0]             band_ib_slid;
+  logic [CHANNELS-1:0][3:0]              band_ib_vl;
+
+  always_ff @(posedge clk_core_tree) begin
+    band_enable <= cfg_enable;
+    for (int c = 0; c < CHANNELS; c++) begin
+      band_src_mac[c] <= cfg_src_mac;
+      band_src_ip[c] <= cfg_src_ip;
+      band_ip_ttl[c] <= cfg_ip_ttl;
+      band_ip_tos[c] <= cfg_ip_tos;
+      band_ib_slid[c] <= cfg_ib_slid;
+      band_ib_vl[c] <= cfg_ib_vl;
+    end
+  end
+
   // pool port registers above each partition
   always_ff @(posedge clk_core_tree) begin
     if (!rst_core_stage2_n) begin
@@ -341,13 +366,13 @@ module ananas_sar
     .pool_acct_pages   (channel_acct_pages[0]),
     .pool_free_valid   (channel_free_valid[0]),
     .pool_free_page    (channel_free_page[0]),
-    .cfg_enable        (cfg_enable[0]),
-    .cfg_src_mac       (cfg_src_mac),
-    .cfg_src_ip        (cfg_src_ip),
-    .cfg_ip_ttl        (cfg_ip_ttl),
-    .cfg_ip_tos        (cfg_ip_tos),
-    .cfg_ib_slid       (cfg_ib_slid),
-    .cfg_ib_vl         (cfg_ib_vl),
+    .cfg_enable        (band_enable[0]),
+    .cfg_src_mac       (band_src_mac[0]),
+    .cfg_src_ip        (band_src_ip[0]),
+    .cfg_ip_ttl        (band_ip_ttl[0]),
+    .cfg_ip_tos        (band_ip_tos[0]),
+    .cfg_ib_slid       (band_ib_slid[0]),
+    .cfg_ib_vl         (band_ib_vl[0]),
     .stat_event        (channel_stat_event[0])
   );
 
@@ -417,13 +442,13 @@ module ananas_sar
     .pool_acct_pages   (channel_acct_pages[1]),
     .pool_free_valid   (channel_free_valid[1]),
     .pool_free_page    (channel_free_page[1]),
-    .cfg_enable        (cfg_enable[1]),
-    .cfg_src_mac       (cfg_src_mac),
-    .cfg_src_ip        (cfg_src_ip),
-    .cfg_ip_ttl        (cfg_ip_ttl),
-    .cfg_ip_tos        (cfg_ip_tos),
-    .cfg_ib_slid       (cfg_ib_slid),
-    .cfg_ib_vl         (cfg_ib_vl),
+    .cfg_enable        (band_enable[1]),
+    .cfg_src_mac       (band_src_mac[1]),
+    .cfg_src_ip        (band_src_ip[1]),
+    .cfg_ip_ttl        (band_ip_ttl[1]),
+    .cfg_ip_tos        (band_ip_tos[1]),
+    .cfg_ib_slid       (band_ib_slid[1]),
+    .cfg_ib_vl         (band_ib_vl[1]),
     .stat_event        (channel_stat_event[1])
   );
 
@@ -493,13 +518,13 @@ module ananas_sar
     .pool_acct_pages   (channel_acct_pages[2]),
     .pool_free_valid   (channel_free_valid[2]),
     .pool_free_page    (channel_free_page[2]),
-    .cfg_enable        (cfg_enable[2]),
-    .cfg_src_mac       (cfg_src_mac),
-    .cfg_src_ip        (cfg_src_ip),
-    .cfg_ip_ttl        (cfg_ip_ttl),
-    .cfg_ip_tos        (cfg_ip_tos),
-    .cfg_ib_slid       (cfg_ib_slid),
-    .cfg_ib_vl         (cfg_ib_vl),
+    .cfg_enable        (band_enable[2]),
+    .cfg_src_mac       (band_src_mac[2]),
+    .cfg_src_ip        (band_src_ip[2]),
+    .cfg_ip_ttl        (band_ip_ttl[2]),
+    .cfg_ip_tos        (band_ip_tos[2]),
+    .cfg_ib_slid       (band_ib_slid[2]),
+    .cfg_ib_vl         (band_ib_vl[2]),
     .stat_event        (channel_stat_event[2])
   );
 
@@ -569,13 +594,13 @@ module ananas_sar
     .pool_acct_pages   (channel_acct_pages[3]),
     .pool_free_valid   (channel_free_valid[3]),
     .pool_free_page    (channel_free_page[3]),
-    .cfg_enable        (cfg_enable[3]),
-    .cfg_src_mac       (cfg_src_mac),
-    .cfg_src_ip        (cfg_src_ip),
-    .cfg_ip_ttl        (cfg_ip_ttl),
-    .cfg_ip_tos        (cfg_ip_tos),
-    .cfg_ib_slid       (cfg_ib_slid),
-    .cfg_ib_vl         (cfg_ib_vl),
+    .cfg_enable        (band_enable[3]),
+    .cfg_src_mac       (band_src_mac[3]),
+    .cfg_src_ip        (band_src_ip[3]),
+    .cfg_ip_ttl        (band_ip_ttl[3]),
+    .cfg_ip_tos        (band_ip_tos[3]),
+    .cfg_ib_slid       (band_ib_slid[3]),
+    .cfg_ib_vl         (band_ib_vl[3]),
     .stat_event        (channel_stat_event[3])
   );
 

@@ -2,6 +2,8 @@
 # stage.sh STAMP PREVIOUS OUTPUT COMMAND -- INPUT...
 # Runs COMMAND when the hash of its inputs, of the previous stage's stamp and of the command
 # itself differs from STAMP, or when OUTPUT is missing. Dates play no part.
+# STAGE_TOUCH=1 records the hash of an existing OUTPUT without running COMMAND, as make -t does,
+# for a change of inputs that is shown not to alter the stage's result
 set -euo pipefail
 stamp=$1
 previous=$2
@@ -28,6 +30,17 @@ hash=$(
 name=$(basename "$stamp" .sha)
 if [ -f "$stamp" ] && [ -e "$output" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "$name: inputs unchanged, $output kept"
+  exit 0
+fi
+
+if [ "${STAGE_TOUCH:-0}" = 1 ]; then
+  if [ ! -e "$output" ]; then
+    echo "$name: $output missing, nothing to touch" >&2
+    exit 1
+  fi
+  mkdir -p "$(dirname "$stamp")"
+  echo "$hash" > "$stamp"
+  echo "$name: touched, $output taken as current"
   exit 0
 fi
 

@@ -1,4 +1,5 @@
-export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sar_pkg.sv $(filter-out %/sar_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# the top's own file stays out, so that a change at the top leaves the partition's stages current
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/sar_pkg.sv $(filter-out %/sar_pkg.sv %/ananas_sar.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/sdc/sar_channel.func.sdc
 export CORNER = WC

@@ -1,10 +1,13 @@
 export MAX_ROUTING_LAYER = M7
 
 # die from the partition abstract: four partitions in a row on the south, the band above, about 2:1
-# the band is at least the SRAM height (84 um) with 12 um above and below for the port registers
+# the band is at least the SRAM height (84 um) with 28 um above and below. The SRAMs block M1 to
+# M4, so across each pair only M6 runs east-west; with 12 um strips (band of 108 um) the pool's
+# crossbar between the second pair overflowed 4,616 and then 3,042 gcells, nearly all horizontal
+# (runs 17 and 19)
 export PARTITION_CHANNEL = 10
 export PARTITION_EDGE = 10
-export BAND_MIN = 108
+export BAND_MIN = 140
 CHANNEL_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(CHANNEL_ABSTRACT)/sar_channel.lef 2>/dev/null)
 DIE_SIZE := $(shell echo $(CHANNEL_SIZE) | awk '{ \
   width = 4 * $$1 + 3 * $(PARTITION_CHANNEL) + 2 * $(PARTITION_EDGE); \

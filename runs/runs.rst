@@ -208,6 +208,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - not routed
      - 
      - 17-ananas_sar-pool.rst
+   * - 19
+     - ananas_sar
+     - 2311c75
+     - clock tree; global route stopped without converging (3,042 congested gcells at the pool)
+     - -48.0 (tree stage)
+     - -103.8 (tree stage)
+     - +8.0 after the tree stage's repair
+     - 
+     - not routed
+     - 
+     - 19-ananas_sar-density.rst
 
 Cell counts per level
 ---------------------

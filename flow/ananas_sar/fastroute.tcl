@@ -13,3 +13,16 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# the stock stage routes again after its repair without -allow_congestion, so the few gcells that
+# the first route leaves to the detailed router stopped run 20 there (GRT-0232); the incremental
+# route takes the flag too. The stage sources this file inside a procedure, hence the global names
+if {[info commands ::orfs_global_route] eq ""} {
+  rename ::global_route ::orfs_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::orfs_global_route {*}$args]
+  }
+}

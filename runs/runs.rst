@@ -208,6 +208,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - not routed
      - 
      - 17-ananas_sar-pool.rst
+   * - 18
+     - sar_channel
+     - 2311c75
+     - GDS, views and a sign-off run (SIGNOFF FAIL: structure, slack, gatesim)
+     - +10.6
+     - 0
+     - -2.0 (project report), -2.5 on 4 endpoints (sign-off)
+     - 0 (global route)
+     - 0 router violations; sign-off's drc passes
+     - 19,603 (62%)
+     - 18-sar_channel-routed.rst
    * - 19
      - ananas_sar
      - 2311c75

@@ -68,8 +68,13 @@ proc pad_tree {net_name target label} {
         $output disconnect
         $output connect $upstream
       } else {
-        # a net driven by a port: the port moves to the new net
+        # a net driven by a port: the port moves to the new net, which takes the port's name, since
+        # a netlist names a port's net after the port (run 18 kept the name on the tree's net, and
+        # its netlist had the delay chain's last buffer fighting the port on clk_div2 and clk_div4)
         [lindex [$net getBTerms] 0] connect $upstream
+        set port_name [$net getName]
+        $net rename "${port_name}_padded"
+        $upstream rename $port_name
       }
       [$buffer findITerm A] connect $upstream
       [$buffer findITerm Y] connect $net

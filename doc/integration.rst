@@ -15,14 +15,16 @@ The design is not signed off. Every figure below names the run that measured
 it. Runs 10 (partition) and 11 (top) are the last routed builds, made on the
 frozen RTL with the earlier clock divider, whose divider flip-flops stood on
 an early tap of clk_core. The clock-gate divider described here has been
-built to its clock trees only (runs 14 and 15), so its routed figures are not
-yet measured.
+routed at the partition (run 18, judged by sign-off) and is being built at
+the top (run 20, on the die below), so the top's routed figures are not yet
+measured.
 
 Outline and pins
 ================
 
-Run 11 is 769.5 x 384.8 um. The next build is 663.8 x 331.9 um, derived in
-the Ananas-SAR specification, section Top outline. The south edge carries the
+Run 11 is 769.5 x 384.8 um. Runs 17 to 20 are 663.8 um wide; from run 20
+the band is 140 um high and the die 663.8 x 360.9 um, derived in the
+Ananas-SAR specification, section Top outline. The south edge carries the
 link layer of each channel below its partition, the north edge the MAC client
 and QP record ports of each channel above its partition, and the west edge
 everything else.

@@ -230,6 +230,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - not routed
      - 
      - 19-ananas_sar-density.rst
+   * - 20
+     - ananas_sar
+     - b6c99f8
+     - global route converged (0 overflow with a 140 um band); the stage's repair ran past the session
+     - -1.4 (tree stage)
+     - -1.4 (tree stage)
+     - +8.0 after the tree stage's repair
+     - 0 (global route, before repair)
+     - not routed
+     - 
+     - 20-ananas_sar-band.rst
 
 Cell counts per level
 ---------------------

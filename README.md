@@ -9,7 +9,7 @@ fragment pool of eight 256x128 SRAMs with its bank crossbar and free list, the
 register bank and the clock gates that make the divided clocks. It is built in
 ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 
-![ananas_sar placed (run 15): four partitions of 153 x 211 um on the south, four SRAM pairs in the band, units by colour](runs/15-ananas_sar-placed.png)
+![sar_channel routed (run 18): 153 x 211 um, cells coloured by unit](runs/18-sar_channel-routed.png)
 
 The design is **not signed off**. After the first full pass (runs 10 and 11,
 both to GDS and whole sign-off runs on the RTL of commit `6a5cfb9`), the
@@ -17,15 +17,18 @@ divided clocks are made by two clock gates beside the clk_core pin instead of
 divider flip-flops on an early tap, and each partition receives the gates'
 enables one cycle ahead (`clk_div2_next`, `clk_div4_next`), from the flat clock
 report of run 11 and review findings C3 and C5 (rtl of commit `2311c75`). The
-partition is taller than wide (153.4 x 210.9 um, run 13) and the die is
-663.8 x 331.9 um. The partition of the new RTL reaches global route (run 14);
-the top passed its clock tree stage, and its global route did not converge
-(run 15). Neither level of the new RTL has been routed in detail or run
-through sign-off yet, so the sign-off figures below are those of runs 10 and
-11 on the earlier RTL. Runs 14 and 15 were built on rtl `2311c75` with the
-flow of commits `7ecdbb8` to `1dec49a`; their records say which settings
-changed after them (the partition's clock-port driver, the top's trunk
-placement).
+top also holds a copy of the configuration registers above each partition
+(commit `b6c99f8`).
+
+The partition of the new RTL (153.4 x 210.9 um) is routed with no router
+violation and judged by sign-off (run 18, flow of commit `8575eae`): routing,
+drc, lvs, electrical, clocks, ir and the timing checks other than hold pass;
+it fails on two nets of its netlist (now fixed in the flow, not yet rebuilt),
+on hold by 2.5 ps at four endpoints, and in gate-level simulation. The top's
+global route converged only once the band was made 140 um high (die
+664.1 x 361.0 um, runs 17, 19 and 20); it has not yet been routed in detail,
+so no flat clock figure and no top sign-off exist for the new RTL, and the
+top's sign-off figures below are those of run 11 on the earlier RTL.
 
 ## Targets and results
 
@@ -37,23 +40,25 @@ and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | met | -0.3 ps on 1 endpoint at global route (new RTL); +0.8 ps extracted and in sign-off on the earlier RTL (run 10) | 14 |
-| Hold at FF, partition | met | +7.0 ps at global route, 2,707 hold buffers (11,649 and 562 in run 10) | 14 |
-| Partition clk_core tree at SS | within the cap with the trunk | 247.8 ps mean, 281.8 ps latest at global route (312.9 and 345.7 ps for the stock tree on the same outline, run 13) | 14 |
-| Partition divided trees against its core tree | 30 ps apart at most | 10 ps at SS, 17 to 20 ps at FF, global route | 14 |
+| Setup at SS, partition | met | +11.0 ps in sign-off (func, every corner; shift met) | 18 |
+| Hold at FF, partition | met | -2.5 ps on 4 of 46,432 endpoints in sign-off, -0.9 ps on 2 in shift; 10,704 and 969 hold buffers | 18 |
+| Partition clk_core tree at SS | within the cap with the trunk | 268.6 ps mean, 296.3 ps latest, extracted | 18 |
+| Partition divided trees against its core tree | 30 ps apart at most | 273.6 and 265.1 ps mean at SS against 268.6 ps, extracted | 18 |
+| Partition routing, DRC, LVS, slew | clean | 0 router violations; sign-off's routing, drc, lvs and electrical pass | 18 |
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
+| Top global route | no overflow | 0 overflowing gcells after 17 rounds with a 140 um band (4,616 and 3,042 with a 108 um band) | 20, 17, 19 |
 | Insertion delay, clk_core | 595 ps | not yet measured on the new clock structure; 939.3 ps at SS on the earlier one, flat | 11 |
 | Insertion delay, divided clocks | 714 ps | not yet measured on the new clock structure; 770.7 and 740.9 ps at SS on the earlier one | 11 |
 | Skew per domain | 100 ps | not yet measured on the new clock structure; 903.1 ps clk_core at SS on the earlier one (the early-tapped divider flip-flops) | 11 |
 | Core/divided launch and capture window | 100 ps | not yet measured on the new clock structure; 78.9 ps at SS on the earlier one | 11 |
-| Line rate, workload on RTL | at least 100% | 100.0% (bench on rtl `2311c75`); a planted one-cycle bubble every 100 frames reads 99.9% | bench |
-| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 119,148 cells on the earlier RTL; 102,769 in a hierarchical unit synthesis of the new RTL (specification, Structure) | 10 |
-| Partition starting utilization | 56% | 56% at the floorplan, 55.2% placed, 61% at global route | 13, 14 |
-| Die area | partition 34,000 um2, top 302,500 um2 at most | 32,352 um2 (153.4 x 210.9 um) and 220,310 um2 (663.8 x 331.9 um) | 13, 15 |
-| Channels between partitions | 12 um at most | 10 um | 15 |
+| Line rate, workload on RTL | at least 100% | 100.0% (bench on rtl `b6c99f8`); a planted one-cycle bubble every 100 frames reads 99.9% | bench |
+| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 109,267 cells in sign-off (119,060 after synthesis) | 18 |
+| Partition starting utilization | 56% | 56% at the floorplan, 62% routed | 18 |
+| Die area | partition 34,000 um2, top 302,500 um2 at most | 32,395 um2 in sign-off (153.4 x 210.9 um outline) and 239,741 um2 (664.1 x 361.0 um) | 18, 20 |
+| Channels between partitions | 12 um at most | 10 um | 20 |
 | SLVT share | 28% of cells at most | 14.4% partition, 17.5% top, 14.6% with the partitions, on the earlier RTL | 10, 11 |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | estimates at placement by the flow's analysis on the new grids: partition 0.28% VDD, 0.43% VSS; top 0.55% VDD, 0.47% VSS; sum 0.84% and 0.91%; run 11's top read 1.89% in sign-off | 14, 15 |
-| Sign-off | SIGNOFF PASS at both levels | not run on the new RTL; on the earlier RTL SIGNOFF FAIL at both levels (`runs/signoff-10.txt`, `runs/signoff-11.txt`) | 10, 11 |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.37% VDD, 0.41% VSS in sign-off; top 0.55% VDD, 0.47% VSS estimated at placement (run 15); run 11's top read 1.89% in sign-off | 18, 15 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (structure, gatesim, slack) on the new RTL (`runs/signoff-18.txt`); top not run on the new RTL, SIGNOFF FAIL on the earlier one (`runs/signoff-11.txt`) | 18, 11 |
 
 ## Closed and open
 
@@ -71,45 +76,51 @@ Closed:
   bank rotation) and reads 100.0%.
 - Run 11's gate-level failure is diagnosed (the testbench judged outputs
   inside core reset; runs/11-ananas_sar-views.rst).
-- Outline: the partition places at 55.2% and routes globally without
-  overflow (run 13). The routed trunk trial (run 12) sets the trunks' rule
-  (160 nm at double spacing; the planned 64 nm is not allowed on M6 and M7)
-  and repeater spacing (BUFx12f every 150 um).
+- Partition routing: with the four masters whose adjacent input pins held
+  most of run 10's pin-access markers left out, hold buffers padded, and no
+  pass cap, the router ends clean (run 18), and sign-off's routing, drc, lvs
+  and electrical pass; run 10's shift output hold (-35.3 ps) is gone.
+- The routed trunk trial (run 12) sets the trunks' rule (160 nm at double
+  spacing; the planned 64 nm is not allowed on M6 and M7) and repeater
+  spacing (BUFx12f every 150 um).
 - Supply grids: the partition's supply pins stand only where the top's M7
   straps land (review C4), and `make ir-sum` adds both levels' drops.
 - The top drives the bits that the partitions hold constant, so no top
-  output hangs on a partition pin without an arc (the early run on the new
-  top netlist passes `constrained`).
+  output hangs on a partition pin without an arc, and feeds the partitions'
+  configuration pins from registers above each partition, as their budget
+  assumes (run 17 missed setup by 48 ps from the register block).
+- The top's pclk tree is built on the bypass mux's output with all 86 pclk
+  registers (run 15 had built it on a data net).
 
 Open (each stands in `signoff/pending` with its figure):
-- The partition of the new RTL is not yet routed in detail: its first
-  detailed route was stopped by the machine's memory limit while another
-  large job ran. The router now has no pass cap short of its own; run 10's
-  leftovers were analysed (40% pin access between adjacent inputs of
-  OA211x2, AO221x1, AO21x1, AO32x1 and OA33x2, 35% at supply via stacks in
-  tiles crowded by hold buffers), and run 14 has a quarter of run 10's hold
-  buffers.
-- The top of the new RTL passed its clock tree stage (run 15), but its
-  global route did not converge: with clock nets held to M5 to M7, M6 is the
-  only horizontal layer for the three wide-rule trunks along the band's
-  bottom rows (4,437 congested gcells). Insertion,
-  skew, the crossing windows and the gating check are not yet measured on
-  the new clock structure, and its DRC (five rules) and LVS (5 shorts) of
-  run 11 are not diagnosed.
+- The partition's netlist of run 18 has the last delay buffer of the
+  clk_div2 and clk_div4 padding fighting the port (sign-off's structure);
+  the padding now renames the nets, which takes a rebuild from the tree.
+- Partition hold: -2.5 ps on 4 endpoints; the partition has no hold ECO
+  stage. Its tree stage put 10,704 hold buffers into repair against 1,951
+  in run 14 on the same RTL; padding the 76 clock gates' branches did not
+  change that, and the cause is not yet traced.
+- Partition gate-level simulation: every test stops at 3.485 ns on the
+  bench's spacing check for clk_div4 outputs with the default start of the
+  flip-flops (the start at one passes); not yet diagnosed.
+- The top of the new RTL is at global route (run 20); its detailed route,
+  the ECO stage, the flat clock figures (insertion, skew, windows, gating
+  check) and its sign-off are not yet run, and run 11's top DRC (five rules)
+  and LVS (5 shorts) are not diagnosed.
 - Sign-off's sdc check reads the MAC and QP port budgets, which count from
   the partitions' registers through their views' clock tree path, as outside
   the limits (tool rows in `signoff/pending`); the project's flat timing,
   where those registers are in the session, stands in.
-- The hold ECO stage now routes incrementally (run 16, on run 11's top: 397
+- The hold ECO stage routes incrementally (run 16, on run 11's top: 397
   hold buffers, 0 router violations, hold at FF from -23.5 ps on 269
   endpoints to -19.5 ps on 3) and runs by default; it has not yet run on the
   new RTL.
-- Every sign-off row of runs 10 and 11 (routing, drc, lvs, slack, clocks,
-  electrical, ir, crossings, constrained, exceptions, gatesim, levels) stays
-  open until both levels of the new RTL are rebuilt and run.
 - `make handoff` builds and reads back every view; on run 11's databases
   the top's timing models have no arc on the MAC and QP pins, whose clocks
   are generated inside the top, and the read-back fails there.
+- Mutants 97 (`u_roce_parser.in_take` stuck at 1) and 105 (`hdr_valid`
+  stuck at 1 in `u_stage`) survive the partition's sample and want a
+  sharper test.
 - The partition's writer stops the parser when more than 10 words wait in its
   16-word alignment FIFO, so `mac_rx_ready` drops for 2 to 4 clk_div2 cycles
   in most fragments from 1 KB on; it costs no rate.

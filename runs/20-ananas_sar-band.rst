@@ -52,6 +52,9 @@ The stage's repair_design then took far longer than in the first attempt
 (26 minutes for all 43,000 nets there, about 1,000 nets per five to ten
 minutes here, inserting about one buffer per net it repaired). The
 session's time ran out before the stage ended, so this run has no timing
-at global route, no detailed route and no sign-off. The likely cause, not
-checked, is that the 30 congestion rounds now also apply to each reroute
-inside the repair.
+at global route, no detailed route and no sign-off. Why the repair was
+slower is not known: the stage's call that opens the incremental route
+passes no round count, so the router's default of 50 rounds governs the
+reroutes inside the repair in both attempts, and the two attempts differ in
+the first route's result (30 gcells over capacity against none) and in the
+machine's other load (the partition's sign-off and a CI run).

@@ -403,27 +403,27 @@ channel's width, with the same names, and the ports below.
      - in
      - 1
      - clk_core
-     - CONTROL bit c
+     - CONTROL bit c, one core cycle after the register block
    * - ``cfg_src_mac``
      - in
      - 48
      - clk_core
-     - {SRC_MAC_HI[15:0], SRC_MAC_LO}
+     - {SRC_MAC_HI[15:0], SRC_MAC_LO}, one core cycle after the register block
    * - ``cfg_src_ip``
      - in
      - 32
      - clk_core
-     - SRC_IP
+     - SRC_IP, one core cycle after the register block
    * - ``cfg_ip_ttl``, ``cfg_ip_tos``
      - in
      - 8, 8
      - clk_core
-     - IP_CONFIG
+     - IP_CONFIG, one core cycle after the register block
    * - ``cfg_ib_slid``, ``cfg_ib_vl``
      - in
      - 16, 4
      - clk_core
-     - IB_CONFIG
+     - IB_CONFIG, one core cycle after the register block
    * - ``stat_event``
      - out
      - 11

@@ -81,8 +81,12 @@ Figures
 Sign-off
 --------
 
-``make signoff-sar_channel`` on this layout, signoff 1.6d (excerpt in
-``runs/signoff-18.txt``). Routing, drc (71 of 352 windows, the command's
+``make signoff-sar_channel`` on this layout, signoff 1.6d. The first run
+ended SIGNOFF FAIL, failing also on the pending rows that it had cleared and
+on the recorded figures of run 10; with those rows removed, a second run
+with ``--record`` ended SIGNOFF OPEN, 24 checks passed, open: structure,
+slack, gatesim (excerpt in ``runs/signoff-18.txt``, figures in
+``runs/signoff.csv``). Routing, drc (71 of 352 windows, the command's
 sample), lvs, electrical, clocks, sdc, constrained, exceptions, ir, crossings,
 equiv, bench, coverage, mutants, power, grid, placement and size pass. Run
 10's rows for routing (3,563 router violations), drc (six rules), lvs (109

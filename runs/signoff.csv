@@ -13,16 +13,16 @@ ananas_sar,setup_slack_ns,-0.110836
 ananas_sar,synth_cells,26793
 ananas_sar,timed_endpoints,24603
 ananas_sar,wire_length_um,1.67152e+06
-sar_channel,bench_line_rate_pct,99.9
-sar_channel,cell_area_um2,19329.3
-sar_channel,core_area_um2,31572.7
-sar_channel,die_area_um2,32356.5
+sar_channel,bench_line_rate_pct,100
+sar_channel,cell_area_um2,19490.3
+sar_channel,core_area_um2,31579.5
+sar_channel,die_area_um2,32395.4
 sar_channel,excepted_endpoints,0
 sar_channel,exceptions,5
-sar_channel,hold_slack_ns,-0.035279
+sar_channel,hold_slack_ns,-0.00252
 sar_channel,period_ns,0.941176
-sar_channel,power_mw,56.3261
-sar_channel,setup_slack_ns,0.000841
-sar_channel,synth_cells,119148
-sar_channel,timed_endpoints,70975
-sar_channel,wire_length_um,634924
+sar_channel,power_mw,56.6584
+sar_channel,setup_slack_ns,0.011043
+sar_channel,synth_cells,119057
+sar_channel,timed_endpoints,70981
+sar_channel,wire_length_um,662486

@@ -48,11 +48,16 @@ first route ends with no gcell over capacity after 17 rounds (usage 17.8%;
 M2 17%, M3 23%, M6 24%). Against 4,616 (run 17) and 3,042 (run 19) with the
 108 um band, the taller band settles the pool's congestion.
 
-The stage's repair_design then took far longer than in the first attempt
-(26 minutes for all 43,000 nets there, about 1,000 nets per five to ten
-minutes here, inserting about one buffer per net it repaired). The
-session's time ran out before the stage ended, so this run has no timing
-at global route, no detailed route and no sign-off. Why the repair was
+The stage's repair_design then took 4,631 s (1,322 buffers on 889 nets),
+against 26 minutes in the first attempt. The stage's timing repair found
+183 endpoints missing setup at SS, worst -418.9 ps (total -5,959 ps), all in
+the pool: ``u_pool/read_data`` registers behind the SRAMs' outputs and the
+write data into ``gen_bank[0]``, the westmost SRAM. After about 900 of its
+rounds it stood at -266.1 ps on the same 183 endpoints when the session's
+time ran out, so this run has no finished global-route stage, no detailed
+route and no sign-off. These pool figures rest on the SRAM's typical-only
+view and are estimates; the paths were not yet read in detail, and the
+tree stage's repair (placement estimates) had left -1.4 ps. Why the repair was
 slower is not known: the stage's call that opens the incremental route
 passes no round count, so the router's default of 50 rounds governs the
 reroutes inside the repair in both attempts, and the two attempts differ in

@@ -234,8 +234,8 @@ figures rest on the SRAM's typical-only view and are estimates.
      - ananas_sar
      - b6c99f8
      - global route converged (0 overflow with a 140 um band); the stage's repair ran past the session
-     - -1.4 (tree stage)
-     - -1.4 (tree stage)
+     - -418.9 at global route before its timing repair, -266.1 when stopped (pool, estimate)
+     - -5,959 before that repair
      - +8.0 after the tree stage's repair
      - 0 (global route, before repair)
      - not routed

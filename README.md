@@ -47,6 +47,7 @@ and are estimates.
 | Partition routing, DRC, LVS, slew | clean | 0 router violations; sign-off's routing, drc, lvs and electrical pass | 18 |
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
 | Top global route | no overflow | 0 overflowing gcells after 17 rounds with a 140 um band (4,616 and 3,042 with a 108 um band) | 20, 17, 19 |
+| Setup at SS, top | met | -418.9 ps on 183 pool endpoints at global route before its timing repair, -266.1 ps when stopped (estimates, SRAM typical-only view); -1.4 ps after the tree stage | 20 |
 | Insertion delay, clk_core | 595 ps | not yet measured on the new clock structure; 939.3 ps at SS on the earlier one, flat | 11 |
 | Insertion delay, divided clocks | 714 ps | not yet measured on the new clock structure; 770.7 and 740.9 ps at SS on the earlier one | 11 |
 | Skew per domain | 100 ps | not yet measured on the new clock structure; 903.1 ps clk_core at SS on the earlier one (the early-tapped divider flip-flops) | 11 |
@@ -103,7 +104,11 @@ Open (each stands in `signoff/pending` with its figure):
 - Partition gate-level simulation: every test stops at 3.485 ns on the
   bench's spacing check for clk_div4 outputs with the default start of the
   flip-flops (the start at one passes); not yet diagnosed.
-- The top of the new RTL is at global route (run 20); its detailed route,
+- The top of the new RTL is at global route (run 20), where the pool's
+  paths miss setup by up to 418.9 ps before the stage's timing repair
+  (183 endpoints: SRAM read data into `u_pool/read_data`, write data into
+  the westmost SRAM; estimates on the SRAM's typical-only view), still
+  -266.1 ps when the session ended; its detailed route,
   the ECO stage, the flat clock figures (insertion, skew, windows, gating
   check) and its sign-off are not yet run, and run 11's top DRC (five rules)
   and LVS (5 shorts) are not diagnosed.

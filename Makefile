@@ -163,7 +163,7 @@ cts-ananas_sar: place-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/4_cts.odb \
 	  "$(TOP) do-cts" \
 	  -- flow/ananas_sar/cts.mk flow/ananas_sar/clock_prepare.tcl flow/ananas_sar/clock_finish.tcl \
-	  flow/common/clock_pad.tcl flow/common/post_cts.tcl sdc/ananas_sar.func.sdc
+	  flow/common/clock_pad.tcl flow/common/scan_order.tcl flow/common/post_cts.tcl sdc/ananas_sar.func.sdc
 
 grt-ananas_sar: cts-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/5_1_grt.odb \
@@ -188,10 +188,12 @@ TOP_ECO_HOLD_MARGIN ?= 4
 # no pass cap that leaves violations: run 24's ECO stopped at its fourth pass with 3 left on a
 # clock trunk (the router stops by itself once it has none)
 TOP_ECO_ROUTE_PASSES ?= 64
+# slew repair against the extracted wires ahead of the hold repair, at the flow's placement margin
+TOP_ECO_SLEW_MARGIN ?= 20
 ifeq ($(TOP_ECO),1)
 TOP_ECO_STEP = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/ananas_sar/eco.txt \
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
 else
 TOP_ECO_STEP = cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 endif

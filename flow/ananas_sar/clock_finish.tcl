@@ -88,4 +88,9 @@ foreach net_name $::register_nets {
 # pclk's registers stand at the core mean too, because in shift their clock is the core pin's
 pad_tree $::pclk_net $target "pclk tree"
 
+# the top's chains in tree order too, as in the partition: run 25's hold repair at global route
+# left u_pool/read_data[37] SI at -32.0 ps on a scan link that placement order had drawn between
+# registers of different leaves
+source $::env(FLOW_DIR)/common/scan_order.tcl
+
 source $::env(FLOW_DIR)/common/post_cts.tcl

@@ -152,7 +152,21 @@ proc build_trunk {root clock partitions shift} {
   set spine_y [expr {[lindex $pins 0 2] + round((4.32 + $shift) * $micron)}]
   set branch_y [expr {$spine_y + round(2.16 * $micron)}]
   set centre_x [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2}]
-  set centre [trunk_leg [[output_of $root] getNet] [list $root_x $root_y] [list $centre_x $spine_y] ${clock}_trunk]
+  # the root cell drives one trunk repeater beside it, not the trunk's first leg: in run 24 the
+  # gates (ICGx1) and the core buffer (BUFx4) each drove about 109 um of wire to the first
+  # repeater, the gates' outputs had 378 and 401 ps of slew at SS, and the divided pins were
+  # reached up to about 70 ps after the core pin. Each of the three roots now sees the same load
+  set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  set start [odb::dbInst_create $block $master ${clock}_trunk_start]
+  set root_width [[$root getMaster] getWidth]
+  place_firm $start [expr {$root_x + $root_width + round(0.54 * $micron)}] $root_y
+  set start_net [odb::dbNet_create $block ${clock}_trunk_start_out]
+  $start_net setSigType CLOCK
+  [$start findITerm A] connect [[output_of $root] getNet]
+  [$start findITerm Y] connect $start_net
+  lappend ::trunk_nets $start_net
+  lassign [$start getLocation] start_x start_y
+  set centre [trunk_leg $start_net [list $start_x $start_y] [list $centre_x $spine_y] ${clock}_trunk]
   set half [expr {[llength $pins] / 2}]
   set leaves {}
   foreach side {west east} group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {

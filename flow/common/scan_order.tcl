@@ -102,6 +102,10 @@ proc scan_runs {} {
 # tree position of every register, children ranked by place
 array set ::scan_tree_key {}
 foreach clock {clk_core clk_div2 clk_div4} {
+  # the top has clk_core alone as a port; its divided trees hang below the gates on that tree
+  if {[$block findBTerm $clock] eq "NULL"} {
+    continue
+  }
   set pending [list [list [[$block findBTerm $clock] getNet] $clock]]
   while {[llength $pending]} {
     set pending [lassign $pending item]

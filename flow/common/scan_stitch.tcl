@@ -49,8 +49,21 @@ if {![dict size $trees]} {
 
 # serpentine through rows of 5.4 um, so neighbours in a chain are neighbours on the die
 set band_height [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
-set ordered {}
+# trees rooted at a port come first, and those rooted at a cell (the top's pclk registers behind
+# the bypass gate) last, so that every chain starts on a register that the port's input delay is
+# timed against in func, where the flow repairs hold: run 24's chain 16 began on a pclk register,
+# whose path from scan_in is a false crossing in func, and shift hold missed by 53.0 ps at SS
+set port_trees {}
+set cell_trees {}
 foreach tree [lsort [dict keys $trees]] {
+  if {[$block findBTerm $tree] ne "NULL"} {
+    lappend port_trees $tree
+  } else {
+    lappend cell_trees $tree
+  }
+}
+set ordered {}
+foreach tree [concat $port_trees $cell_trees] {
   set keyed {}
   foreach inst [dict get $trees $tree] {
     lassign [$inst getLocation] x y

@@ -188,12 +188,10 @@ TOP_ECO_HOLD_MARGIN ?= 4
 # no pass cap that leaves violations: run 24's ECO stopped at its fourth pass with 3 left on a
 # clock trunk (the router stops by itself once it has none)
 TOP_ECO_ROUTE_PASSES ?= 64
-# slew repair against the extracted wires ahead of the hold repair, at the flow's placement margin
-TOP_ECO_SLEW_MARGIN ?= 20
 ifeq ($(TOP_ECO),1)
 TOP_ECO_STEP = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/ananas_sar/eco.txt \
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
 else
 TOP_ECO_STEP = cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 endif
@@ -204,7 +202,7 @@ eco-ananas_sar: route-ananas_sar
 	  && $(TOP_ECO_STEP) \
 	  && test -f $(TOP_RESULTS)/5_2_route.odb \
 	  && $(TOP) do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  -- flow/common/eco.tcl
+	  -- flow/common/eco.tcl flow/common/hold_mend.tcl
 
 # setup ECO by threshold swaps after the hold ECO and the filler cells (flow/common/eco_vt.tcl, as
 # the partition's ECO stage), timed with the project's SDC as sign-off reads it; it moves no pin or

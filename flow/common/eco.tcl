@@ -71,13 +71,11 @@ worst before
 set cells_before [placement]
 set before [connections]
 global_route -start_incremental -allow_congestion
-# slew and capacitance against the extracted wires first, where ECO_SLEW_MARGIN is set: run 24's
-# sign-off found 55 pins over the slew limit at SS, most of them on the pool's long nets between
-# the SRAMs, which the repair at global route had judged within its margin
-if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# what the repair leaves below 2 ps gets delay buffers in front of the pin (flow/common/hold_mend.tcl)
+source $::env(FLOW_DIR)/common/hold_mend.tcl
+puts $report "ECO: [mend_hold 2 20 BUFx2_ASAP7_75t_R 8 200 $report] delay buffers\
+  in front of pins that the repair left"
 
 # legalize with the routed cells locked, because their wires are kept and only the nets
 # of new and resized cells are routed again

@@ -215,7 +215,8 @@ vt-ananas_sar: eco-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/vt.sha $(TOP_STAMPS)/eco.sha $(abspath $(BUILD))/ananas_sar/eco_vt.txt \
 	  "$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_route_eco_vt \
 	  ECO_INPUT=5_route.odb ECO_OUTPUT=5_route.odb ECO_REPORT=$(abspath $(BUILD))/ananas_sar/eco_vt.txt \
-	  ECO_SDC=$(CURDIR)/sdc/ananas_sar.func.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR)" \
+	  ECO_SDC=$(CURDIR)/sdc/ananas_sar.func.sdc ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
+	  ECO_VT_FLOPS=1" \
 	  -- flow/common/eco_vt.tcl sdc/ananas_sar.func.sdc
 
 # the partitions' layout comes from the partition's own GDS, which the merge needs by name

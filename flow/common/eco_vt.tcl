@@ -59,12 +59,16 @@ summary before
 set hold_before [worst_slack min fast]
 set hold_limit [expr {min($hold_before, $hold_floor)}]
 
-# the same cell at the fastest threshold, or nothing where the cell has none, is a register, a
-# latch or a clock gate, or drives a clock net
+# the same cell at the fastest threshold, or nothing where the cell has none, is a latch or a
+# clock gate, or drives a clock net; registers are swapped only where ECO_VT_FLOPS is 1 (the top:
+# run 26's last setup miss was the clock-gating check from the divider's enable register, an
+# SDFHx1 at the end of the register tree, into the clk_div4 gate at the root, -6.9 ps at SS)
 proc faster_master {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { return "" }
-  if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} $master]} { return "" }
+  if {[regexp {^(DLL|DHL|ICG)} $master]} { return "" }
+  set flops [expr {[info exists ::env(ECO_VT_FLOPS)] && $::env(ECO_VT_FLOPS) eq "1"}]
+  if {[regexp {^(DFF|SDF)} $master] && !$flops} { return "" }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
         && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }

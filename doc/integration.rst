@@ -12,7 +12,7 @@ clk_div4 from it with two clock gates beside the clk_core pin. It takes
 pclk (100 MHz, asynchronous) for its APB slave.
 
 The block is not signed off. The partition is: run 23 gives SIGNOFF PASS
-with every check passing. The top of the same RTL is routed (run 24) and is
+with every check passing. The top of the same RTL is routed (run 26) and is
 not signed off; its open items are listed under `Status`_. Every figure
 below names the run that measured it. Runs 10 (partition) and 11 (top) are
 the first full pass, made on the earlier RTL whose divider flip-flops stood
@@ -308,7 +308,7 @@ pin of every block that shares these interfaces with the same arrival,
 because the port budgets of both sides count from their registers' mean
 arrival (see `Port budgets`_).
 
-.. list-table:: Measured insertion, flat over both levels' extracted netlists, run 24 (top) with run 23 (partition)
+.. list-table:: Measured insertion, flat over both levels' extracted netlists, run 26 (top) with run 23 (partition)
    :header-rows: 1
    :widths: 28 18 18 18 18 18
 
@@ -319,29 +319,32 @@ arrival (see `Port budgets`_).
      - Skew at FF
      - Cap
    * - clk_core
-     - 684.7 ps
-     - 462.9 ps
-     - 131.4 ps
-     - 102.6 ps
+     - 669.2 ps
+     - 438.6 ps
+     - 129.2 ps
+     - 71.2 ps
      - 595 ps
    * - clk_div2
-     - 746.3 ps
-     - 443.9 ps
-     - 49.5 ps
-     - 40.0 ps
+     - 662.4 ps
+     - 423.5 ps
+     - 74.5 ps
+     - 44.0 ps
      - 714 ps
    * - clk_div4
-     - 755.6 ps
-     - 453.0 ps
-     - 23.9 ps
-     - 21.7 ps
+     - 628.7 ps
+     - 417.3 ps
+     - 29.6 ps
+     - 26.7 ps
      - 714 ps
 
-The launch and capture window of run 24 is 155.7 ps at SS (a clk_div4
-launch at 755.0 ps against a clk_core capture at 599.3 ps, in partition 0)
-and 47.8 ps at FF. The figures miss the caps at SS; the block's clock
-structure is still open (`Status`_). Run 11, with the earlier divider, had
-939.3 ps of clk_core insertion and 903.1 ps of skew at SS.
+The launch and capture window of run 26 is 58.3 ps at SS (a clk_core launch
+at 566.0 ps against a clk_div2 capture at 624.3 ps, in partition 3) and
+35.1 ps at FF, within the 100 ps cap. clk_core insertion and skew miss their
+caps at SS; the block's clock structure is still open (`Status`_). Run 24,
+before a repeater stood beside each clock root, had 684.7 ps of clk_core and
+746.3 and 755.6 ps of divided insertion and a 155.7 ps window at SS; run 11,
+with the earlier divider, had 939.3 ps of clk_core insertion and 903.1 ps of
+skew.
 
 .. list-table:: Clock-tree latency in the timing models (rise, min / max)
    :header-rows: 1
@@ -351,14 +354,14 @@ structure is still open (`Status`_). Run 11, with the earlier divider, had
      - SS
      - FF
      - TT
-   * - ``ananas_sar`` clk_core (run 11)
-     - 14.2 / 875.0 ps
-     - 9.3 / 618.8 ps
-     - 11.0 / 711.7 ps
-   * - ``ananas_sar`` pclk (run 11)
-     - 102.5 / 122.2 ps
-     - 56.6 / 69.0 ps
-     - 73.6 / 89.0 ps
+   * - ``ananas_sar`` clk_core (run 26)
+     - 274.8 / 590.1 ps
+     - 194.9 / 408.6 ps
+     - 222.7 / 471.6 ps
+   * - ``ananas_sar`` pclk (run 26)
+     - 524.0 / 540.0 ps
+     - 309.8 / 319.5 ps
+     - 389.6 / 401.5 ps
    * - ``sar_channel`` clk_core (run 23)
      - 196.2 / 270.2 ps
      - 132.8 / 200.7 ps
@@ -372,12 +375,11 @@ structure is still open (`Status`_). Run 11, with the earlier divider, had
      - 154.7 / 162.9 ps
      - 191.4 / 200.6 ps
 
-The partition's rows are read from its views of run 23 (the rise values of
-``min_clock_tree_path`` and ``max_clock_tree_path``); the top's are still
-those of run 11's views, since the top's views of run 24 are not yet written.
-The top's clk_core latency counts the top's own registers only, not the
-registers inside the partitions. Its minimum of 14.2 ps at SS is the divider
-flip-flops on the early tap of run 11.
+The partition's rows are read from its views of run 23 and the top's from its
+views of run 26 (the rise values of ``min_clock_tree_path`` and
+``max_clock_tree_path``, each view written in a session with its corner
+alone). The top's clk_core latency counts the top's own registers only, not
+the registers inside the partitions.
 
 The top's model gives nothing for the divided clocks. They are generated on
 the clock gates' outputs inside the block, and OpenSTA's model writer relates
@@ -619,7 +621,7 @@ scan input of every flip-flop. In ``func`` mode both are 0. Chains are
 ordered by clock tree, with a lockup latch wherever a chain passes from one
 tree to another.
 
-.. list-table:: Chains, runs 10 and 11
+.. list-table:: Chains, runs 23 (partition) and 26 (top)
    :header-rows: 1
    :widths: 22 22 20 36
 
@@ -628,38 +630,41 @@ tree to another.
      - Lockup latches
      - Output against input
    * - 4c, 4c + 1, 4c + 2
-     - 5,794 each
+     - 5,795 each
      - 0
-     - true
+     - inverted
    * - 4c + 3
-     - 5,793
+     - 5,792
      - 2
-     - inverted
-   * - 16
-     - 1,045
-     - 1
-     - inverted
-   * - 17, 18
-     - 1,045 each
+     - true
+   * - 16, 17, 18
+     - 1,163 each
      - 0
      - inverted
    * - 19
-     - 1,044
-     - 0
+     - 1,160
+     - 1
      - true
 
-The longest chain takes 5,794 shift cycles, 57.9 us at 100 MHz. The scan
+The top's chains begin on registers clocked from the clk_core pin and end,
+on chain 19, with the 86 pclk registers behind one lockup latch, so that no
+chain's ``scan_in`` meets a register that is a false crossing in ``func``
+mode.
+
+The longest chain takes 5,795 shift cycles, 58.0 us at 100 MHz. The scan
 shift simulation passes through all 20 chains of the final netlists of runs
-10 and 11.
+23 and 26.
 
 Status
 ======
 
 The partition is signed off: run 23 gives SIGNOFF PASS with every check
 passing, also with the release bars, and its views in the hand-off are from
-that run. The top is not
-signed off; run 24, routed and judged against the partition's signed-off
-views, leaves the items below open, each with the figure of its run.
+that run. The top is not signed off; run 26, routed and judged against the
+partition's signed-off views, passes sign-off's slack (setup +3.0 ps at SS,
+hold +4.1 ps at FF, func and shift), drc, lvs, ir and clocks, and leaves the
+items below open, each with the figure of its run. Its views in the hand-off
+are from run 26.
 
 .. list-table::
    :header-rows: 1
@@ -668,25 +673,25 @@ views, leaves the items below open, each with the figure of its run.
    * - Item
      - Open figure
    * - clocks, flat
-     - clk_core insertion 684.7 ps at SS against 595 ps, divided 746.3 and
-       755.6 ps against 714 ps, clk_core skew 131.4 ps, launch and capture
-       window 155.7 ps at SS (run 24 with run 23)
+     - clk_core insertion 669.2 ps at SS against 595 ps and skew 129.2 ps
+       at SS (run 26 with run 23); the divided clocks and the launch and
+       capture window meet their caps
    * - timing, flat
-     - func setup -105.6 ps and hold -132.8 ps at SS on the core and divided
-       paths inside the partitions, whose clock pins the top reaches up to
-       about 70 ps apart at SS; shift hold -80.9 ps at SS on one scan input
-       (run 24 with run 23)
-   * - timing, top
-     - setup -27.3 ps at SS on 6 partition input pins, func hold -3.1 ps at
-       FF on 2, shift hold -53.0 ps at SS on 24 scan inputs; 55 pins over
-       the 320 ps slew limit at SS (run 24)
-   * - routing and decks, top
-     - one clock trunk net left open and 6 M6 markers on nets that the hold
-       ECO routed again (run 24); the KLayout deck passes on 496 of the
-       die's 2,479 windows, and run 11's five LVS shorts are gone
+     - func hold -38.3 ps at SS and -28.9 ps at FF on the core and divided
+       crossings inside the partitions, which the partition times with its
+       clock pins as ideal while the top's separate trunks take the derates
+       apart; func setup -15.7 ps at SS from the top's core reset
+       synchronizer into partition 3; shift met (run 26 with run 23)
+   * - slew, top
+     - 32 pins over the 320 ps limit at SS (worst 432 ps), at the far ends
+       of long routes in the pool (run 26)
+   * - routing, top
+     - one M6 spacing marker beside a clock trunk, whose non-default rule
+       spacing (64 nm) is below the LEF's 72 nm for wide wires (run 26);
+       the KLayout deck passes on 496 of the die's 2,479 windows
    * - drop
-     - not computed on run 24 (the core buffer's supply pins on no net);
-       1.89% at the top in run 11
+     - met: 0.50% at the top and 0.37% in the partition on VDD, 0.86% in
+       all against the block's 2% (runs 26 and 23)
    * - hand-off
      - the top's timing models have no arc on the MAC and QP pins (their
        clocks are generated inside the block)

@@ -285,6 +285,28 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 router violations, then 3 after the hold ECO; sign-off finds 1 open net and 6 M6 markers
      - 5,227 of own cells; 62.3% with partitions and SRAMs
      - 24-ananas_sar-routed.rst
+   * - 25
+     - ananas_sar
+     - b6c99f8
+     - detailed routing, stopped there (its stages were stale after a change to the func SDC); from synthesis against run 23's views, eight threads
+     - +3.7 at global route
+     - 0 at global route
+     - -32.0 at global route (FF), u_pool/read_data[37] SI, which the repair did not mend in any round
+     - 0 (global route)
+     - not finished
+     - not measured
+     - 26-ananas_sar-routed.rst (hold mend)
+   * - 26
+     - ananas_sar
+     - b6c99f8
+     - GDS, judged by sign-off against run 23's partition (runs/signoff-26.txt); a repeater beside each clock root, chains stitched with the pclk registers last and put in tree order, hold ECO with delay buffers after its repair, setup ECO with register swaps at the top; detailed route 0 violations in 8 passes (35 min, 11.0 GB), eight threads
+     - +2.56 in the flow after 9 threshold swaps (-34.2 before them, on the pool's read paths and the clk_div4 gating check); met in sign-off
+     - 0 in the flow after the swaps
+     - +3.06 in the flow (FF); met in sign-off, func and shift
+     - 0 (global route)
+     - 0 router violations, 0 after the hold ECO's third pass; sign-off's routing and lvs pass
+     - see 26-ananas_sar-routed.rst
+     - 26-ananas_sar-routed.rst
 
 Cell counts per level
 ---------------------

@@ -111,3 +111,12 @@ from = ["scan_in"]
 to = ["u_channel_*.scan_in"]
 modes = ["func"]
 reason = "scan_in feeds only the scan input of the first flip-flop of each chain inside the partition, which scan_en at 0 deselects in func mode, and its setup false path makes it look asynchronous"
+
+# the last chain ends on the pclk registers, which the stitch puts after every register clocked
+# from a port (flow/common/scan_stitch.tcl), so its scan_out leaves a pclk register
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_running_sync.sync_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries chain data only in shift, where scan_mode selects clk_core at the pclk bypass gate and the register is a clk_core register; in func its value is not used and the SDC leaves its setup unbounded"

@@ -1,5 +1,5 @@
 Run 26: ananas_sar with repeaters at the clock roots and chains in tree order
-============================================================================
+=============================================================================
 
 Run 26 builds the top of rtl ``b6c99f8`` from synthesis in ``build/``, on
 eight threads, against the signed-off views of run 23's partition, with the

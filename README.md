@@ -199,3 +199,4 @@ configurations at another folder.
 - `doc/design_review.rst`: review findings, fixes and the run that covers each
 - `doc/verification.rst`: the test plan, coverage and mutant results
 - `doc/integration.rst`: hand-off notes for chip integration
+- `doc/release_notes.rst`: release 1.0, its runs, open items and what was not run

@@ -113,6 +113,14 @@ tree spread about that mean. Meeting 595 ps at the latest sink needs a
 shorter trunk (the clk_core pin is on the west edge, about 600 um of trunk
 from the partition farthest east) or a faster partition tree.
 
+A diagnostic sta session on the same netlists (not a committed check) named
+the extremes at SS: the latest clk_core sink is the lockup latch
+``scan_lockup_3_1074`` on chain 19 at 669.2 ps, on its falling edge; the
+latest register is the top's ``return_rd_data[13]`` at 641.1 ps; the top's
+own sinks span 573.0 to 641.1 ps and the partitions' 540.0 (partition 3's
+``u_stage`` ``g_send`` entries) to 625.2 ps. Without the latch the clk_core
+spread is 101.1 ps.
+
 Flat timing
 -----------
 

@@ -217,9 +217,11 @@ levels' drops add to 0.86% on VDD and 0.78% on VSS (``scripts/ir_sum.py``),
 against 2%.
 
 A second ``--record`` run with the crossing listed and the routing row in
-``signoff/pending`` was started on the same database; ``signoff run
---release`` ran beside the first on the configuration before the crossing
-was listed.
+``signoff/pending`` was started on the same database. A ``--release`` run
+started beside the first was ended by the kernel's out-of-memory killer
+about five minutes in (a signoff process of 18 GB, while the first run and
+the flat timing sessions ran); it was started again beside the second, with
+its out-of-memory score raised so that the record run would be spared.
 
 Hand-off
 --------

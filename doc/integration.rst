@@ -661,7 +661,7 @@ Status
 The partition is signed off: run 23 gives SIGNOFF PASS with every check
 passing, also with the release bars, and its views in the hand-off are from
 that run. The top is not signed off; run 26, routed and judged against the
-partition's signed-off views, passes sign-off's slack (setup +3.0 ps at SS,
+partition's signed-off views, gives SIGNOFF OPEN: it passes sign-off's slack (setup +3.0 ps at SS,
 hold +4.1 ps at FF, func and shift), drc, lvs, ir and clocks, and leaves the
 items below open, each with the figure of its run. Its views in the hand-off
 are from run 26.

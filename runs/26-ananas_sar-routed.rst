@@ -216,8 +216,16 @@ counted at its own run's 56.7 mW (SRAM typical-only view: estimate). Both
 levels' drops add to 0.86% on VDD and 0.78% on VSS (``scripts/ir_sum.py``),
 against 2%.
 
-A second ``--record`` run with the crossing listed and the routing row in
-``signoff/pending`` was started on the same database. A ``--release`` run
+A second ``--record`` run (six threads, 79 minutes) on the same database,
+with the crossing listed and the routing row in ``signoff/pending``, is
+``runs/signoff-26.txt`` (the first is ``runs/signoff-26-first.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ananas_sar (not signed off): 26 passed; open: routing, electrical,
+     sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+A ``--release`` run
 started beside the first was ended by the kernel's out-of-memory killer
 about five minutes in (a signoff process of 18 GB, while the first run and
 the flat timing sessions ran); it was started again beside the second, with

@@ -28,16 +28,16 @@ bars (`runs/signoff-release-23.txt`).
 
 The top (664.1 x 361.0 um) is routed and judged against the partition's
 signed-off views: run 26 (rtl `b6c99f8`, flow of commit `34fef57`) gives
-SIGNOFF FAIL with 25 checks passing, slack, drc, lvs, ir, clocks and levels
-among them (`runs/signoff-26.txt`). What failed: crossings (one scan output
-leaving a pclk register, listed with its reason in the configuration since;
-`--only crossings` then passes), routing (one M6 spacing marker beside a
-clock trunk, whose rule's spacing is below the LEF's), electrical (32 slew
-pins on the pool's long routes) and the sdc tool rows. Flat over both levels,
-the divided clocks and the launch and capture window now meet their limits;
-clk_core insertion (669.2 ps at SS against 595) and skew, and flat hold on
-the core and divided crossings inside the partitions, do not. Figures in
-this README come from runs 23 and 26 unless the table names another run.
+**SIGNOFF OPEN**, with 26 checks passing, slack, drc, lvs, ir, clocks,
+crossings and levels among them, and three open, each on the pending list
+with its cause (`runs/signoff-26.txt`): routing (one M6 spacing marker beside
+a clock trunk, whose non-default rule's spacing is below the LEF's),
+electrical (32 slew pins on the pool's long routes) and the sdc tool rows.
+Flat over both levels, the divided clocks and the launch and capture window
+now meet their limits; clk_core insertion (669.2 ps at SS against 595) and
+skew, and flat hold on the core and divided crossings inside the partitions,
+do not. Figures in this README come from runs 23 and 26 unless the table
+names another run.
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ and are estimates.
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 26 |
 | SLVT share | 28% of cells at most | 17.1% partition, 18.8% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 26 |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.50% (VDD) and 0.37% (VSS), in sign-off; sum 0.86% VDD and 0.78% VSS (`scripts/ir_sum.py` on both reports) | 23, 26 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks pass (`runs/signoff-23.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF FAIL, 25 checks pass, failed: crossings (listed since) and routing, open: electrical and sdc (`runs/signoff-26.txt`) | 23, 26 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks pass (`runs/signoff-23.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 26 checks pass, open: routing, electrical and sdc (`runs/signoff-26.txt`; a first run failed crossings too, since listed, `runs/signoff-26-first.txt`) | 23, 26 |
 
 ## Closed and open
 
@@ -87,8 +87,8 @@ Closed:
   passes on its four reordered chains (23,177 flip-flops), and on all 20
   chains of run 26's top with the partition four times.
 - At the top (run 26), sign-off's slack, drc, lvs, parasitics, clocks,
-  constrained, exceptions, ir, grid, structure, levels, crossings' other
-  items, gatesim, equivalence, rtl, bench, coverage, mutants and power pass.
+  constrained, exceptions, ir, grid, structure, levels, crossings, gatesim,
+  equivalence, rtl, bench, coverage, mutants and power pass.
   Each clock root (the two clock gates and the core buffer) drives a trunk
   repeater beside it, so the divided clocks no longer lag the core clock at
   the partitions' pins; the top's chains start on registers clocked from the
@@ -122,13 +122,14 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off. Run 26's sign-off (`runs/signoff-26.txt`)
-  failed crossings on `scan_out[19]`, which now leaves a pclk register
-  (listed with its reason since, and `signoff run --only crossings` on the
-  same database passes), and routing on one M6 spacing marker between
-  `clk_div4_trunk_2_out` and a neighbour where the three trunks branch: the
+  gives SIGNOFF OPEN: routing finds one M6 spacing marker between
+  `clk_div4_trunk_2_out` and a neighbour where the three trunks branch; the
   trunks' non-default rule gives their 160 nm wires a 64 nm spacing, below
   the 72 nm of the LEF's M6 and M7 spacing tables, and the router held the
-  neighbour to the rule. The rule is to be raised in the next build.
+  neighbour to the rule. The rule is to be raised in the next build. The
+  first sign-off of run 26 (`runs/signoff-26-first.txt`) also failed
+  crossings on `scan_out[19]`, which now leaves a pclk register; that
+  crossing is listed with its reason since.
 - Electrical: 32 pins over the 320 ps slew limit at SS (worst 432 ps), the
   far ends of long routes in the pool between the SRAMs; repair_design on
   the routed database judged them by its own estimates and left them.

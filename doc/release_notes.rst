@@ -2,12 +2,12 @@
 Ananas-SAR release 1.0 notes
 ============================
 
-Release 1.0 hands the block to chip integration with the partition signed
-off and the top not signed off. It is made from the commit that adds these
-notes; its layouts were built from the RTL of commit ``b6c99f8`` (the
-partition's from ``2311c75``, whose partition RTL is the same) with the flow
-of commit ``43f6d7b`` (partition, run 23) and ``34fef57`` (top, run 26).
-Every figure below names its run; the records are in ``runs/``.
+Release 1.0 hands the block to chip integration with the partition signed off
+and the top not signed off. It is the commit tagged ``v1.0``; its layouts were
+built from the RTL of commit ``b6c99f8`` (the partition's from ``2311c75``,
+whose partition RTL is the same) with the flow of commit ``43f6d7b``
+(partition, run 23) and ``34fef57`` (top, run 26). Every figure below names
+its run; the records are in ``runs/``.
 
 What is delivered
 =================

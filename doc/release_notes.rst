@@ -94,8 +94,8 @@ Figures
      - 20 chains pass on the final netlists
      - 23, 26
    * - CI (``.ci/run`` on a clean clone, empty HOME)
-     - 17 min 15 s
-     - commit ``df6db1d``
+     - 17 min 4 s
+     - commit ``b25a614``
 
 Open items
 ==========

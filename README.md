@@ -117,8 +117,8 @@ Closed:
   pins (run 24).
 - The routed trunk trial (run 12) sets the trunks' repeater spacing; the
   supply grids follow review C4, and both levels' drops add up to 0.86%.
-- CI runs its parts side by side: 17 min 15 s on a clean clone with an empty
-  HOME at commit `df6db1d`, beside other runs.
+- CI runs its parts side by side: 17 min 4 s on a clean clone with an empty
+  HOME at commit `b25a614`, beside other runs.
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off. Run 26's sign-off (`runs/signoff-26.txt`)
@@ -181,7 +181,7 @@ and the Debian package `rumur` for the Murphi models.
 | `make model` | the two Murphi models |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took
-17 min 15 s at commit `df6db1d` on this machine's 15 cores, beside other
+17 min 4 s at commit `b25a614` on this machine's 15 cores, beside other
 runs: the bench and mutants of both levels run beside the partition's flow to
 placement, then the partition's checks, its early sign-off and the top's
 synthesis with its early sign-off run side by side (`scripts/ci_parts.sh`,

@@ -41,8 +41,10 @@ Sign-off
      - 26
      - SIGNOFF OPEN, 26 checks pass; open: routing, electrical, sdc, each
        on the pending list (``runs/signoff-26.txt``; a first run also failed
-       crossings, since listed: ``runs/signoff-26-first.txt``). The release
-       run on the same database: ``runs/signoff-release-26.txt``
+       crossings, since listed: ``runs/signoff-26-first.txt``). With the
+       release bars on the same database: SIGNOFF FAIL, 27 checks pass;
+       failed: routing, electrical, sdc, the open items
+       (``runs/signoff-release-26.txt``)
 
 Figures
 =======

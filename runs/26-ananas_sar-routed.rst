@@ -229,7 +229,13 @@ A ``--release`` run
 started beside the first was ended by the kernel's out-of-memory killer
 about five minutes in (a signoff process of 18 GB, while the first run and
 the flat timing sessions ran); it was started again beside the second, with
-its out-of-memory score raised so that the record run would be spared.
+its out-of-memory score raised so that the record run would be spared, and
+finished (``runs/signoff-release-26.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL ananas_sar (not signed off): 27 passed; failed: routing, electrical,
+     sdc; not applicable: frozen, antenna, rebuilt, faults
 
 Hand-off
 --------

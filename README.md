@@ -159,9 +159,11 @@ Open (each stands in `signoff/pending` with its figure):
 - The partition's writer stops the parser when more than 10 words wait in its
   16-word alignment FIFO, so `mac_rx_ready` drops for 2 to 4 clk_div2 cycles
   in most fragments from 1 KB on; it costs no rate.
-- Release 1.0 (`doc/release_notes.rst`) is made with the top open: the
-  partition passes the release bars (run 23); the top's release run on run
-  26 is recorded in `runs/signoff-release-26.txt`.
+- Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) is made with the top
+  open: the partition passes the release bars (run 23); the top's release
+  run on run 26 gives SIGNOFF FAIL, 27 checks passing and the three open
+  items failing under the release bars (routing, electrical, sdc;
+  `runs/signoff-release-26.txt`).
 
 ## Use
 

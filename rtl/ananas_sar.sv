@@ -69,7 +69,11 @@ module ananas_sar
   logic                                  rst_core_stage1_n;
   logic                                  rst_core_stage2_n;
   logic                                  rst_divided_stage1_n;
-  logic                                  rst_divided_stage2_n;
+  // the second stages for the partitions: one copy per partition, placed beside its reset pins
+  // at the band's south edge (run 26's flat timing: the single core stage by the root reached
+  // u_channel_3's pin 438 ps after its clock at SS, -15.7 ps setup into its registers)
+  logic [CHANNELS-1:0]                   band_rst_core_n;
+  logic [CHANNELS-1:0]                   band_rst_divided_n;
 
   logic [CHANNELS-1:0]                   channel_wr_valid;
   logic [CHANNELS-1:0][7:0]              channel_wr_addr;
@@ -157,13 +161,24 @@ module ananas_sar
 
   // The divided reset moves only at an edge that no divided edge follows, so
   // every divided edge that samples it sees a value at least two core periods
-  // old. Both divided domains share it.
+  // old. Both divided domains share it. The top's own logic takes the core
+  // reset from rst_core_stage2_n, each partition from its own copies of the
+  // same second stage.
   always_ff @(posedge clk_core_tree) begin
     rst_core_stage1_n <= rst_core_sync_n;
     rst_core_stage2_n <= rst_core_stage1_n;
     rst_divided_stage1_n <= rst_core_sync_n;
-    if (!clk_div2_next) begin
-      rst_divided_stage2_n <= rst_divided_stage1_n;
+  end
+
+  // one process per copy, so that synthesis makes a flip-flop cell of each and keeps them apart
+  // (flow/ananas_sar/canonicalize.tcl); copies written in one process share one cell, whose
+  // identical bits it merges
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_reset_copy
+    always_ff @(posedge clk_core_tree) begin
+      band_rst_core_n[c] <= rst_core_stage1_n;
+      if (!clk_div2_next) begin
+        band_rst_divided_n[c] <= rst_divided_stage1_n;
+      end
     end
   end
 
@@ -306,9 +321,9 @@ module ananas_sar
     .clk_div4          (clk_div4),
     .clk_div2_next     (clk_div2_next),
     .clk_div4_next     (clk_div4_next),
-    .rst_core_n        (rst_core_stage2_n),
-    .rst_div2_n        (rst_divided_stage2_n),
-    .rst_div4_n        (rst_divided_stage2_n),
+    .rst_core_n        (band_rst_core_n[0]),
+    .rst_div2_n        (band_rst_divided_n[0]),
+    .rst_div4_n        (band_rst_divided_n[0]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
@@ -382,9 +397,9 @@ module ananas_sar
     .clk_div4          (clk_div4),
     .clk_div2_next     (clk_div2_next),
     .clk_div4_next     (clk_div4_next),
-    .rst_core_n        (rst_core_stage2_n),
-    .rst_div2_n        (rst_divided_stage2_n),
-    .rst_div4_n        (rst_divided_stage2_n),
+    .rst_core_n        (band_rst_core_n[1]),
+    .rst_div2_n        (band_rst_divided_n[1]),
+    .rst_div4_n        (band_rst_divided_n[1]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
@@ -458,9 +473,9 @@ module ananas_sar
     .clk_div4          (clk_div4),
     .clk_div2_next     (clk_div2_next),
     .clk_div4_next     (clk_div4_next),
-    .rst_core_n        (rst_core_stage2_n),
-    .rst_div2_n        (rst_divided_stage2_n),
-    .rst_div4_n        (rst_divided_stage2_n),
+    .rst_core_n        (band_rst_core_n[2]),
+    .rst_div2_n        (band_rst_divided_n[2]),
+    .rst_div4_n        (band_rst_divided_n[2]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
@@ -534,9 +549,9 @@ module ananas_sar
     .clk_div4          (clk_div4),
     .clk_div2_next     (clk_div2_next),
     .clk_div4_next     (clk_div4_next),
-    .rst_core_n        (rst_core_stage2_n),
-    .rst_div2_n        (rst_divided_stage2_n),
-    .rst_div4_n        (rst_divided_stage2_n),
+    .rst_core_n        (band_rst_core_n[3]),
+    .rst_div2_n        (band_rst_divided_n[3]),
+    .rst_div4_n        (band_rst_divided_n[3]),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),

@@ -342,8 +342,11 @@ set ::pclk_net [$pclk_net getName]
 
 # the trunks keep a wide rule, the trees' own nets the default one. 0.160 um is the narrowest width
 # that the rules allow above the minimum on M6 and M7 (no even multiple of 32 nm); sign-off's
-# extraction times it at the minimum width's resistance, so the gain it reads is the spacing's
-create_ndr -name clock_trunk -width {M6:M7 0.160} -spacing {M6:M7 0.064}
+# extraction times it at the minimum width's resistance, so the gain it reads is the spacing's.
+# The spacing is the 72 nm that the LEF's M6 and M7 spacing tables require beside a wire wider
+# than 33 nm: at 64 nm the router held neighbours to the rule and sign-off found an M6 spacing
+# marker beside clk_div4_trunk_2_out in run 26
+create_ndr -name clock_trunk -width {M6:M7 0.160} -spacing {M6:M7 0.072}
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

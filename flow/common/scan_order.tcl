@@ -14,9 +14,11 @@ proc is_repeater {inst} {
 }
 
 # the load that carries a chain on from a net: a scan input, a lockup latch, or a buffer towards
-# either or towards the scan_out port
+# either or towards the scan_out port. A link may pass many repeaters: at the top a register of the
+# pool's return data drives its partition pin through the long-wire buffers of placement, and in
+# run 27 the next flip-flop of its chain hung more than 8 of them behind it
 proc chain_load {net depth} {
-  if {$net eq "NULL" || $depth > 8} {
+  if {$net eq "NULL" || $depth > 64} {
     return ""
   }
   foreach iterm [$net getITerms] {
@@ -180,6 +182,9 @@ foreach item $runs {
     continue
   }
 
+  if {$exit eq ""} {
+    utl::error FLW 954 "scan chain run from [[lindex $members 0] getName] ends at [[lindex $members end] getName] without a scan input, lockup latch or scan_out port behind it"
+  }
   # the run's last flip-flop stays last where the exit also drives other logic
   set keep_last [expr {[string match *BTerm* $exit] || ![scan_only $exit]}]
   if {[info exists ::env(SCAN_ORDER_DEBUG)]} {

@@ -191,7 +191,7 @@ TOP_ECO_ROUTE_PASSES ?= 64
 ifeq ($(TOP_ECO),1)
 TOP_ECO_STEP = $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/ananas_sar/eco.txt \
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) ECO_SLEW_MEND=1
 else
 TOP_ECO_STEP = cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 endif
@@ -202,7 +202,7 @@ eco-ananas_sar: route-ananas_sar
 	  && $(TOP_ECO_STEP) \
 	  && test -f $(TOP_RESULTS)/5_2_route.odb \
 	  && $(TOP) do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  -- flow/common/eco.tcl flow/common/hold_mend.tcl
+	  -- flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/slew_mend.tcl
 
 # setup ECO by threshold swaps after the hold ECO and the filler cells (flow/common/eco_vt.tcl, as
 # the partition's ECO stage), timed with the project's SDC as sign-off reads it; it moves no pin or

@@ -71,6 +71,13 @@ worst before
 set cells_before [placement]
 set before [connections]
 global_route -start_incremental -allow_congestion
+# nets whose far pins the router's detours took over their slew limit get a buffer halfway
+# (flow/common/slew_mend.tcl), before the hold repair so that it times them
+set slew_mend [expr {[info exists ::env(ECO_SLEW_MEND)] && $::env(ECO_SLEW_MEND)}]
+if {$slew_mend} {
+  source $::env(FLOW_DIR)/common/slew_mend.tcl
+  puts $report "ECO: [mend_slew BUFx4f_ASAP7_75t_L 200 $report] buffers halfway along long nets"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # what the repair leaves below 2 ps gets delay buffers in front of the pin (flow/common/hold_mend.tcl)
 source $::env(FLOW_DIR)/common/hold_mend.tcl
@@ -163,4 +170,8 @@ if {[dict size $reroute]} {
   file delete $spef
 }
 worst after
+if {$slew_mend} {
+  set left [slew_violators]
+  puts $report "after: [dict size $left] pins over their slew limit[expr {[dict size $left] ? ": [dict keys $left]" : ""}]"
+}
 close $report

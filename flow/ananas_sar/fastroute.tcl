@@ -16,11 +16,15 @@ foreach net [[ord::get_db_block] getNets] {
 
 # the stock stage routes again after its repair without -allow_congestion, so the few gcells that
 # the first route leaves to the detailed router stopped run 20 there (GRT-0232); the incremental
-# route takes the flag too. The stage sources this file inside a procedure, hence the global names
+# route takes the flag too, at its start as at its end (as other projects found for its start). In
+# run 27 the route after the repair left 82 gcells over by at most 5 along the band's south rows,
+# and at its end the stage found no global route to estimate from (EST-0005, after the antenna
+# step, which route.mk now skips). The stage sources this file inside a procedure, hence the
+# global names
 if {[info commands ::orfs_global_route] eq ""} {
   rename ::global_route ::orfs_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    if {("-end_incremental" in $args || "-start_incremental" in $args) && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     uplevel 1 [list ::orfs_global_route {*}$args]

@@ -1,5 +1,9 @@
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ananas_sar/fastroute.tcl
+# ASAP7 has no antenna rules (the step found no violation in any run); in run 27 the stage's
+# estimate right after it found no global route (EST-0005) once the incremental routes had left
+# congestion to the detailed router
+export SKIP_ANTENNA_REPAIR = 1
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/ananas_sar/layer_rc.tcl
 # a few overflowing gcells are left to the detailed router; with a band of 140 um, ten rounds left

@@ -542,7 +542,7 @@ The points that no run reaches cannot be reached from the ports.
 Known survivors
 ===============
 
-Mutants are drawn at both levels. The top's draw on rtl 2311c75 catches 28
+Mutants are drawn at both levels. The top's draw on rtl a1578fa (as on 2311c75) catches 28
 of 30 mutants over all modules and 19 of 20 in control logic, and the
 partition's draw on rtl b6c99f8 with the bench of this page 30 of 30 and
 19 of 20.

@@ -295,12 +295,7 @@ Clocks
      - 300 ps
      - asynchronous
 
-Hold uncertainty is 8 ps on every clock. Inside the partition, paths between
-two of its three clocks hold 76 ps: its clock pins are timed as ideal, while
-the top's core and divided trunks part at the ``clk_core`` pin, so flat timing
-with the derates sets one trunk's early arrival against another's late one
-(66.9 ps apart on the worst gearbox crossing at SS in the flat timing of run 26
-with run 23). The divided clocks are high for the
+Hold uncertainty is 8 ps on every clock. The divided clocks are high for the
 first half of the core cycle that starts on their edge.
 
 Insertion is measured from the ``clk_core`` pin. The block's window against

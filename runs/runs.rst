@@ -307,6 +307,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 router violations, 0 after the hold ECO's third pass; sign-off's routing and lvs pass
      - see 26-ananas_sar-routed.rst
      - 26-ananas_sar-routed.rst
+   * - 28
+     - sar_channel
+     - 2311c75
+     - global route, stopped there after 102 minutes in one incremental route; tree stage and global route with 76 ps of hold uncertainty between the partition's clocks (the tree stage's repair kept 3 buffers, global route inserted 1,138); the change was taken back
+     - not measured
+     - not measured
+     - +14.0 at global route, before its incremental route
+     - 0 (global route, before the repair)
+     - not routed
+     - not measured
+     - 28-sar_channel-hold-trial.rst
 
 Cell counts per level
 ---------------------

@@ -9,22 +9,7 @@ set_clock_uncertainty -setup 112.9412 [get_clocks clk_div4]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_div2 clk_div4}]
 
 # the top's clock gates and the buffer ahead of the core trunk have matched delays, and the three
-# trunks are matched, so the three clocks reach these pins together at their late arrival. They
-# share no path after the top's clk_core pin, though, so with the derates below flat timing sets
-# one trunk's early arrival against another's late one, which these pins, timed as ideal, do not
-# show: run 26's top with run 23's partition held u_channel_3's clk_core at 272.5 ps early and its
-# clk_div2 at 319.2 ps late (SS), and the gearbox crossing box_data[133] -> out_data[133] had
-# 28.6 ps of hold slack here against -38.3 ps flat, 66.9 ps apart. Paths between two of the
-# three clocks therefore hold 68 ps more than the requirements' 8 ps; at FF, where the trunks are
-# faster, this is more than they need. Within one clock the common path of the top's trunk is
-# credited back, so the 8 ps stand there
-foreach launch {clk_core clk_div2 clk_div4} {
-  foreach capture {clk_core clk_div2 clk_div4} {
-    if {$launch ne $capture} {
-      set_clock_uncertainty -hold 76 -from [get_clocks $launch] -to [get_clocks $capture]
-    }
-  }
-}
+# trunks are matched, so the three clocks reach these pins together
 
 # functional mode
 # scan_mode is 0 whenever the block carries traffic

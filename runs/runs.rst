@@ -307,6 +307,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 router violations, 0 after the hold ECO's third pass; sign-off's routing and lvs pass
      - see 26-ananas_sar-routed.rst
      - 26-ananas_sar-routed.rst
+   * - 27
+     - ananas_sar
+     - a1578fa
+     - GDS, judged by sign-off against run 23's partition (SIGNOFF FAIL on levels alone, the partition's report being older than rtl/ananas_sar.sv; runs/signoff-27-first.txt); reset copies per partition, trunk rule at 72 nm, slew mend and hold swaps in the ECO stages; detailed route 0 violations in 8 passes (30 min, 10.7 GB), eight threads
+     - +1.6 in sign-off (+1.32 in the flow after 13 threshold swaps, -17.3 before them)
+     - 0 in sign-off
+     - +4.0 in sign-off (FF, func and shift); +2.06 in the flow after 4 hold swaps (-2.65 before)
+     - 0 at the first global route; 82 gcells over by at most 5 after the repair, left to the detailed router
+     - 0 router violations, 0 after the hold ECO's fourth pass; sign-off's routing, drc and lvs pass
+     - 37,196 placed cells; 62.3% with partitions and SRAMs
+     - 27-ananas_sar-routed.rst
    * - 28
      - sar_channel
      - 2311c75

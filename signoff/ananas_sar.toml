@@ -113,10 +113,11 @@ modes = ["func"]
 reason = "scan_in feeds only the scan input of the first flip-flop of each chain inside the partition, which scan_en at 0 deselects in func mode, and its setup false path makes it look asynchronous"
 
 # the last chain ends on the pclk registers, which the stitch puts after every register clocked
-# from a port (flow/common/scan_stitch.tcl), so its scan_out leaves a pclk register
+# from a port (flow/common/scan_stitch.tcl), so its scan_out leaves a pclk register of u_regs;
+# which one follows placement (run 26: u_running_sync.sync_out, run 27: u_ack_sync.sync_out)
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_running_sync.sync_out"]
+from = ["u_regs.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries chain data only in shift, where scan_mode selects clk_core at the pclk bypass gate and the register is a clk_core register; in func its value is not used and the SDC leaves its setup unbounded"

@@ -1,4 +1,4 @@
-# Setup ECO on the routed database by threshold-voltage swaps alone. ASAP7's R, L and SL masters
+# Setup ECO, then hold below a floor, on the routed database by threshold-voltage swaps alone. ASAP7's R, L and SL masters
 # of a cell differ only in their implant layers, so a swap moves no pin and no wire, and the
 # routed database stays clean without the router: the hold ECO's 75 buffers met 938 router
 # violations at the partition's 62% utilization (run 21), where this stage adds no cell.
@@ -129,6 +129,71 @@ for {set round 0} {$round < 20} {incr round} {
   if {!$progress} { break }
 }
 puts $report "ECO: $kept threshold swaps kept, [dict size $tried] tried"
+
+# hold below ECO_HOLD_FLOOR at the fast corner, by swaps to a slower threshold on the endpoint's
+# fast path (SL to L, L to R), each kept only if it raises that endpoint's hold slack and leaves the
+# slow corner's worst setup slack at or above the lower of its value here and ECO_SETUP_MARGIN.
+# Run 27's hold ECO came out of its extraction with one endpoint at -2.65 ps at FF
+proc slower_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} { return "" }
+  if {[regexp {^(DLL|DHL|ICG|DFF|SDF)} $master]} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
+  }
+  set slower [expr {$vt eq "SL" ? "${stem}L" : "${stem}R"}]
+  if {[get_lib_cells -quiet */$slower] eq ""} { return "" }
+  return $slower
+}
+
+proc hold_path_cells {endpoint} {
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    if {![regsub {/[^/]+$} [get_full_name $pin] {} inst_name]} { continue }
+    if {[$::block findInst $inst_name] ne "NULL"} { lappend cells $inst_name }
+  }
+  return [lreverse $cells]
+}
+
+proc endpoint_hold {pin} {
+  return [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0] slack]
+}
+
+set setup_limit [expr {min([worst_slack max slow], $setup_margin)}]
+set held 0
+foreach endpoint [lmap path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $hold_floor -sort_by_slack] {
+    get_full_name [get_property $path endpoint]
+  }] {
+  for {set step 0} {$step < 8} {incr step} {
+    set progress 0
+    foreach name [hold_path_cells $endpoint] {
+      set before [endpoint_hold [get_pins $endpoint]]
+      if {$before >= $hold_floor} { break }
+      set inst [$block findInst $name]
+      set slower [slower_master $inst]
+      if {$slower eq ""} { continue }
+      set master [[$inst getMaster] getName]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$slower] 0]
+      set after [endpoint_hold [get_pins $endpoint]]
+      set setup [worst_slack max slow]
+      if {$after > $before && $setup >= $setup_limit} {
+        incr held
+        incr progress
+        puts $report [format "hold swap %s %s -> %s: %s %.2f -> %.2f ps at FF, setup at SS %.2f ps" \
+          $name $master $slower $endpoint $before $after $setup]
+      } else {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    if {!$progress} { break }
+  }
+}
+puts $report "ECO: $held hold swaps kept"
 summary after
 close $report
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

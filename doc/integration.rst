@@ -12,7 +12,7 @@ clk_div4 from it with two clock gates beside the clk_core pin. It takes
 pclk (100 MHz, asynchronous) for its APB slave.
 
 The block is not signed off. The partition is: run 23 gives SIGNOFF PASS
-with every check passing. The top of the same RTL is routed (run 26) and is
+with every check passing. The top (rtl ``a1578fa``, run 29) is routed and is
 not signed off; its open items are listed under `Status`_. Every figure
 below names the run that measured it. Runs 10 (partition) and 11 (top) are
 the first full pass, made on the earlier RTL whose divider flip-flops stood
@@ -308,7 +308,7 @@ pin of every block that shares these interfaces with the same arrival,
 because the port budgets of both sides count from their registers' mean
 arrival (see `Port budgets`_).
 
-.. list-table:: Measured insertion, flat over both levels' extracted netlists, run 26 (top) with run 23 (partition)
+.. list-table:: Measured insertion, flat over both levels' extracted netlists, run 29 (top) with run 23 (partition)
    :header-rows: 1
    :widths: 28 18 18 18 18 18
 
@@ -319,32 +319,31 @@ arrival (see `Port budgets`_).
      - Skew at FF
      - Cap
    * - clk_core
-     - 669.2 ps
-     - 438.6 ps
-     - 129.2 ps
-     - 71.2 ps
+     - 664.2 ps
+     - 438.1 ps
+     - 122.8 ps
+     - 70.1 ps
      - 595 ps
    * - clk_div2
-     - 662.4 ps
-     - 423.5 ps
-     - 74.5 ps
-     - 44.0 ps
+     - 659.5 ps
+     - 420.7 ps
+     - 73.5 ps
+     - 42.8 ps
      - 714 ps
    * - clk_div4
-     - 628.7 ps
-     - 417.3 ps
-     - 29.6 ps
-     - 26.7 ps
+     - 618.1 ps
+     - 408.4 ps
+     - 26.1 ps
+     - 23.3 ps
      - 714 ps
 
-The launch and capture window of run 26 is 58.3 ps at SS (a clk_core launch
-at 566.0 ps against a clk_div2 capture at 624.3 ps, in partition 3) and
-35.1 ps at FF, within the 100 ps cap. clk_core insertion and skew miss their
-caps at SS; the block's clock structure is still open (`Status`_). Run 24,
-before a repeater stood beside each clock root, had 684.7 ps of clk_core and
-746.3 and 755.6 ps of divided insertion and a 155.7 ps window at SS; run 11,
-with the earlier divider, had 939.3 ps of clk_core insertion and 903.1 ps of
-skew.
+The launch and capture window of run 29 is 54.3 ps at SS and 37.2 ps at FF,
+within the 100 ps cap (run 26: 58.3 and 35.1 ps). clk_core insertion and skew
+miss their caps at SS; the block's clock structure is still open
+(`Status`_). Run 24, before a repeater stood beside each clock root, had
+684.7 ps of clk_core and 746.3 and 755.6 ps of divided insertion and a
+155.7 ps window at SS; run 11, with the earlier divider, had 939.3 ps of
+clk_core insertion and 903.1 ps of skew.
 
 .. list-table:: Clock-tree latency in the timing models (rise, min / max)
    :header-rows: 1
@@ -354,14 +353,14 @@ skew.
      - SS
      - FF
      - TT
-   * - ``ananas_sar`` clk_core (run 26)
-     - 274.8 / 590.1 ps
-     - 194.9 / 408.6 ps
-     - 222.7 / 471.6 ps
-   * - ``ananas_sar`` pclk (run 26)
-     - 524.0 / 540.0 ps
-     - 309.8 / 319.5 ps
-     - 389.6 / 401.5 ps
+   * - ``ananas_sar`` clk_core (run 29)
+     - 276.9 / 590.7 ps
+     - 195.8 / 206.1 ps
+     - 224.0 / 467.2 ps
+   * - ``ananas_sar`` pclk (run 29)
+     - 523.6 / 539.9 ps
+     - 309.6 / 319.5 ps
+     - 389.4 / 401.4 ps
    * - ``sar_channel`` clk_core (run 23)
      - 196.2 / 270.2 ps
      - 132.8 / 200.7 ps
@@ -376,10 +375,13 @@ skew.
      - 191.4 / 200.6 ps
 
 The partition's rows are read from its views of run 23 and the top's from its
-views of run 26 (the rise values of ``min_clock_tree_path`` and
+views of run 29 (the rise values of ``min_clock_tree_path`` and
 ``max_clock_tree_path``, each view written in a session with its corner
 alone). The top's clk_core latency counts the top's own registers only, not
-the registers inside the partitions.
+the registers inside the partitions. The FF view's maximum for clk_core
+(206.1 ps) is read as written; it lies far below the top's registers at FF in
+flat timing and below run 26's view (408.6 ps), and its cause was not found
+at this commit: take the FF latency from the netlist and SPEF.
 
 The top's model gives nothing for the divided clocks. They are generated on
 the clock gates' outputs inside the block, and OpenSTA's model writer relates
@@ -621,7 +623,7 @@ scan input of every flip-flop. In ``func`` mode both are 0. Chains are
 ordered by clock tree, with a lockup latch wherever a chain passes from one
 tree to another.
 
-.. list-table:: Chains, runs 23 (partition) and 26 (top)
+.. list-table:: Chains, runs 23 (partition) and 29 (top)
    :header-rows: 1
    :widths: 22 22 20 36
 
@@ -638,13 +640,13 @@ tree to another.
      - 2
      - true
    * - 16, 17, 18
-     - 1,163 each
+     - 1,164 each
      - 0
-     - inverted
-   * - 19
-     - 1,160
-     - 1
      - true
+   * - 19
+     - 1,163
+     - 1
+     - inverted
 
 The top's chains begin on registers clocked from the clk_core pin and end,
 on chain 19, with the 86 pclk registers behind one lockup latch, so that no
@@ -653,18 +655,19 @@ mode.
 
 The longest chain takes 5,795 shift cycles, 58.0 us at 100 MHz. The scan
 shift simulation passes through all 20 chains of the final netlists of runs
-23 and 26.
+23 and 29. Which pclk register ends chain 19 follows placement (run 29:
+``u_regs.u_ack_sync.sync_out``).
 
 Status
 ======
 
 The partition is signed off: run 23 gives SIGNOFF PASS with every check
-passing, also with the release bars, and its views in the hand-off are from
-that run. The top is not signed off; run 26, routed and judged against the
-partition's signed-off views, gives SIGNOFF OPEN: it passes sign-off's slack (setup +3.0 ps at SS,
-hold +4.1 ps at FF, func and shift), drc, lvs, ir and clocks, and leaves the
-items below open, each with the figure of its run. Its views in the hand-off
-are from run 26.
+passing, again at the commit of run 29, and with the release bars; its views
+in the hand-off are from that run. The top is not signed off; run 29, routed
+and judged against the partition's signed-off views, gives SIGNOFF FAIL (routing; levels, which fails only because the partition's own sign-off was being run again when the top's began, and passes on its own afterwards; sdc open): it
+passes sign-off's slack (setup +3.0 ps at SS, hold +4.0 ps at FF, func and shift), electrical, drc, lvs, ir and clocks,
+and leaves the items below open, each with the figure of its run. Its views
+in the hand-off are from run 29 (``make handoff`` at the commit of run 29).
 
 .. list-table::
    :header-rows: 1
@@ -673,25 +676,23 @@ are from run 26.
    * - Item
      - Open figure
    * - clocks, flat
-     - clk_core insertion 669.2 ps at SS against 595 ps and skew 129.2 ps
-       at SS (run 26 with run 23); the divided clocks and the launch and
+     - clk_core insertion 664.2 ps at SS against 595 ps and skew 122.8 ps
+       at SS (run 29 with run 23); the divided clocks and the launch and
        capture window meet their caps
    * - timing, flat
-     - func hold -38.3 ps at SS and -28.9 ps at FF on the core and divided
+     - func hold -34.4 ps at SS and -26.0 ps at FF on the core and divided
        crossings inside the partitions, which the partition times with its
        clock pins as ideal while the top's separate trunks take the derates
-       apart; func setup -15.7 ps at SS from the top's core reset
-       synchronizer into partition 3; shift met (run 26 with run 23)
-   * - slew, top
-     - 32 pins over the 320 ps limit at SS (worst 432 ps), at the far ends
-       of long routes in the pool (run 26)
+       apart; func setup -9.5 ps at SS on ``link_rx_valid`` into the
+       partitions' parsers and -7.2 ps on one clk_div2 to clk_core crossing;
+       shift met (run 29 with run 23)
    * - routing, top
-     - one M6 spacing marker beside a clock trunk, whose non-default rule
-       spacing (64 nm) is below the LEF's 72 nm for wide wires (run 26);
-       the KLayout deck passes on 496 of the die's 2,479 windows
+     - six M6 spacing markers between the wide clock trunks and nets that
+       the ECO stage routed again (run 29); the KLayout deck runs on 496 of
+       the die's 2,479 windows
    * - drop
-     - met: 0.50% at the top and 0.37% in the partition on VDD, 0.86% in
-       all against the block's 2% (runs 26 and 23)
+     - met: 0.61% at the top and 0.37% in the partition on VDD (runs 29 and
+       23), 0.97% on VDD and 0.83% on VSS in all against the block's 2%
    * - hand-off
      - the top's timing models have no arc on the MAC and QP pins (their
        clocks are generated inside the block)

@@ -152,3 +152,25 @@ What was not run
 - The KLayout deck at the top ran on 496 of the die's 2,479 windows, the
   sample that sign-off draws.
 - Flat timing was run at SS and FF, not at TT.
+
+After release 1.0
+=================
+
+No release was made after 1.0; the commits since change the top and its
+flow, and their runs stand in ``runs/``:
+
+- The top gives each partition copies of its own of the reset's second
+  stages, beside the partition's pins (rtl ``a1578fa``); the flat setup miss
+  from the single reset register (-15.7 ps) is gone.
+- The trunks' rule keeps 72 nm beside them, as the LEF requires for wide
+  wires; run 27's sign-off passes routing.
+- The hold ECO mends slew on routed nets with a buffer halfway, and buffers
+  a port-driven net beside its port; the threshold-swap stage also mends
+  hold below its floor with slower thresholds. Run 29's sign-off passes
+  electrical, and finds six M6 spacing markers between the trunks and nets
+  that the ECO routed again (``ananas_sar:routing``).
+- A partition build with a hold margin between its clocks for the top's
+  trunk derates (run 28) was stopped in global route; the partition stays
+  run 23, signed off again at the commit of run 29.
+- No release run was made on run 29, and the release bars were not applied
+  to it.

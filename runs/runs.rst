@@ -329,6 +329,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - not routed
      - not measured
      - 28-sar_channel-hold-trial.rst
+   * - 29
+     - ananas_sar
+     - a1578fa
+     - GDS from run 27's routed database through the ECO stages again, with a buffer beside the scan_mode port; judged by sign-off against run 23's partition (SIGNOFF FAIL: routing, and levels from a concurrent partition run; runs/signoff-29-first.txt); hand-off views built
+     - +3.0 in sign-off (+3.01 in the flow after 23 threshold swaps, -13.6 before)
+     - 0 in sign-off
+     - +4.0 in sign-off (FF, func and shift); +2.76 in the flow after 3 hold swaps
+     - as run 27
+     - 0 router violations after the hold ECO's fourth pass; sign-off's drc and lvs pass, routing finds 6 M6 markers beside the trunks
+     - 37,197 placed cells
+     - 29-ananas_sar-eco.rst
 
 Cell counts per level
 ---------------------

@@ -82,6 +82,31 @@ proc mend_slew {master_name max_nets report} {
         set driver $iterm
       }
     }
+    # a net driven by an input port gets a buffer beside the port for all its loads, so that the
+    # port drives one pin (run 27: scan_mode ran 605 um from the west edge to eight pins with no
+    # buffer, and the ICG SE pins beside the root saw 391 ps at SS)
+    set ports [$net getBTerms]
+    if {$driver eq "" && [llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT"} {
+      set port [lindex $ports 0]
+      set box [$port getBBox]
+      set index [incr ::slew_mend_index]
+      set buffer [odb::dbInst_create $block $master slew_mend_$index]
+      set out [odb::dbNet_create $block slew_mend_net_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      set moved 0
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $buffer} { continue }
+        $load disconnect
+        $load connect $out
+        incr moved
+      }
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr inserted
+      puts $report "slew mend: $net_name, driven by its port, $moved pins moved onto buffer [$buffer getName] beside the port"
+      continue
+    }
     if {$driver eq "" || [llength [$net getBTerms]]} {
       puts $report "slew mend: $net_name has no cell driver or meets a port, left"
       continue

@@ -110,7 +110,7 @@ Closed:
 - The routed trunk trial (run 12) sets the trunks' repeater spacing; the
   supply grids follow review C4.
 - CI runs its parts side by side: 15 min 27 s on a clean clone with an empty HOME
-  at commit `96f7408`, beside other runs.
+  at commit `3c0266c`, beside other runs.
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off. Run 29's sign-off

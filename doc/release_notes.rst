@@ -166,7 +166,7 @@ flow, and their runs stand in ``runs/``:
   wires; run 27's sign-off passes routing.
 - The hold ECO mends slew on routed nets with a buffer halfway, and buffers
   a port-driven net beside its port; the threshold-swap stage also mends
-  hold below its floor with slower thresholds. Run 29's sign-off passes
+  hold below its floor with slower thresholds. Run 29's sign-off gives SIGNOFF OPEN: it passes
   electrical, and finds six M6 spacing markers between the trunks and nets
   that the ECO routed again (``ananas_sar:routing``).
 - A partition build with a hold margin between its clocks for the top's

@@ -61,6 +61,19 @@ after the electrical row was taken from ``signoff/pending``
   cause leaves the run's power without the partitions' share (81.6 mW).
 - sdc: the tool rows of the MAC and QP port budgets, unchanged.
 
+A second ``--record`` run on the same database (eight threads, 60 minutes),
+with the routing row in ``signoff/pending`` and the partition's report in
+place (``runs/signoff-29.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ananas_sar (not signed off): 27 passed; open: routing, sdc;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +3.0 ps at SS, hold +4.0 ps at FF, drop 0.61%, power
+308.4 mW at TT with each partition counted at its own run's figure (SRAM
+typical-only view: estimate).
+
 The partition's sign-off, run again at this commit on run 23's database
 (``runs/signoff-23-again.txt``): SIGNOFF PASS, 27 checks, setup +5.6 ps,
 hold +6.9 ps, drop 0.41%, as in run 23. Both levels' drops add to 0.97% on

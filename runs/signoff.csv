@@ -1,18 +1,18 @@
 name,figure,value
 ananas_sar,bench_line_rate_pct,100
-ananas_sar,cell_area_um2,5156.09
+ananas_sar,cell_area_um2,5156.2
 ananas_sar,core_area_um2,235302
 ananas_sar,die_area_um2,239741
 ananas_sar,excepted_endpoints,210
 ananas_sar,exceptions,15
-ananas_sar,hold_slack_ns,0.004017
+ananas_sar,hold_slack_ns,0.004011
 ananas_sar,max_delays_ns,10.9412
 ananas_sar,period_ns,0.941176
 ananas_sar,power_mw,308.397
-ananas_sar,setup_slack_ns,0.001582
+ananas_sar,setup_slack_ns,0.003009
 ananas_sar,synth_cells,27878
 ananas_sar,timed_endpoints,26023
-ananas_sar,wire_length_um,1.38223e+06
+ananas_sar,wire_length_um,1.38224e+06
 sar_channel,bench_line_rate_pct,100
 sar_channel,cell_area_um2,18872
 sar_channel,core_area_um2,31579.5

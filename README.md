@@ -12,12 +12,13 @@ ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 ![ananas_sar routed (run 27, whose placement run 29 keeps): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/27-ananas_sar-routed.png)
 
 The design is **not signed off as a whole**: the partition is; the top
-is not. Run 29's sign-off (`runs/signoff-29-first.txt`) gives SIGNOFF FAIL
-with 26 checks passing, slack, electrical, drc, lvs, ir and clocks among them:
-routing finds six M6 spacing markers between the clock trunks and nets that
-the ECO stage routed again, levels failed because the partition's own
-sign-off was being run again when the top's began (on its own afterwards it
-passes), and sdc keeps its tool rows.
+is not. Run 29's sign-off (`runs/signoff-29.txt`) gives SIGNOFF OPEN with
+27 checks passing, slack, electrical, drc, lvs, ir, clocks and levels among
+them, and two open: routing (six M6 spacing markers between the clock trunks
+and nets that the ECO stage routed again) and the sdc tool rows. A first run
+(`runs/signoff-29-first.txt`) also failed levels, having begun while the
+partition's own sign-off was being run again.
+
 After the first full pass (runs 10 and 11), the divided clocks are made by two
 clock gates beside the clk_core pin, and each partition receives the gates'
 enables one cycle ahead (`clk_div2_next`, `clk_div4_next`), from the flat
@@ -27,15 +28,15 @@ reset's second stages (rtl `a1578fa`) for each partition.
 
 The partition (153.5 x 211.0 um) is **signed off**: run 23 (rtl `2311c75`,
 flow of commit `43f6d7b`) gives SIGNOFF PASS with every check passing,
-again on the same database at this commit (`runs/signoff-23-again.txt`,
+again on the same database at commit `3c0266c` (`runs/signoff-23-again.txt`,
 27 checks; first `runs/signoff-23.txt`), and passes the release bars
 (`runs/signoff-release-23.txt`).
 
 The top (664.1 x 361.0 um) is run 27 (rtl `a1578fa`) taken through its ECO
-stages again as run 29, with the flow of this commit, and judged against the
+stages again as run 29, with the flow of commit `3c0266c`, and judged against the
 partition's signed-off views (`runs/signoff-29.txt`). Flat over both levels,
 the divided clocks and the launch and capture window meet their limits;
-clk_core insertion (663 ps at SS against 595) and skew, and flat timing on
+clk_core insertion (664.2 ps at SS against 595) and skew, and flat timing on
 the core and divided crossings inside the partitions, do not. Figures in
 this README come from runs 23 and 29 unless the table names another run.
 
@@ -72,7 +73,7 @@ and are estimates.
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 29 |
 | SLVT share | 28% of cells at most | 17.1% partition, 18.9% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 29 |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.61% (VDD) and 0.42% (VSS), in sign-off; sum 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 23, 29 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks (`runs/signoff-23-again.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF FAIL, 26 checks pass, failed routing and levels (levels passes on its own), open sdc (`runs/signoff-29-first.txt`) | 23, 29 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks (`runs/signoff-23-again.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 27 checks pass, open: routing and sdc (`runs/signoff-29.txt`; a first run also failed levels, `runs/signoff-29-first.txt`) | 23, 29 |
 
 ## Closed and open
 
@@ -85,7 +86,7 @@ Closed:
   -0.24 ps to +5.6 ps. The scan shift simulation passes on its four chains
   (23,177 flip-flops), and on all 20 chains of run 29's top with the
   partition four times.
-- At the top, run 29's sign-off passes slack, electrical, drc, lvs, parasitics, clocks, constrained, exceptions, ir, grid, structure, crossings, gatesim, equivalence, rtl, bench, coverage, mutants, macros, corners, placement, power and goals.
+- At the top, run 29's sign-off passes levels, slack, electrical, drc, lvs, parasitics, clocks, constrained, exceptions, ir, grid, structure, crossings, gatesim, equivalence, rtl, bench, coverage, mutants, macros, corners, placement, power and goals.
   Routing is clean since the trunks' rule keeps the LEF's 72 nm beside them
   (run 26: one M6 marker); the ECO stage mends slew on routed nets that the
   router took around the SRAMs with a buffer halfway, and buffers the
@@ -113,13 +114,11 @@ Closed:
   at commit `3c0266c`, beside other runs.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top is not signed off. Run 29's sign-off
-  (`runs/signoff-29-first.txt`) fails routing: six M6 spacing markers
-  between the 160 nm clock trunks and nets that the ECO stage routed again
-  along the band's south rows (`page[26]`, and the net of the buffer put
-  beside the `scan_mode` port); the ECO's router counted none. Its levels
-  check failed because the partition's own sign-off was being run again when
-  the top's run began; `signoff run --only levels` passes afterwards.
+- The top is not signed off. Run 29's sign-off (`runs/signoff-29.txt`)
+  leaves routing open: six M6 spacing markers between the 160 nm clock
+  trunks and nets that the ECO stage routed again along the band's south rows
+  (`page[26]`, and the net of the buffer put beside the `scan_mode` port);
+  the ECO's router counted none.
 - Clocks, flat: clk_core insertion 664.2 ps at SS against 595 ps after three
   attempts (runs 15, 24 and 26, each recorded): the partition's tree (270 ps
   at SS) and the trunk from the west clk_core pin to the partitions' pins

@@ -25,7 +25,7 @@ CHANNEL_RTL := $(filter-out rtl/ananas_sar.sv,$(RTL))
 	ci-flow early early-sar_channel early-ananas_sar model check-floorplan check-floorplan-ananas_sar \
 	ci-bench-sar_channel ci-bench-ananas_sar ci-top \
 	timing-sar_channel timing-ananas_sar ci ci-bench early-ananas_sar-synth picture-sar_channel picture-ananas_sar \
-	trunk-trial ir-sum handoff-readback
+	trunk-trial ir-sum handoff-readback flat-targets
 
 all: place-ananas_sar
 
@@ -88,16 +88,28 @@ route-sar_channel: grt-sar_channel
 #       in sign-off, +4.75 ps against the SDC saved at global route)
 #   1   the top's hold ECO with buffers (below); in run 21 the router met 938 violations around
 #       its 75 new buffers at 62% utilization and still had about 800 in its third of four passes
+#   both the hold ECO, then the threshold swaps on its result, each with the flat targets
+#       (CHANNEL_ECO_FLAT_TARGETS, from make flat-targets)
 #   0   the router's database as it is
 CHANNEL_ECO ?= vt
 CHANNEL_ECO_HOLD_MARGIN ?= 4
-CHANNEL_ECO_ROUTE_PASSES ?= 4
+CHANNEL_ECO_ROUTE_PASSES ?= 64
+CHANNEL_ECO_FLAT_TARGETS ?= $(CURDIR)/flow/sar_channel/flat_targets.tcl
 CHANNEL_ECO_SETUP_MARGIN ?= 3
 CHANNEL_ECO_HOLD_FLOOR ?= 2
 ifeq ($(CHANNEL_ECO),1)
 CHANNEL_ECO_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
 	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco.txt \
 	ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(CHANNEL_ECO_ROUTE_PASSES)
+else ifeq ($(CHANNEL_ECO),both)
+CHANNEL_ECO_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco.txt \
+	ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(CHANNEL_ECO_ROUTE_PASSES) \
+	ECO_FLAT_TARGETS=$(CHANNEL_ECO_FLAT_TARGETS) \
+	&& $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_vt \
+	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_route.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco_vt.txt \
+	ECO_SDC=$(CURDIR)/sdc/sar_channel.func.sdc ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(CHANNEL_ECO_HOLD_FLOOR) \
+	ECO_FLAT_TARGETS=$(CHANNEL_ECO_FLAT_TARGETS)
 else ifeq ($(CHANNEL_ECO),vt)
 CHANNEL_ECO_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_vt \
 	ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_route.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco_vt.txt \
@@ -112,7 +124,8 @@ eco-sar_channel: route-sar_channel
 	  && $(CHANNEL_ECO_STEP) \
 	  && test -f $(CHANNEL_RESULTS)/5_2_route.odb \
 	  && $(CHANNEL_BIG) do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  -- flow/common/eco.tcl flow/common/eco_vt.tcl sdc/sar_channel.func.sdc
+	  -- flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/wide_wires.tcl flow/common/eco_vt.tcl sdc/sar_channel.func.sdc \
+	  $(CHANNEL_ECO_FLAT_TARGETS)
 
 gds-sar_channel: eco-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/gds.sha $(CHANNEL_STAMPS)/eco.sha $(CHANNEL_RESULTS)/6_final.gds \
@@ -202,7 +215,7 @@ eco-ananas_sar: route-ananas_sar
 	  && $(TOP_ECO_STEP) \
 	  && test -f $(TOP_RESULTS)/5_2_route.odb \
 	  && $(TOP) do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  -- flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/slew_mend.tcl
+	  -- flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/slew_mend.tcl flow/common/wide_wires.tcl
 
 # setup ECO by threshold swaps after the hold ECO and the filler cells (flow/common/eco_vt.tcl, as
 # the partition's ECO stage), timed with the project's SDC as sign-off reads it; it moves no pin or
@@ -287,6 +300,20 @@ flat-timing: gds-sar_channel gds-ananas_sar
 	  $(FLAT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/timing-$$mode-$$corner.txt \
 	    FLAT_REPORT=$(BUILD)/flat/timing-$$mode-$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	    || status=1; done; done; exit $$status
+
+# the partition's flat targets (flow/sar_channel/flat_targets.tcl) from both levels' final
+# databases: capture pins inside the partitions below 5 ps in flat timing get the shortfall as
+# clock uncertainty in the partition's ECO (hold on the crossings whose launch and capture take
+# the top's separate core and divided trunks, setup on the link inputs)
+FLAT_TARGET_PS ?= 5
+flat-targets: gds-sar_channel gds-ananas_sar
+	mkdir -p $(BUILD)/flat
+	for corner in slow fast; do \
+	  $(FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/targets-$$corner.log FLAT_TARGET_PS=$(FLAT_TARGET_PS) \
+	    FLAT_TARGETS_OUT=$(BUILD)/flat/targets-$$corner.txt sta -no_init -no_splash -exit scripts/flat_targets.tcl \
+	    || exit 1; done
+	scripts/flat_targets.py $(FLAT_TARGET_PS) flow/sar_channel/flat_targets.tcl \
+	  $(BUILD)/flat/targets-slow.txt $(BUILD)/flat/targets-fast.txt
 
 clock-figures: gds-sar_channel gds-ananas_sar
 	mkdir -p $(BUILD)/flat

@@ -78,6 +78,13 @@ if {$slew_mend} {
   source $::env(FLOW_DIR)/common/slew_mend.tcl
   puts $report "ECO: [mend_slew BUFx4f_ASAP7_75t_L 200 $report] buffers halfway along long nets"
 }
+# capture pins that flat timing over both levels finds short get the shortfall as extra clock
+# uncertainty (scripts/flat_targets.py)
+if {[info exists ::env(ECO_FLAT_TARGETS)] && $::env(ECO_FLAT_TARGETS) ne ""} {
+  source $::env(ECO_FLAT_TARGETS)
+  puts $report "ECO: flat targets from [file tail $::env(ECO_FLAT_TARGETS)]"
+  worst targets
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 # what the repair leaves below 2 ps gets delay buffers in front of the pin (flow/common/hold_mend.tcl)
 source $::env(FLOW_DIR)/common/hold_mend.tcl
@@ -139,6 +146,11 @@ if {[dict size $reroute]} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_PASSES)]
 
+  # the router sees wide segments of non-default rules only as rectangles (flow/common/wide_wires.tcl)
+  source $::env(FLOW_DIR)/common/wide_wires.tcl
+  set patched [show_wide_wires]
+  puts $report "ECO: [llength $patched] nets with wide segments shown to the router as rectangles"
+
   # a pin the router stops on with DRT-1231 (no access point) has its net unrouted and the
   # router runs again, because untouched nets next to a new cell can lose their pin access
   while {[catch {tee -variable output [list detailed_route {*}$arguments]} message]} {
@@ -158,6 +170,8 @@ if {[dict size $reroute]} {
     puts $report "ECO: [dict size $found] nets unrouted after DRT-1231 ([dict values $found])"
   }
   puts $report "ECO: [drt::detailed_route_num_drvs] router violations left"
+  puts $report "ECO: [restore_wide_wires $patched $report] of [llength $patched] wires with wide\
+    segments put back unchanged"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 

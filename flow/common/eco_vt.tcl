@@ -33,6 +33,10 @@ file delete $spef $script
 # route names differently (run 23: +4.75 ps there against -0.24 ps in sign-off on one path)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+# flat targets, as in flow/common/eco.tcl
+if {[info exists ::env(ECO_FLAT_TARGETS)] && $::env(ECO_FLAT_TARGETS) ne ""} {
+  source $::env(ECO_FLAT_TARGETS)
+}
 
 proc worst_slack {check corner} {
   set paths [find_timing_paths -path_delay $check -corner $corner -sort_by_slack]

@@ -302,18 +302,22 @@ flat-timing: gds-sar_channel gds-ananas_sar
 	    || status=1; done; done; exit $$status
 
 # the partition's flat targets (flow/sar_channel/flat_targets.tcl) from both levels' final
-# databases: capture pins inside the partitions below 5 ps in flat timing get the shortfall as
-# clock uncertainty in the partition's ECO (hold on the crossings whose launch and capture take
-# the top's separate core and divided trunks, setup on the link inputs)
+# databases: capture pins inside the partitions below 5 ps in flat timing get, as clock
+# uncertainty in the partition's ECO, what the top takes from their paths (hold on the crossings
+# whose launch and capture take the top's separate core and divided trunks, setup on link inputs)
 FLAT_TARGET_PS ?= 5
 flat-targets: gds-sar_channel gds-ananas_sar
 	mkdir -p $(BUILD)/flat
 	for corner in slow fast; do \
 	  $(FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/targets-$$corner.log FLAT_TARGET_PS=$(FLAT_TARGET_PS) \
 	    FLAT_TARGETS_OUT=$(BUILD)/flat/targets-$$corner.txt sta -no_init -no_splash -exit scripts/flat_targets.tcl \
-	    || exit 1; done
+	  && $(FLAT) FLAT_ALONE=1 FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat/targets-alone-$$corner.log \
+	    FLAT_TARGETS_FROM=$(BUILD)/flat/targets-$$corner.txt FLAT_TARGETS_OUT=$(BUILD)/flat/targets-alone-$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/flat_targets.tcl \
+	  || exit 1; done
 	scripts/flat_targets.py $(FLAT_TARGET_PS) flow/sar_channel/flat_targets.tcl \
-	  $(BUILD)/flat/targets-slow.txt $(BUILD)/flat/targets-fast.txt
+	  $(BUILD)/flat/targets-slow.txt $(BUILD)/flat/targets-alone-slow.txt \
+	  $(BUILD)/flat/targets-fast.txt $(BUILD)/flat/targets-alone-fast.txt
 
 clock-figures: gds-sar_channel gds-ananas_sar
 	mkdir -p $(BUILD)/flat

@@ -34,9 +34,17 @@ if {[catch {
   set partition [setting FLAT_PARTITION sar_channel]
   set mode [setting FLAT_MODE func]
   set corner [setting FLAT_CORNER slow]
-  set sdc [file normalize [setting FLAT_SDC $root/sdc/$top.$mode.sdc]]
-  set top_netlist [file normalize [setting FLAT_TOP_NETLIST ""]]
+  # FLAT_ALONE times the partition by itself, with its own constraints
+  set alone [expr {[setting FLAT_ALONE 0] ne "0"}]
   set partition_netlist [file normalize [setting FLAT_PARTITION_NETLIST ""]]
+  if {$alone} {
+    set top $partition
+    set sdc [file normalize [setting FLAT_SDC $root/sdc/$partition.$mode.sdc]]
+    set top_netlist $partition_netlist
+  } else {
+    set sdc [file normalize [setting FLAT_SDC $root/sdc/$top.$mode.sdc]]
+    set top_netlist [file normalize [setting FLAT_TOP_NETLIST ""]]
+  }
   set kit [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
   # FLAT_NO_SPEF times a placed database without wires, for trying the scripts only
   set without_wires [expr {[setting FLAT_NO_SPEF 0] ne "0"}]
@@ -44,8 +52,8 @@ if {[catch {
   set partition_spef none
   set files [list $top_netlist $partition_netlist $sdc]
   if {!$without_wires} {
-    set top_spef [file normalize [setting FLAT_TOP_SPEF ""]]
     set partition_spef [file normalize [setting FLAT_PARTITION_SPEF ""]]
+    set top_spef [expr {$alone ? $partition_spef : [file normalize [setting FLAT_TOP_SPEF ""]]}]
     lappend files $top_spef $partition_spef
   }
   foreach file $files {
@@ -72,14 +80,14 @@ if {[catch {
   read_liberty $kit/fakeram_256x128.lib
 
   # both levels linked as one hierarchy
-  foreach netlist [list $partition_netlist $top_netlist] {
+  foreach netlist [expr {$alone ? [list $partition_netlist] : [list $partition_netlist $top_netlist]}] {
     read_verilog $netlist
   }
   if {![link_design -no_black_boxes $top]} {
     error "$top does not link"
   }
   set instances [get_cells -quiet -filter "ref_name == $partition" *]
-  if {![llength $instances]} {
+  if {!$alone && ![llength $instances]} {
     error "$top holds no instance of $partition"
   }
 

@@ -340,6 +340,61 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 router violations after the hold ECO's fourth pass; sign-off's drc and lvs pass, routing finds 6 M6 markers beside the trunks
      - 37,197 placed cells
      - 29-ananas_sar-eco.rst
+   * - 30
+     - ananas_sar
+     - a1578fa
+     - hold ECO from run 27's routed database with the trunks' wide segments shown to the router as rectangles; stopped after the router by the restore's check, which compared the wires' encodings (27 of 31 trunk nets written back by the router, segments and vias unchanged)
+     - not measured
+     - not measured
+     - not measured
+     - as run 27
+     - 0 router violations after the ECO's fourth pass
+     - not measured
+     - 33-ananas_sar-eco.rst
+   * - 31
+     - ananas_sar
+     - a1578fa
+     - as run 30, with the 545 link_rx input buffers beside the partitions' pins taken out; stopped after the threshold swaps, before GDS, and the removal taken back
+     - +3.23 in the flow after 14 threshold swaps (-16.87 before)
+     - not measured
+     - -5.04 in the flow on 87 endpoints at FF (run 29: +2.76); the hold repair found 81 endpoints and inserted 70 buffers
+     - as run 27
+     - 0 router violations after the ECO's fourth pass (691 nets routed again)
+     - not measured
+     - 33-ananas_sar-eco.rst
+   * - 32
+     - sar_channel
+     - 2311c75
+     - hold ECO on run 23's routed database with the first flat targets (each pin's flat shortfall only): 98 cells added; stopped in its router, the targets being too small
+     - not measured
+     - not measured
+     - not measured
+     - as run 23
+     - stopped in the first pass
+     - not measured
+     - 34-sar_channel-flat-targets.rst
+   * - 33
+     - ananas_sar
+     - a1578fa
+     - GDS from run 27's routed database through the ECO stages with the trunks' wide segments shown to the router (31 of 31 wires put back unchanged), judged by sign-off against run 23's partition: SIGNOFF OPEN, 28 checks pass, open sdc (tool rows; runs/signoff-33.txt)
+     - +2.5 in sign-off (+1.78 in the flow after 17 threshold swaps, -16.6 before)
+     - 0 in sign-off
+     - +4.0 in sign-off (FF, func and shift); +2.12 in the flow after 4 hold swaps
+     - as run 27
+     - 0 router violations after the hold ECO's fourth pass; sign-off's routing, drc and lvs pass
+     - 37,197 placed cells
+     - 33-ananas_sar-eco.rst
+   * - 34
+     - sar_channel
+     - 2311c75
+     - hold ECO and threshold swaps on run 23's routed database with the flat targets (extra uncertainty on 459 hold and 18 setup capture pins): 1,332 cells added, 2,549 nets routed again; stopped in detailed route after 56 minutes (2,552 then 902 violations, two restarts on DRT-1231); the partition stays run 23
+     - -9.6 with the targets before the repair (+4.8 without)
+     - not measured
+     - -61.6 with the targets at FF before the repair (874 endpoints; +6.4 without)
+     - as run 23
+     - 902 router violations after the second pass, when stopped
+     - not measured
+     - 34-sar_channel-flat-targets.rst
 
 Cell counts per level
 ---------------------

@@ -12,7 +12,7 @@ clk_div4 from it with two clock gates beside the clk_core pin. It takes
 pclk (100 MHz, asynchronous) for its APB slave.
 
 The block is not signed off. The partition is: run 23 gives SIGNOFF PASS
-with every check passing. The top (rtl ``a1578fa``, run 29) is routed and is
+with every check passing. The top (rtl ``a1578fa``, run 33) is routed and is
 not signed off; its open items are listed under `Status`_. Every figure
 below names the run that measured it. Runs 10 (partition) and 11 (top) are
 the first full pass, made on the earlier RTL whose divider flip-flops stood
@@ -308,7 +308,7 @@ pin of every block that shares these interfaces with the same arrival,
 because the port budgets of both sides count from their registers' mean
 arrival (see `Port budgets`_).
 
-.. list-table:: Measured insertion, flat over both levels' extracted netlists, run 29 (top) with run 23 (partition)
+.. list-table:: Measured insertion, flat over both levels' extracted netlists, run 33 (top) with run 23 (partition)
    :header-rows: 1
    :widths: 28 18 18 18 18 18
 
@@ -319,26 +319,26 @@ arrival (see `Port budgets`_).
      - Skew at FF
      - Cap
    * - clk_core
-     - 664.2 ps
-     - 438.1 ps
-     - 122.8 ps
-     - 70.1 ps
+     - 663.2 ps
+     - 437.6 ps
+     - 126.0 ps
+     - 73.1 ps
      - 595 ps
    * - clk_div2
-     - 659.5 ps
-     - 420.7 ps
-     - 73.5 ps
+     - 659.4 ps
+     - 420.6 ps
+     - 73.4 ps
      - 42.8 ps
      - 714 ps
    * - clk_div4
-     - 618.1 ps
+     - 618.2 ps
      - 408.4 ps
-     - 26.1 ps
+     - 26.0 ps
      - 23.3 ps
      - 714 ps
 
-The launch and capture window of run 29 is 54.3 ps at SS and 37.2 ps at FF,
-within the 100 ps cap (run 26: 58.3 and 35.1 ps). clk_core insertion and skew
+The launch and capture window of run 33 is 58.4 ps at SS and 34.0 ps at FF,
+within the 100 ps cap (run 29: 54.3 and 37.2 ps). clk_core insertion and skew
 miss their caps at SS; the block's clock structure is still open
 (`Status`_). Run 24, before a repeater stood beside each clock root, had
 684.7 ps of clk_core and 746.3 and 755.6 ps of divided insertion and a
@@ -353,11 +353,11 @@ clk_core insertion and 903.1 ps of skew.
      - SS
      - FF
      - TT
-   * - ``ananas_sar`` clk_core (run 29)
-     - 276.9 / 590.7 ps
-     - 195.8 / 206.1 ps
-     - 224.0 / 467.2 ps
-   * - ``ananas_sar`` pclk (run 29)
+   * - ``ananas_sar`` clk_core (run 33)
+     - 272.9 / 589.7 ps
+     - 192.5 / 205.6 ps
+     - 220.4 / 466.5 ps
+   * - ``ananas_sar`` pclk (run 33)
      - 523.6 / 539.9 ps
      - 309.6 / 319.5 ps
      - 389.4 / 401.4 ps
@@ -375,13 +375,17 @@ clk_core insertion and 903.1 ps of skew.
      - 191.4 / 200.6 ps
 
 The partition's rows are read from its views of run 23 and the top's from its
-views of run 29 (the rise values of ``min_clock_tree_path`` and
+views of run 33 (the rise values of ``min_clock_tree_path`` and
 ``max_clock_tree_path``, each view written in a session with its corner
-alone). The top's clk_core latency counts the top's own registers only, not
-the registers inside the partitions. The FF view's maximum for clk_core
-(206.1 ps) is read as written; it lies far below the top's registers at FF in
-flat timing and below run 26's view (408.6 ps), and its cause was not found
-at this commit: take the FF latency from the netlist and SPEF.
+alone). The top's clk_core figures do not match the latencies of its own
+sinks. In an OpenSTA session with run 29's netlist, SPEF and functional SDC
+and the FF libraries alone, ``report_clock_latency`` gives clk_core 186.5 ps
+at the earliest partition pin and 421.5 ps at the latest sink (an SRAM
+clock pin), while ``write_timing_model`` in the same session writes 195.8
+and 206.1 ps; at SS the two give 267.9 and 620.2 ps against 276.9 and
+590.7 ps. Why the model writer picks these values was not found, and run
+26's FF view gave 408.6 ps. Take the block's clock latency from the flat
+insertion table above, or from the netlist and SPEF, not from the model.
 
 The top's model gives nothing for the divided clocks. They are generated on
 the clock gates' outputs inside the block, and OpenSTA's model writer relates
@@ -655,7 +659,7 @@ mode.
 
 The longest chain takes 5,795 shift cycles, 58.0 us at 100 MHz. The scan
 shift simulation passes through all 20 chains of the final netlists of runs
-23 and 29. Which pclk register ends chain 19 follows placement (run 29:
+23 and 33. Which pclk register ends chain 19 follows placement (run 29:
 ``u_regs.u_ack_sync.sync_out``).
 
 Status
@@ -663,11 +667,13 @@ Status
 
 The partition is signed off: run 23 gives SIGNOFF PASS with every check
 passing, again at the commit of run 29, and with the release bars; its views
-in the hand-off are from that run. The top is not signed off; run 29, routed
-and judged against the partition's signed-off views, gives SIGNOFF OPEN (routing and sdc open): it
-passes sign-off's slack (setup +3.0 ps at SS, hold +4.0 ps at FF, func and shift), electrical, drc, lvs, ir and clocks,
-and leaves the items below open, each with the figure of its run. Its views
-in the hand-off are from run 29 (``make handoff`` at the commit of run 29).
+in the hand-off are from that run. The top is not signed off; run 33, routed
+and judged against the partition's signed-off views, gives SIGNOFF OPEN with
+sdc alone open, on rows that are a fault of the sign-off command: it passes
+sign-off's routing, slack (setup +2.5 ps at SS, hold +4.0 ps at FF, func
+and shift), electrical, drc, lvs, ir and clocks, and leaves the items below
+open, each with the figure of its run. Its views in the hand-off are from
+run 33.
 
 .. list-table::
    :header-rows: 1
@@ -676,22 +682,23 @@ in the hand-off are from run 29 (``make handoff`` at the commit of run 29).
    * - Item
      - Open figure
    * - clocks, flat
-     - clk_core insertion 664.2 ps at SS against 595 ps and skew 122.8 ps
-       at SS (run 29 with run 23); the divided clocks and the launch and
+     - clk_core insertion 663.2 ps at SS against 595 ps and skew 126.0 ps
+       at SS (run 33 with run 23); the divided clocks and the launch and
        capture window meet their caps
    * - timing, flat
-     - func hold -34.4 ps at SS and -26.0 ps at FF on the core and divided
+     - func hold -38.2 ps at SS and -29.1 ps at FF on the core and divided
        crossings inside the partitions, which the partition times with its
        clock pins as ideal while the top's separate trunks take the derates
-       apart; func setup -9.5 ps at SS on ``link_rx_valid`` into the
-       partitions' parsers and -7.2 ps on one clk_div2 to clk_core crossing;
-       shift met (run 29 with run 23)
-   * - routing, top
-     - six M6 spacing markers between the wide clock trunks and nets that
-       the ECO stage routed again (run 29); the KLayout deck runs on 496 of
-       the die's 2,479 windows
+       apart; func setup -11.0 ps at SS on one clk_div2 to clk_core crossing
+       and -7.1 ps on ``link_rx_valid`` into the partitions' parsers; shift
+       met (run 33 with run 23)
+   * - port budgets, sign-off
+     - sign-off's sdc check reads the MAC and QP budgets, which the SDC
+       counts from the partitions' registers through their views' clock tree
+       path, as outside the limits; flat timing, with those registers in the
+       session, stands in
    * - drop
-     - met: 0.61% at the top and 0.37% in the partition on VDD (runs 29 and
+     - met: 0.61% at the top and 0.37% in the partition on VDD (runs 33 and
        23), 0.97% on VDD and 0.83% on VSS in all against the block's 2%
    * - hand-off
      - the top's timing models have no arc on the MAC and QP pins (their

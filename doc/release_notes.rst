@@ -172,5 +172,12 @@ flow, and their runs stand in ``runs/``:
 - A partition build with a hold margin between its clocks for the top's
   trunk derates (run 28) was stopped in global route; the partition stays
   run 23, signed off again at the commit of run 29.
-- No release run was made on run 29, and the release bars were not applied
-  to it.
+- The hold ECO's router sees the trunks' wide segments as drawn, so the
+  nets that it routes again keep 72 nm beside them: run 33's sign-off gives
+  SIGNOFF OPEN with every check passing but sdc, whose rows are tool rows
+  (``runs/signoff-33.txt``); the routing row left ``signoff/pending``.
+- The partition's ECO can take per-pin clock uncertainty from flat timing
+  over both levels (``make flat-targets``, ``CHANNEL_ECO=both``); its first
+  full run (run 34) was stopped in its router, and the partition stays run
+  23.
+- No release run was made on run 29.

@@ -8,8 +8,8 @@ ananas_sar,exceptions,15
 ananas_sar,hold_slack_ns,0.004011
 ananas_sar,max_delays_ns,10.9412
 ananas_sar,period_ns,0.941176
-ananas_sar,power_mw,308.397
-ananas_sar,setup_slack_ns,0.003009
+ananas_sar,power_mw,308.396
+ananas_sar,setup_slack_ns,0.002527
 ananas_sar,synth_cells,27878
 ananas_sar,timed_endpoints,26023
 ananas_sar,wire_length_um,1.38224e+06

@@ -9,15 +9,14 @@ fragment pool of eight 256x128 SRAMs with its bank crossbar and free list, the
 register bank and the clock gates that make the divided clocks. It is built in
 ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 
-![ananas_sar routed (run 27, whose placement run 29 keeps): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/27-ananas_sar-routed.png)
+![ananas_sar routed (run 27, whose placement and routing runs 29 and 33 keep): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/27-ananas_sar-routed.png)
 
 The design is **not signed off as a whole**: the partition is; the top
-is not. Run 29's sign-off (`runs/signoff-29.txt`) gives SIGNOFF OPEN with
-27 checks passing, slack, electrical, drc, lvs, ir, clocks and levels among
-them, and two open: routing (six M6 spacing markers between the clock trunks
-and nets that the ECO stage routed again) and the sdc tool rows. A first run
-(`runs/signoff-29-first.txt`) also failed levels, having begun while the
-partition's own sign-off was being run again.
+is not. Run 33's sign-off (`runs/signoff-33.txt`) gives SIGNOFF OPEN with
+28 checks passing, routing, slack, electrical, drc, lvs, ir, clocks and
+levels among them, and one open: sdc, whose rows are a fault of the command
+(`tool:` rows in `signoff/pending`). The clock figures and flat timing over
+both levels, which the project's own scripts measure, are not met.
 
 After the first full pass (runs 10 and 11), the divided clocks are made by two
 clock gates beside the clk_core pin, and each partition receives the gates'
@@ -33,12 +32,13 @@ again on the same database at commit `3c0266c` (`runs/signoff-23-again.txt`,
 (`runs/signoff-release-23.txt`).
 
 The top (664.1 x 361.0 um) is run 27 (rtl `a1578fa`) taken through its ECO
-stages again as run 29, with the flow of commit `3c0266c`, and judged against the
-partition's signed-off views (`runs/signoff-29.txt`). Flat over both levels,
-the divided clocks and the launch and capture window meet their limits;
-clk_core insertion (664.2 ps at SS against 595) and skew, and flat timing on
-the core and divided crossings inside the partitions, do not. Figures in
-this README come from runs 23 and 29 unless the table names another run.
+stages again as run 33, with the flow of commit `aee2e87`, and judged against
+the partition's signed-off views (`runs/signoff-33.txt`). Flat over both
+levels, the divided clocks and the launch and capture window meet their
+limits; clk_core insertion (663.2 ps at SS against 595) and skew, and flat
+timing on the core and divided crossings inside the partitions, do not.
+Figures in this README come from runs 23 and 33 unless the table names
+another run.
 
 ## Targets and results
 
@@ -57,23 +57,23 @@ and are estimates.
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
 | Top clock pins of the partitions | core and divided reached together | late arrivals at SS within 1.1 to 26.6 ps of each other at each partition's pins (run 26, the top's own session); the early core arrival against the late divided one is what flat timing misses on | 26 |
 | Top global route | no overflow | 0 overflowing gcells at the first route; 82 gcells over by at most 5 after the repair, left to the detailed router | 27 |
-| Setup at SS, top | met | +3.0 ps in sign-off, every corner and shift met, after 23 threshold swaps (-13.6 ps before them in the flow, on the pool's read paths, `link_rx_valid` input buffers and the register bank's counters); estimates where the SRAM is on the path | 29 |
-| Hold at FF, top | met | +4.0 ps in sign-off, func and shift; +2.76 ps in the flow after 3 swaps to slower thresholds (-4.51 ps before) | 29 |
-| Top routing | clean | 0 router violations after eight passes (30 min, 10.7 GB) and after the hold ECO; sign-off: drc and lvs pass; routing finds 6 M6 spacing markers between the trunks and nets that the ECO routed again (run 27, with one ECO net fewer: routing passes) | 27, 29 |
-| Top slew | 320 ps at every pin | 0 pins over in sign-off (run 27: 5 on the `scan_mode` port's net; run 26: 32 on the pool's long routes) | 29 |
-| Insertion delay, clk_core | 595 ps | 664.2 ps at SS, 438.1 ps at FF, flat (669.2 ps at SS in run 26) | 29 |
-| Insertion delay, divided clocks | 714 ps | 659.5 and 618.1 ps at SS, 420.7 and 408.4 ps at FF, flat | 29 |
-| Skew per domain | 100 ps | clk_core 122.8 ps at SS and 70.1 ps at FF; clk_div2 73.5 ps, clk_div4 26.1 ps at SS, flat | 29 |
-| Core/divided launch and capture window | 100 ps | 54.3 ps at SS, 37.2 ps at FF (155.7 ps in run 24), flat | 29 |
-| Flat timing over both levels | met | func setup -9.5 ps at SS on 34 clk_core endpoints (link_rx_valid into the partitions' parsers, and the clk_div2 to clk_core crossing in partition 3's builder); func hold -34.4 ps at SS on 240 clk_div2 endpoints, and at FF -26.0 ps (clk_div2), -7.5 ps (clk_core), -2.4 ps (clk_div4), on the crossings inside the partitions; shift met (hold +29.9 ps at SS, +4.0 ps at FF) (run 26: setup -15.7 ps from the reset, hold -38.3 ps) | 29 |
+| Setup at SS, top | met | +2.5 ps in sign-off, every corner and shift met, after 17 threshold swaps (-16.6 ps before them in the flow, on the pool's read paths, the clk_div4 enable register, `link_rx_valid` input buffers and the register bank's counters); estimates where the SRAM is on the path | 33 |
+| Hold at FF, top | met | +4.0 ps in sign-off, func and shift; +2.12 ps in the flow after 4 swaps to slower thresholds (-4.51 ps before) | 33 |
+| Top routing | clean | 0 router violations after eight passes (30 min, 10.7 GB) and after the hold ECO, whose router sees the trunks' wide segments as drawn; sign-off's routing, drc and lvs pass (run 29: 6 M6 spacing markers beside the trunks) | 27, 33 |
+| Top slew | 320 ps at every pin | 0 pins over in sign-off (run 27: 5 on the `scan_mode` port's net; run 26: 32 on the pool's long routes) | 33 |
+| Insertion delay, clk_core | 595 ps | 663.2 ps at SS, 437.6 ps at FF, flat (669.2 ps at SS in run 26) | 33 |
+| Insertion delay, divided clocks | 714 ps | 659.4 and 618.2 ps at SS, 420.6 and 408.4 ps at FF, flat | 33 |
+| Skew per domain | 100 ps | clk_core 126.0 ps at SS and 73.1 ps at FF; clk_div2 73.4 ps, clk_div4 26.0 ps at SS, flat | 33 |
+| Core/divided launch and capture window | 100 ps | 58.4 ps at SS, 34.0 ps at FF (155.7 ps in run 24), flat | 33 |
+| Flat timing over both levels | met | func setup -11.0 ps at SS on 33 clk_core endpoints (the clk_div2 to clk_core crossing in partition 3's builder, and `link_rx_valid` into the partitions' parsers, -7.1 to -6.2 ps); func hold -38.2 ps at SS on 273 clk_div2 endpoints, and at FF -29.1 ps (clk_div2), -4.4 ps (clk_core), -2.9 ps (clk_div4), on the crossings inside the partitions; shift met (hold +28.7 ps at SS, +4.0 ps at FF) | 33 |
 | Line rate, workload on RTL | at least 100% | 100.0% (bench on rtl `a1578fa`); a planted one-cycle bubble every 100 frames reads 99.9% | bench |
 | Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 124,216 placed cells in sign-off (119,057 after synthesis) | 23 |
 | Partition starting utilization | 56% | 56% at the floorplan, 60.1% routed | 23 |
 | Die area | partition 34,000 um2, top 302,500 um2 at most | 32,395 um2 (153.5 x 211.0 um) and 239,741 um2 (664.1 x 361.0 um) in sign-off | 23, 29 |
-| Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 29 |
-| SLVT share | 28% of cells at most | 17.1% partition, 18.9% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 29 |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.61% (VDD) and 0.42% (VSS), in sign-off; sum 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 23, 29 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks (`runs/signoff-23-again.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 27 checks pass, open: routing and sdc (`runs/signoff-29.txt`; a first run also failed levels, `runs/signoff-29-first.txt`) | 23, 29 |
+| Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 33 |
+| SLVT share | 28% of cells at most | 17.1% partition, 18.8% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 33 |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.61% (VDD) and 0.42% (VSS), in sign-off; sum 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 23, 33 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks (`runs/signoff-23-again.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 28 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-33.txt`) | 23, 33 |
 
 ## Closed and open
 
@@ -84,15 +84,16 @@ Closed:
   is repaired at global route to 14 ps, the router ends clean without a pass
   cap, and a setup ECO of threshold swaps took the last input path from
   -0.24 ps to +5.6 ps. The scan shift simulation passes on its four chains
-  (23,177 flip-flops), and on all 20 chains of run 29's top with the
+  (23,177 flip-flops), and on all 20 chains of run 33's top with the
   partition four times.
-- At the top, run 29's sign-off passes levels, slack, electrical, drc, lvs, parasitics, clocks, constrained, exceptions, ir, grid, structure, crossings, gatesim, equivalence, rtl, bench, coverage, mutants, macros, corners, placement, power and goals.
-  Routing is clean since the trunks' rule keeps the LEF's 72 nm beside them
-  (run 26: one M6 marker); the ECO stage mends slew on routed nets that the
-  router took around the SRAMs with a buffer halfway, and buffers the
-  `scan_mode` port (run 26: 32 slew pins, run 27: 5); each partition takes
-  its resets from copies of its own beside its pins (run 26's flat setup
-  miss of -15.7 ps from the single reset register is gone).
+- At the top, run 33's sign-off passes every check but sdc: routing, levels, slack, electrical, drc, lvs, parasitics, clocks, constrained, exceptions, ir, grid, structure, crossings, gatesim, equivalence, rtl, bench, coverage, mutants, macros, corners, placement, power and goals.
+  The ECO's router sees the trunks' 160 nm segments as drawn
+  (`flow/common/wide_wires.tcl`), so the nets it routes again keep the LEF's
+  72 nm beside them (run 29: six M6 markers); the ECO stage mends slew on
+  routed nets that the router took around the SRAMs with a buffer halfway,
+  and buffers the `scan_mode` port (run 26: 32 slew pins, run 27: 5); each
+  partition takes its resets from copies of its own beside its pins (run
+  26's flat setup miss of -15.7 ps from the single reset register is gone).
 - Flat over both levels, the divided insertion, both divided skews and the
   core/divided launch and capture window meet their limits, and shift timing
   is met.
@@ -114,44 +115,46 @@ Closed:
   at commit `3c0266c`, beside other runs.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top is not signed off. Run 29's sign-off (`runs/signoff-29.txt`)
-  leaves routing open: six M6 spacing markers between the 160 nm clock
-  trunks and nets that the ECO stage routed again along the band's south rows
-  (`page[26]`, and the net of the buffer put beside the `scan_mode` port);
-  the ECO's router counted none.
-- Clocks, flat: clk_core insertion 664.2 ps at SS against 595 ps after three
+- The top is not signed off: sign-off's sdc check stays open on its tool
+  rows (below), and the clock figures and flat timing miss.
+- Clocks, flat: clk_core insertion 663.2 ps at SS against 595 ps after three
   attempts (runs 15, 24 and 26, each recorded): the partition's tree (270 ps
   at SS) and the trunk from the west clk_core pin to the partitions' pins
-  (about 320 ps) make the 592 ps mean by themselves. clk_core skew 122.8
+  (about 320 ps) make the 592 ps mean by themselves. clk_core skew 126.0
   ps at SS.
 - Flat timing: the crossings between clk_core and the divided clocks inside
-  the partitions miss hold by 34.4 ps at SS and 26.0 ps at FF, and one
-  clk_div2 to clk_core crossing misses setup by 7.2 ps at SS. With the SDC's
-  derates the top's core and divided trunks share no path after the clk_core
-  pin, so a crossing's launch takes one trunk's early arrival and its capture
-  the other's late one, which the partition, timing its pins as ideal, does
-  not see (66.9 ps apart on the worst gearbox bit in run 26). A partition
-  build with 76 ps of hold uncertainty between its clocks (run 28) was
-  stopped in global route, where 1,138 hold buffers left its incremental
-  route in maze routing for over 100 minutes; the margin has to be repaired
-  at the tree stage. The `link_rx_valid` input paths into the partitions'
-  parsers miss setup by up to 9.5 ps flat.
+  the partitions miss hold by 38.2 ps at SS and 29.1 ps at FF, and one
+  clk_div2 to clk_core crossing misses setup by 11.0 ps at SS. With the
+  SDC's derates the top's core and divided trunks share no path after the
+  clk_core pin, so a crossing's launch takes one trunk's early arrival and
+  its capture the other's late one, which the partition, timing its pins as
+  ideal, does not see (66.9 ps apart on the worst gearbox bit in run 26).
+  Two attempts have failed: 76 ps of hold uncertainty between the
+  partition's clocks from its tree stage on (run 28, stopped in global
+  route), and the routed partition's ECO with per-pin targets from flat
+  timing (`make flat-targets`, run 34: 1,332 cells, stopped in its router at
+  902 violations after two restarts on DRT-1231). The `link_rx_valid` input
+  paths into the partitions' parsers miss setup by up to 7.1 ps flat;
+  taking out the top's input buffers (run 31) put the partitions' link pins
+  below hold at FF.
 - Sign-off's sdc check reads the MAC and QP port budgets, which count from
   the partitions' registers through their views' clock tree path, as outside
-  the limits (tool rows in `signoff/pending`, retried with signoff 1.6d:
+  the limits (tool rows in `signoff/pending`, tried again in run 33's sign-off:
   unchanged); the project's flat timing, where those registers are in the
   session, stands in.
 - `make handoff` builds and reads back every view of run 23's partition and
-  run 29's top; the top's timing models have no arc on the MAC and QP pins,
+  run 33's top; the top's timing models have no arc on the MAC and QP pins,
   whose clocks are generated inside the top, and the read-back fails there.
-  The top's FF model gives clk_core a maximum tree latency of 206.1 ps, below
-  its registers at FF in flat timing (run 26's model: 408.6 ps); the cause
-  was not found.
+  The top's models give clk_core tree latencies that are not those of its
+  sinks (run 33's FF model: 192.5 and 205.6 ps, where OpenSTA's own latency
+  report on run 29 gives 186.5 ps at the earliest partition pin and 421.5 ps
+  at the latest sink); the cause was not found, and the integration notes
+  send the reader to the flat figures.
 - The partition's writer stops the parser when more than 10 words wait in its
   16-word alignment FIFO, so `mac_rx_ready` drops for 2 to 4 clk_div2 cycles
   in most fragments from 1 KB on; it costs no rate.
 - Release 1.0 (`doc/release_notes.rst`, tag `v1.0`) was made on runs 23 and
-  26 with the top open; no release run was made on run 29.
+  26 with the top open.
 
 ## Use
 
@@ -168,6 +171,7 @@ and the Debian package `rumur` for the Murphi models.
 | `make gds-sar_channel`, `make gds-ananas_sar` | one level to GDS, stage by stage |
 | `make timing-sar_channel REPORT_STAGE=5_1_grt` | timing and clock arrivals of a saved stage |
 | `make scan-shift four-state slvt-share flat-timing clock-figures` | the project's own checks, one by one |
+| `make flat-targets` | from flat timing over both levels' final databases, clock uncertainty for the partition's ECO on its capture pins below 5 ps (`flow/sar_channel/flat_targets.tcl`, used with `CHANNEL_ECO=both`) |
 | `make model` | the two Murphi models |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took

@@ -86,6 +86,17 @@ What failed and what follows
   partition's repair lifts flat hold as the targets assume (one uncertainty
   for both corners, so the fast corner gets the slow corner's margin on pins
   where the slow corner sets it) is open.
+- The targets over-ask at FF. One uncertainty serves both corners, so a pin
+  is lifted at each corner to the higher of the two corners' needs, counted
+  from that corner's own slack: ``out_data[133]`` needs +39.4 ps at SS and
+  +31.0 ps at FF against the flat target, but gets a target that asks +59 ps
+  at FF. Counted from the target files, the flat hold shortfalls against
+  5 ps are modest: at FF a median of 4.3 ps and at most 31.0 ps (457 pins),
+  at SS a median of 12.7 ps and at most 39.4 ps (114 pins); 345 pins fall
+  short at FF alone and 2 at SS alone, and on 93 of the 112 pins short at
+  both, twice the FF shortfall covers the SS one (a buffer delays about twice
+  as much at SS as at FF). Targets set from the FF need, with the few pins
+  short at SS alone checked afterwards, would ask for about half the buffers.
 - Next: give the targets to the partition's global-route stage, where the
   repair places buffers before any detailed route (run 28 did this with a
   flat 76 ps on every crossing and stalled in incremental global route), or

@@ -5,14 +5,16 @@ usage: flat_targets.py TARGET_PS OUTPUT FLAT_FILE ALONE_FILE [FLAT_FILE ALONE_FI
 
 One pair of files for each corner (scripts/flat_targets.tcl): the flat run lists the check, the
 capture clock pin inside the partition, the endpoint, the clock, the instance and the flat slack
-in ps; the run of the partition alone gives its own slack at the same endpoints. The difference
-is what the top takes from the path. Each pin gets the uncertainty of its clock plus the largest
-difference over the instances and corners plus the target, so that the partition's repair lifts
-its own slack to where the flat slack meets the target.
+in ps; the run of the partition alone gives its own slack at the same endpoints. Each pin gets
+the uncertainty of its clock plus its own slack plus the flat shortfall against the target, so
+that the partition's repair lifts its own slack by the shortfall.
 """
 
 import math
 import sys
+
+# delay of a hold buffer at SS over its delay at FF, rounded down
+SLOW_TO_FAST = 2.0
 
 # the partition SDC's uncertainties, ps
 BASE_PS = {
@@ -45,10 +47,13 @@ def main(arguments):
         sys.exit(__doc__)
     target = float(arguments[0])
     output = arguments[1]
-    extra = {}
+    # per check, pin and corner: the largest shortfall against the target over the instances,
+    # with the partition's own slack at that endpoint
+    need = {}
     clock_of = {}
     sources = []
     for flat_name, alone_name in zip(arguments[2::2], arguments[3::2]):
+        corner = "fast" if "fast" in flat_name.rsplit("/", 1)[-1] else "slow"
         own = {(check, endpoint): slack
                for check, _, endpoint, _, slack in read(alone_name, True)}
         flat = read(flat_name, False)
@@ -57,9 +62,22 @@ def main(arguments):
                 sys.exit(f"{alone_name}: no slack for {check} at {endpoint}")
             if clock_of.setdefault(pin, clock) != clock:
                 sys.exit(f"{pin} captured by {clock} and {clock_of[pin]}")
-            taken = own[(check, endpoint)] - slack
-            extra[(check, pin)] = max(extra.get((check, pin), 0.0), taken + target)
+            shortfall = target - slack
+            key = (check, pin, corner)
+            if key not in need or shortfall > need[key][0]:
+                need[key] = (shortfall, own[(check, endpoint)])
         sources.append(f"{flat_name.rsplit('/', 1)[-1]} ({len(flat)} lines)")
+
+    # One uncertainty serves both corners, so hold is set from the fast corner's need where
+    # there is one: a buffer delays about twice as much at SS, so lifting FF by half the SS
+    # shortfall covers SS too. A pin short at SS alone is set from SS.
+    extra = {}
+    for (check, pin, corner), (shortfall, own_slack) in need.items():
+        if check == "hold" and corner == "slow" and ("hold", pin, "fast") in need:
+            continue
+        if check == "hold" and corner == "fast" and ("hold", pin, "slow") in need:
+            shortfall = max(shortfall, need[("hold", pin, "slow")][0] / SLOW_TO_FAST)
+        extra[(check, pin)] = max(extra.get((check, pin), 0.0), own_slack + shortfall)
     if not extra:
         sys.exit("no endpoint below the target: nothing to write")
 

@@ -102,6 +102,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# new cells keep ECO_PAD_SITES sites from their neighbours: run 34's router met 807 M1 and M2
+# spacing markers and two pins without access around 1,332 abutting hold buffers
+if {[info exists ::env(ECO_PAD_SITES)] && $::env(ECO_PAD_SITES) > 0} {
+  set added_names [lmap inst [$block getInsts] {
+    expr {[dict exists $cells_before [$inst getName]] ? [continue] : [$inst getName]}
+  }]
+  if {[llength $added_names]} {
+    set_placement_padding -instances [get_cells $added_names] -left $::env(ECO_PAD_SITES) \
+      -right $::env(ECO_PAD_SITES)
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

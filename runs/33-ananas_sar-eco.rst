@@ -137,3 +137,8 @@ difference seen, and the loss was not traced further. ``make scan-shift`` passes
 chains of the top and the partition's 4; ``make check-floorplan-final`` meets
 every target (channels 10.2 um); ``make slvt-share`` 18.8% at the top, 17.2%
 with the partitions.
+
+A ``--release`` run on the same database (six threads) was stopped after 28
+minutes to give its memory to the partition's run 35: of the 25 checks
+reported by then, 24 passed and sdc failed, since the release bars excuse no
+pending row; mutants, drc, levels, goals and record were not reached (``runs/signoff-release-33-stopped.txt``).

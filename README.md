@@ -111,8 +111,8 @@ Closed:
   items pass at both levels (runs 23 and 29).
 - The routed trunk trial (run 12) sets the trunks' repeater spacing; the
   supply grids follow review C4.
-- CI runs its parts side by side: 15 min 27 s on a clean clone with an empty HOME
-  at commit `3c0266c`, beside other runs.
+- CI runs its parts side by side: 15 min 54 s on a clean clone with an empty HOME
+  at commit `f883cea`, beside a sign-off run and the flat timing runs.
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off: sign-off's sdc check stays open on its tool
@@ -175,7 +175,7 @@ and the Debian package `rumur` for the Murphi models.
 | `make model` | the two Murphi models |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took
-15 min 27 s at commit `3c0266c` on this machine's 15 cores, beside other
+15 min 54 s at commit `f883cea` on this machine's 15 cores, beside other
 runs: the bench and mutants of both levels run beside the partition's flow to
 placement, then the partition's checks, its early sign-off and the top's
 synthesis with its early sign-off run side by side (`scripts/ci_parts.sh`,

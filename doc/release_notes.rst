@@ -177,7 +177,6 @@ flow, and their runs stand in ``runs/``:
   SIGNOFF OPEN with every check passing but sdc, whose rows are tool rows
   (``runs/signoff-33.txt``); the routing row left ``signoff/pending``.
 - The partition's ECO can take per-pin clock uncertainty from flat timing
-  over both levels (``make flat-targets``, ``CHANNEL_ECO=both``); its first
-  full run (run 34) was stopped in its router, and the partition stays run
-  23.
+  over both levels (``make flat-targets``, ``CHANNEL_ECO=both``); its runs
+  (34 and 35) were stopped in their router, and the partition stays run 23.
 - No release run was made on run 29.

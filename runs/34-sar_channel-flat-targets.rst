@@ -1,5 +1,5 @@
-Run 34: sar_channel's ECO with the flat targets
-===============================================
+Runs 34 and 35: sar_channel's ECO with the flat targets
+=======================================================
 
 Run 34 takes run 23's routed partition (``5_2_route_drt.odb``, rtl
 ``2311c75``) through a hold ECO with buffers and then the threshold swaps,
@@ -101,3 +101,39 @@ What failed and what follows
   repair places buffers before any detailed route (run 28 did this with a
   flat 76 ps on every crossing and stalled in incremental global route), or
   keep the ECO and make the router's restart keep its work.
+
+Run 35
+------
+
+Run 35 repeats run 34 with the targets set from the fast corner's need
+(``scripts/flat_targets.py``: at FF the pin's own slack plus its flat
+shortfall, raised to half the SS shortfall where that is larger; from SS only
+where a pin is short at SS alone), regenerated from run 33 with run 23 (hold
+on 425 pins, setup on 16), and with one site of padding on each side of every
+new cell (``ECO_PAD_SITES=1``):
+
+.. code-block:: text
+
+   hold ECO    with the targets: setup -11.1 ps at SS (9 endpoints), hold -14.7 ps
+                 at SS (169) and -37.9 ps at FF (818)
+               944 cells added (60 by the delay-buffer mend, 23 of whose pins
+                 stopped at its 20 ps setup floor), 1,875 nets routed again
+   router      DRT-1231 on u_qp_table/g_row[6].stored_dst_mac[44] D three
+                 minutes in, as in run 34; after the restart, pass 0: 2,102
+                 violations, pass 1: 847 (M1 448 and M2 355 metal spacing,
+                 15 shorts); DRT-1231 on u_qp_table/g_row[0].stored_dst_mac[43] D
+                 in the third pass, as in run 34
+
+It was stopped at that second restart, 61 minutes in, and the partition's
+results were put back from run 23's copy. Three things stand out:
+
+- The same two ``u_qp_table`` D pins stop the router in both runs, at the
+  same passes, with different placements of the new cells; they are not
+  among the targets' pins. The restarts, not the violations, cost the time.
+- Pass 1 leaves exactly 448 M1 spacing markers in both runs, with and
+  without the padding, so they do not come from new cells abutting old ones.
+  Where they lie was not examined.
+- 16 of the mend's 70 report lines are SI pins of the gearbox registers: a
+  pin's uncertainty reaches every data pin of its register, scan input
+  included, and the flow leaves ``scan_en`` free. Targets on the D path
+  alone would need fewer cells.

@@ -395,6 +395,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 902 router violations after the second pass, when stopped
      - not measured
      - 34-sar_channel-flat-targets.rst
+   * - 35
+     - sar_channel
+     - 2311c75
+     - as run 34 with the targets from the fast corner's need (hold on 425 pins, setup on 16, from run 33 with run 23) and one site of padding beside new cells: 944 cells added, 1,875 nets routed again; stopped in detailed route after 61 minutes (DRT-1231 on the same two u_qp_table pins as run 34; 2,102 then 847 violations); the partition stays run 23
+     - -11.1 with the targets before the repair (+4.8 without)
+     - not measured
+     - -37.9 with the targets at FF before the repair (818 endpoints; +6.4 without)
+     - as run 23
+     - 847 router violations after the second pass, when stopped
+     - not measured
+     - 34-sar_channel-flat-targets.rst
 
 Cell counts per level
 ---------------------

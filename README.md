@@ -129,11 +129,12 @@ Open (each stands in `signoff/pending` with its figure):
   clk_core pin, so a crossing's launch takes one trunk's early arrival and
   its capture the other's late one, which the partition, timing its pins as
   ideal, does not see (66.9 ps apart on the worst gearbox bit in run 26).
-  Two attempts have failed: 76 ps of hold uncertainty between the
+  Three attempts have not finished: 76 ps of hold uncertainty between the
   partition's clocks from its tree stage on (run 28, stopped in global
   route), and the routed partition's ECO with per-pin targets from flat
-  timing (`make flat-targets`, run 34: 1,332 cells, stopped in its router at
-  902 violations after two restarts on DRT-1231). The `link_rx_valid` input
+  timing (`make flat-targets`; runs 34 and 35, 1,332 and 944 cells, each
+  stopped in its router after two passes, where DRT-1231 on the same two
+  `u_qp_table` pins sent the router back to its first pass). The `link_rx_valid` input
   paths into the partitions' parsers miss setup by up to 7.1 ps flat;
   taking out the top's input buffers (run 31) put the partitions' link pins
   below hold at FF.

@@ -129,7 +129,10 @@ results were put back from run 23's copy. Three things stand out:
 
 - The same two ``u_qp_table`` D pins stop the router in both runs, at the
   same passes, with different placements of the new cells; they are not
-  among the targets' pins. The restarts, not the violations, cost the time.
+  among the targets' pins. On run 23's routed database the router's pin
+  access (``pin_access``, run by hand) finds an access point for every one
+  of the 444,412 standard-cell pins, so the two lose theirs in the ECO. The
+  restarts, not the violations, cost the time.
 - Pass 1 leaves exactly 448 M1 spacing markers in both runs, with and
   without the padding, so they do not come from new cells abutting old ones.
   Where they lie was not examined.

@@ -406,6 +406,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 847 router violations after the second pass, when stopped
      - not measured
      - 34-sar_channel-flat-targets.rst
+   * - 36
+     - sar_channel
+     - 2311c75
+     - GDS and views from a clean checkout at 3a67c14 on a new machine (``make abstract-sar_channel-final``): run 23's database again, stage by stage; sign-off SIGNOFF PASS, 28 checks (runs/signoff-36.txt)
+     - +5.6 in sign-off (+5.36 in the flow after the same 2 threshold swaps)
+     - 0.0
+     - +6.9 in sign-off
+     - 0 (global route)
+     - 0 after the seventh pass
+     - 18,872 in sign-off
+     - 36-sar_channel-clean-build.rst
 
 Cell counts per level
 ---------------------

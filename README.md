@@ -29,7 +29,9 @@ The partition (153.5 x 211.0 um) is **signed off**: run 23 (rtl `2311c75`,
 flow of commit `43f6d7b`) gives SIGNOFF PASS with every check passing,
 again on the same database at commit `3c0266c` (`runs/signoff-23-again.txt`,
 27 checks; first `runs/signoff-23.txt`), and passes the release bars
-(`runs/signoff-release-23.txt`).
+(`runs/signoff-release-23.txt`). Run 36 built it again from a clean checkout
+at commit `3a67c14` on a new machine: every stage gave run 23's figures, and
+sign-off gives SIGNOFF PASS with 28 checks (`runs/signoff-36.txt`).
 
 The top (664.1 x 361.0 um) is run 27 (rtl `a1578fa`) taken through its ECO
 stages again as run 33, with the flow of commit `aee2e87`, and judged against
@@ -73,7 +75,7 @@ and are estimates.
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 33 |
 | SLVT share | 28% of cells at most | 17.1% partition, 18.8% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 33 |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.61% (VDD) and 0.42% (VSS), in sign-off; sum 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 23, 33 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks (`runs/signoff-23-again.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 28 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-33.txt`) | 23, 33 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks on the clean build of run 36 (`runs/signoff-36.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 28 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-33.txt`) | 23, 33 |
 
 ## Closed and open
 
@@ -111,8 +113,8 @@ Closed:
   items pass at both levels (runs 23 and 29).
 - The routed trunk trial (run 12) sets the trunks' repeater spacing; the
   supply grids follow review C4.
-- CI runs its parts side by side: 15 min 54 s on a clean clone with an empty HOME
-  at commit `f883cea`, beside a sign-off run and the flat timing runs.
+- CI runs its parts side by side: 15 min 57 s on a clean clone with an empty HOME
+  at commit `3a67c14`, beside the partition's build on a new machine.
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off: sign-off's sdc check stays open on its tool
@@ -176,8 +178,8 @@ and the Debian package `rumur` for the Murphi models.
 | `make model` | the two Murphi models |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took
-15 min 54 s at commit `f883cea` on this machine's 15 cores, beside other
-runs: the bench and mutants of both levels run beside the partition's flow to
+15 min 57 s at commit `3a67c14` on a new machine's 15 cores, beside the
+partition's build on four threads: the bench and mutants of both levels run beside the partition's flow to
 placement, then the partition's checks, its early sign-off and the top's
 synthesis with its early sign-off run side by side (`scripts/ci_parts.sh`,
 which keeps each part's log in `build/ci-parts`).

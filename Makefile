@@ -61,11 +61,19 @@ timing-sar_channel:
 # clock trees, routing and GDS on eight threads
 CHANNEL_BIG := $(ORFS_BASE) DONT_USE_CELLS='$(CHANNEL_DONT_USE)' DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_BIG)
 
+# CHANNEL_TREE_TARGETS=file (such as flow/sar_channel/flat_targets.tcl) gives the capture pins that
+# flat timing finds short their extra clock uncertainty from the tree stage on, so that the hold
+# repair of the tree stage and of global route meets them before routing. The stage saves its SDC
+# with them, and global route reads that
+CHANNEL_TREE_SDC = $(if $(CHANNEL_TREE_TARGETS), CLOCKED_SDC=$(CURDIR)/flow/sar_channel/tree_targets.sdc \
+	CHANNEL_TREE_TARGETS=$(abspath $(CHANNEL_TREE_TARGETS)))
+
 cts-sar_channel: place-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/cts.sha $(CHANNEL_STAMPS)/place.sha $(CHANNEL_RESULTS)/4_cts.odb \
-	  "$(CHANNEL_BIG) do-cts" \
+	  "$(CHANNEL_BIG)$(CHANNEL_TREE_SDC) do-cts" \
 	  -- flow/sar_channel/cts.mk flow/common/clock_wire.tcl flow/sar_channel/clock_finish.tcl flow/common/clock_pad.tcl \
-	  flow/common/scan_order.tcl flow/common/post_cts.tcl sdc/sar_channel.func.sdc
+	  flow/common/scan_order.tcl flow/common/post_cts.tcl sdc/sar_channel.func.sdc \
+	  $(if $(CHANNEL_TREE_TARGETS),flow/sar_channel/tree_targets.sdc $(CHANNEL_TREE_TARGETS))
 
 grt-sar_channel: cts-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/grt.sha $(CHANNEL_STAMPS)/cts.sha $(CHANNEL_RESULTS)/5_1_grt.odb \

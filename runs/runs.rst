@@ -417,6 +417,28 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 after the seventh pass
      - 18,872 in sign-off
      - 36-sar_channel-clean-build.rst
+   * - 37
+     - ananas_sar
+     - a1578fa
+     - GDS from a clean checkout at 3a67c14 on a new machine (``make gds-ananas_sar`` against run 36's views): run 33's database again, stage by stage; sign-off SIGNOFF OPEN, 29 checks pass, open sdc (tool rows, tried again; runs/signoff-37.txt)
+     - +2.5 in sign-off (+1.78 in the flow after 17 threshold swaps, -16.6 before)
+     - 0 in sign-off
+     - +4.0 in sign-off (FF, func and shift); +2.12 in the flow after 4 hold swaps
+     - 0 at the first route; 41 gcells over by 1 to 8 in the stage's last congestion report (after the repair's incremental routes), left to the detailed router
+     - 0 router violations after the eighth pass and after the hold ECO; sign-off's routing, drc and lvs pass
+     - 37,197 placed cells
+     - 37-ananas_sar-clean-build.rst
+   * - 38
+     - sar_channel
+     - 2311c75
+     - tree stage and global route with the flat targets in the tree stage's SDC (``CHANNEL_TREE_TARGETS``, commit 96e47c8), from run 36's placement; stopped at global route to be judged
+     - +0.26 at global route (estimates)
+     - 
+     - +14.0 at global route with the targets and the 14 ps margin (estimates); 1,598 hold buffers there (30 in run 36)
+     - 0 (global route, before and after the repair)
+     - not routed
+     - 126,704 cells (124,216 in run 36)
+     - 38-sar_channel-tree-targets.rst
 
 Cell counts per level
 ---------------------

@@ -12,8 +12,8 @@ ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 ![ananas_sar routed (run 27, whose placement and routing runs 29 and 33 keep): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/27-ananas_sar-routed.png)
 
 The design is **not signed off as a whole**: the partition is; the top
-is not. Run 33's sign-off (`runs/signoff-33.txt`) gives SIGNOFF OPEN with
-28 checks passing, routing, slack, electrical, drc, lvs, ir, clocks and
+is not. Run 37's sign-off (`runs/signoff-37.txt`) gives SIGNOFF OPEN with
+29 checks passing, routing, slack, electrical, drc, lvs, ir, clocks and
 levels among them, and one open: sdc, whose rows are a fault of the command
 (`tool:` rows in `signoff/pending`). The clock figures and flat timing over
 both levels, which the project's own scripts measure, are not met.
@@ -39,8 +39,13 @@ the partition's signed-off views (`runs/signoff-33.txt`). Flat over both
 levels, the divided clocks and the launch and capture window meet their
 limits; clk_core insertion (663.2 ps at SS against 595) and skew, and flat
 timing on the core and divided crossings inside the partitions, do not.
-Figures in this README come from runs 23 and 33 unless the table names
-another run.
+
+Runs 36 and 37 built both levels again from a clean checkout at commit
+`3a67c14` on a new machine (`make abstract-sar_channel-final`, then `make
+gds-ananas_sar`, 4 h 41 min on eight threads), and gave run 23's and run 33's
+databases stage by stage, with the same sign-off results, checks and
+hand-off views. Figures in this README come from runs 23 and 33, reproduced
+by runs 36 and 37 at that commit, unless the table names another run.
 
 ## Targets and results
 
@@ -75,20 +80,20 @@ and are estimates.
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 33 |
 | SLVT share | 28% of cells at most | 17.1% partition, 18.8% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 33 |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.61% (VDD) and 0.42% (VSS), in sign-off; sum 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 23, 33 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks on the clean build of run 36 (`runs/signoff-36.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 28 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-33.txt`) | 23, 33 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks on the clean build of run 36 (`runs/signoff-36.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 29 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-37.txt`; run 33: 28 and the same open row) | 36, 37 |
 
 ## Closed and open
 
 Closed:
-- The partition is signed off (run 23, SIGNOFF PASS with all 27 checks, run
-  again at this commit): its scan chains are ordered along the built clock
+- The partition is signed off (run 23, built again from a clean checkout as
+  run 36, SIGNOFF PASS with all 28 checks): its scan chains are ordered along the built clock
   tree, which cut the tree stage's hold buffers from 10,704 to 2,129, hold
   is repaired at global route to 14 ps, the router ends clean without a pass
   cap, and a setup ECO of threshold swaps took the last input path from
   -0.24 ps to +5.6 ps. The scan shift simulation passes on its four chains
   (23,177 flip-flops), and on all 20 chains of run 33's top with the
   partition four times.
-- At the top, run 33's sign-off passes every check but sdc: routing, levels, slack, electrical, drc, lvs, parasitics, clocks, constrained, exceptions, ir, grid, structure, crossings, gatesim, equivalence, rtl, bench, coverage, mutants, macros, corners, placement, power and goals.
+- At the top, run 37's sign-off (run 33's database built again) passes every check but sdc: routing, levels, slack, electrical, drc, lvs, parasitics, clocks, constrained, exceptions, ir, grid, structure, crossings, gatesim, equivalence, rtl, bench, coverage, mutants, macros, corners, placement, power, goals and record.
   The ECO's router sees the trunks' 160 nm segments as drawn
   (`flow/common/wide_wires.tcl`), so the nets it routes again keep the LEF's
   72 nm beside them (run 29: six M6 markers); the ECO stage mends slew on
@@ -136,17 +141,22 @@ Open (each stands in `signoff/pending` with its figure):
   route), and the routed partition's ECO with per-pin targets from flat
   timing (`make flat-targets`; runs 34 and 35, 1,332 and 944 cells, each
   stopped in its router after two passes, where DRT-1231 on the same two
-  `u_qp_table` pins sent the router back to its first pass). The `link_rx_valid` input
+  `u_qp_table` pins sent the router back to its first pass). A fourth reads
+  the same targets with the SDC from the tree stage on (run 38,
+  `CHANNEL_TREE_TARGETS`), so that the hold repair meets them before
+  routing: at global route it met them with 1,598 hold buffers, no overflow
+  and setup +0.26 ps; its detailed route, and the top against its views, are
+  still to run. The `link_rx_valid` input
   paths into the partitions' parsers miss setup by up to 7.1 ps flat;
   taking out the top's input buffers (run 31) put the partitions' link pins
   below hold at FF.
 - Sign-off's sdc check reads the MAC and QP port budgets, which count from
   the partitions' registers through their views' clock tree path, as outside
-  the limits (tool rows in `signoff/pending`, tried again in run 33's sign-off:
+  the limits (tool rows in `signoff/pending`, tried again in run 37's sign-off:
   unchanged); the project's flat timing, where those registers are in the
   session, stands in.
 - `make handoff` builds and reads back every view of run 23's partition and
-  run 33's top; the top's timing models have no arc on the MAC and QP pins,
+  run 33's top (again on runs 36 and 37, with the same models); the top's timing models have no arc on the MAC and QP pins,
   whose clocks are generated inside the top, and the read-back fails there.
   The top's models give clk_core tree latencies that are not those of its
   sinks (run 33's FF model: 192.5 and 205.6 ps, where OpenSTA's own latency

@@ -180,3 +180,13 @@ flow, and their runs stand in ``runs/``:
   over both levels (``make flat-targets``, ``CHANNEL_ECO=both``); its runs
   (34 and 35) were stopped in their router, and the partition stays run 23.
 - No release run was made on run 29.
+- Runs 36 and 37 built both levels again from a clean checkout at commit
+  ``3a67c14`` and gave the databases of runs 23 and 33, with the same
+  sign-off results (``runs/signoff-36.txt``: SIGNOFF PASS, 28 checks;
+  ``runs/signoff-37.txt``: SIGNOFF OPEN, 29 checks passing, sdc open on its
+  tool rows) and hand-off views. The top's ``--release`` run on run 37
+  reached every check and gives SIGNOFF FAIL on sdc alone
+  (``runs/signoff-release-37.txt``).
+- Run 38 reads the flat targets with the partition's SDC from the tree stage
+  on (``CHANNEL_TREE_TARGETS``); it meets them at global route and was not
+  yet routed.

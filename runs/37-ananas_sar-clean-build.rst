@@ -87,6 +87,12 @@ and QP port budgets count from the partitions' registers through their
 views' clock tree path, which the command reads as outside the limits. The
 full output is ``runs/signoff-37.txt``.
 
+A ``--release`` run on the same database (six threads, beside the first run
+for its first 20 minutes; 70 minutes) gives SIGNOFF FAIL with 29 checks
+passing and sdc failed on the same two rows, since the release bars excuse no
+pending row. It is the first release run at the top to reach every check
+(run 33's was stopped after 25; ``runs/signoff-release-37.txt``).
+
 Checks
 ------
 

@@ -420,7 +420,7 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 37
      - ananas_sar
      - a1578fa
-     - GDS from a clean checkout at 3a67c14 on a new machine (``make gds-ananas_sar`` against run 36's views): run 33's database again, stage by stage; sign-off SIGNOFF OPEN, 29 checks pass, open sdc (tool rows, tried again; runs/signoff-37.txt)
+     - GDS from a clean checkout at 3a67c14 on a new machine (``make gds-ananas_sar`` against run 36's views): run 33's database again, stage by stage; sign-off SIGNOFF OPEN, 29 checks pass, open sdc (tool rows, tried again; runs/signoff-37.txt); with the release bars SIGNOFF FAIL, 29 pass, sdc failed (runs/signoff-release-37.txt)
      - +2.5 in sign-off (+1.78 in the flow after 17 threshold swaps, -16.6 before)
      - 0 in sign-off
      - +4.0 in sign-off (FF, func and shift); +2.12 in the flow after 4 hold swaps

@@ -80,7 +80,7 @@ and are estimates.
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 33 |
 | SLVT share | 28% of cells at most | 17.1% partition, 18.8% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 33 |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.61% (VDD) and 0.42% (VSS), in sign-off; sum 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 23, 33 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks on the clean build of run 36 (`runs/signoff-36.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 29 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-37.txt`; run 33: 28 and the same open row) | 36, 37 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks on the clean build of run 36 (`runs/signoff-36.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 29 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-37.txt`; run 33: 28 and the same open row), and with the release bars SIGNOFF FAIL, 29 pass, sdc failed (`runs/signoff-release-37.txt`) | 36, 37 |
 
 ## Closed and open
 

@@ -63,7 +63,7 @@ and are estimates.
 | Partition routing, DRC, LVS, slew | clean | 0 router violations in 7 passes; sign-off's routing, drc, lvs and electrical pass | 23 |
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
 | Top clock pins of the partitions | core and divided reached together | late arrivals at SS within 1.1 to 26.6 ps of each other at each partition's pins (run 26, the top's own session); the early core arrival against the late divided one is what flat timing misses on | 26 |
-| Top global route | no overflow | 0 overflowing gcells at the first route; 82 gcells over by at most 5 after the repair, left to the detailed router | 27 |
+| Top global route | no overflow | 0 overflowing gcells at the first route; after the repair, 41 gcells over by 1 to 8 in the stage's last congestion report, left to the detailed router (run 27's record gives 82 over by at most 5, from a report that was not kept) | 37 |
 | Setup at SS, top | met | +2.5 ps in sign-off, every corner and shift met, after 17 threshold swaps (-16.6 ps before them in the flow, on the pool's read paths, the clk_div4 enable register, `link_rx_valid` input buffers and the register bank's counters); estimates where the SRAM is on the path | 33 |
 | Hold at FF, top | met | +4.0 ps in sign-off, func and shift; +2.12 ps in the flow after 4 swaps to slower thresholds (-4.51 ps before) | 33 |
 | Top routing | clean | 0 router violations after eight passes (30 min, 10.7 GB) and after the hold ECO, whose router sees the trunks' wide segments as drawn; sign-off's routing, drc and lvs pass (run 29: 6 M6 spacing markers beside the trunks) | 27, 33 |

@@ -4,8 +4,8 @@ Run 38: sar_channel with the flat targets from the tree stage on, judged at glob
 Run 38 is a fourth attempt at the partition's part of flat hold, built from
 run 36's placement through the tree stage and global route with ``make
 CHANNEL_TREE_TARGETS=flow/sar_channel/flat_targets.tcl grt-sar_channel``
-(commit ``96e47c8``) on eight threads, in a build folder of its own. It was
-stopped there, as planned, to be judged before detailed routing.
+(commit ``96e47c8``) on eight threads, in a build folder of its own, and judged there before detailed routing,
+which was then started and had not finished when the session ended.
 
 Why
 ---
@@ -70,11 +70,28 @@ A first build with the targets sourced by a hook in ``post_cts.tcl`` gave the
 same repair tables at both stages; the committed option reads them through
 the tree stage's SDC (``flow/sar_channel/tree_targets.sdc``).
 
+Detailed route, first passes
+----------------------------
+
+The router was started on this database (eight threads) once the top's
+sign-off runs had ended, and its first two passes follow run 36's:
+
+.. code-block:: text
+
+   run 38   [INFO DRT-0199]   Number of violations = 32250.
+            [INFO DRT-0199]   Number of violations = 3232.
+   run 36   [INFO DRT-0199]   Number of violations = 31278.
+            [INFO DRT-0199]   Number of violations = 2960.
+
+The run was still in its third pass when these figures were taken and did
+not finish in the session.
+
 What follows
 ------------
 
 The idea holds at global route, so the next run takes this database through
 detailed routing, the threshold swaps and GDS, and then the top (built against
 the partition's new views) and flat timing over both levels. Not run here:
-detailed routing, extraction, sign-off and flat timing of this partition. The
+the rest of detailed routing, extraction, sign-off and flat timing of this
+partition. The
 default build stays run 36's partition.

@@ -431,12 +431,12 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 38
      - sar_channel
      - 2311c75
-     - tree stage and global route with the flat targets in the tree stage's SDC (``CHANNEL_TREE_TARGETS``, commit 96e47c8), from run 36's placement; stopped at global route to be judged
+     - tree stage and global route with the flat targets in the tree stage's SDC (``CHANNEL_TREE_TARGETS``, commit 96e47c8), from run 36's placement; judged at global route, then detailed route started: 32,250 and 3,232 violations after its first two passes (run 36: 31,278 and 2,960), not finished in the session
      - +0.26 at global route (estimates)
      - 
      - +14.0 at global route with the targets and the 14 ps margin (estimates); 1,598 hold buffers there (30 in run 36)
      - 0 (global route, before and after the repair)
-     - not routed
+     - 3,232 after the second pass, not finished
      - 126,704 cells (124,216 in run 36)
      - 38-sar_channel-tree-targets.rst
 

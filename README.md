@@ -145,8 +145,9 @@ Open (each stands in `signoff/pending` with its figure):
   the same targets with the SDC from the tree stage on (run 38,
   `CHANNEL_TREE_TARGETS`), so that the hold repair meets them before
   routing: at global route it met them with 1,598 hold buffers, no overflow
-  and setup +0.26 ps; its detailed route, and the top against its views, are
-  still to run. The `link_rx_valid` input
+  and setup +0.26 ps; its detailed route follows run 36's over its first two
+  passes (3,232 violations after the second) and did not finish, and the top
+  against its views is still to run. The `link_rx_valid` input
   paths into the partitions' parsers miss setup by up to 7.1 ps flat;
   taking out the top's input buffers (run 31) put the partitions' link pins
   below hold at FF.

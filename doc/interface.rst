@@ -520,7 +520,7 @@ VCRC (2 B).
    * - 2 to 3
      - P_Key[15:0]
    * - 4
-     - F, B, reserved[5:0] (resv8a)
+     - resv8a[7:0] (F, B, reserved[5:0])
    * - 5 to 7
      - DestQP[23:0]
    * - 8
@@ -691,11 +691,16 @@ Input checks (link_rx)
    * - LNH other than 2'b10 or 2'b11, opcode not carried, or DestQP matching
        no valid row's ``ib_local_qpn``
      - dropped, counted unknown, no report
+   * - payload above 4096 bytes
+     - dropped, counted unknown, no report
    * - PSN other than ``ib_expected_psn``
      - dropped, IB_PSN_ERROR
    * - bad ICRC, bad VCRC, ``link_rx_error`` at eop, or length on the bus
        other than PktLen x 4 + 2
      - last piece sent with its ICRC inverted, SEG_ERROR
+
+The rows are in priority order, and the first that matches decides. A packet
+with a PSN error and a bad CRC is therefore reported with IB_PSN_ERROR alone.
 
 Reassembler conversion
 ======================
@@ -728,7 +733,8 @@ Input checks (mac_rx)
 
 A frame of 60 bytes may carry Ethernet padding after a shorter IPv4 packet.
 The ICRC ends where the IPv4 total length puts it, and the padding is
-ignored.
+ignored. The IPv4 header checksum and the UDP length and checksum are not
+checked.
 
 InfiniBand packet sent
 ----------------------
@@ -808,6 +814,8 @@ Records of a channel are applied in order. A record of another type, a row of
 acceptance of its FLUSH_DONE is rejected with RECORD_ERROR and changes
 nothing. Two valid rows with the same ``ib_local_qpn`` or ``roce_local_qpn``
 are a software error, and a lookup of that QPN then returns an undefined row.
+KEYS with valid 0 leaves an open staging and the message flag in place. A row
+is loaded with another QP only after its FLUSH_DONE.
 
 qp_out records
 ==============
@@ -838,12 +846,14 @@ qp_out records
 
 Bits [95:92] hold the type and [91:87] the row, and unused bits are 0. Reports
 wait in a queue of eight records. DROP reports have a queue of four of their
-own in front of it, and segmenter reports a small queue of their own. A DROP
+own in front of it, and segmenter reports a queue of two. A DROP
 or segmenter report that finds its queue full is lost, and its event counter
 still counts it, so the data path never waits for ``qp_out``. FLUSH_DONE and
 RECORD_ERROR are never lost and wait for room. Sources that are ready in the
 same cycle enter the queue in the order DROP, FLUSH_DONE, RECORD_ERROR,
-segmenter reports.
+segmenter reports. A source is ready in every cycle in which its report waits
+for room. IB_PSN_ERROR is queued at the packet's header and SEG_ERROR at its
+end, so the two types need not follow packet order.
 
 Registers
 =========
@@ -853,7 +863,9 @@ access takes a handshake to clk_core, during which ``apb_pready`` is low. An
 access to an unmapped address, or with ``apb_paddr[1:0]`` other than 0,
 returns 0 with ``apb_pslverr`` 1. A write to a read-only register is ignored
 and completes without error. An access that overlaps a core reset is answered
-with ``apb_pslverr`` 1. Every register is on clk_core and is reset by the core
+with ``apb_pslverr`` 1, except that an access answered within 4 pclk cycles
+after ``rst_core_n`` falls, or started within 4 pclk cycles after it rises,
+may be answered either way. Every register is on clk_core and is reset by the core
 reset.
 
 .. list-table::
@@ -927,7 +939,8 @@ IB_CONFIG values are static. Software changes them only while the channels
 that use them are disabled, or a packet in flight may carry a mix of old and
 new values. A channel whose CONTROL bit is cleared finishes the packets in
 progress on each port, then holds ``link_rx_ready`` and ``mac_rx_ready`` low
-and starts no new output packet, until the bit is set again.
+and starts no new output packet, until the bit is set again. The pieces of a
+``link_rx`` packet taken before the bit was cleared are all sent.
 
 .. list-table::
    :header-rows: 1

@@ -115,6 +115,13 @@ module sar_channel
     end
   end
 
+  // channel enable, one flip-flop behind the pin
+  logic enable;
+
+  always_ff @(posedge clk_core) begin
+    enable <= cfg_enable;
+  end
+
   // pool inputs
   logic [2:0]   slot_held;
   logic [2:0]   slot_write;
@@ -193,7 +200,7 @@ module sar_channel
     .clk                       (clk_core),
     .rst_n                     (rst_core_n),
     .domains_ready             (domains_ready),
-    .cfg_enable                (cfg_enable),
+    .cfg_enable                (enable),
     .link_rx_valid             (link_rx_valid),
     .link_rx_ready             (link_rx_ready),
     .link_rx_sop               (link_rx_sop),
@@ -396,6 +403,7 @@ module sar_channel
     .rst_div2_n   (rst_div2_n),
     .div2_first   (div2_first),
     .domains_ready(domains_ready),
+    .cfg_enable   (enable),
     .in_valid     (mac_rx_valid),
     .in_ready     (mac_rx_ready),
     .in_sop       (mac_rx_sop),
@@ -444,7 +452,6 @@ module sar_channel
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .domains_ready     (domains_ready),
-    .cfg_enable        (cfg_enable),
     .down_valid        (down_valid),
     .down_data         (down_data),
     .down_sop          (down_sop),
@@ -871,6 +878,7 @@ module sar_channel
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .domains_ready     (domains_ready),
+    .cfg_enable        (enable),
     .cfg_ib_vl         (cfg_ib_vl),
     .cfg_ib_slid       (cfg_ib_slid),
     .send_valid        (send_valid),

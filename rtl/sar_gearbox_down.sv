@@ -5,6 +5,7 @@ module sar_gearbox_down (
   input  logic         rst_div2_n,
   input  logic         div2_first,
   input  logic         domains_ready,
+  input  logic         cfg_enable,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic         in_sop,
@@ -36,9 +37,23 @@ module sar_gearbox_down (
   logic         push;
   logic         pop;
   logic [1:0]   count_next;
+  logic         enable_div2;
+  logic         frame_open;
+  logic         frame_open_next;
 
   assign push = in_valid && in_ready;
   assign pop = took;
+
+  // The enable is applied at the port, so a frame whose sop was taken there
+  // finishes even when the bit clears while its beats wait in the gearbox.
+  assign frame_open_next = push ? !in_eop : frame_open;
+
+  // enable for the clk_div2 side, moved on div2_first
+  always_ff @(posedge clk_core) begin
+    if (div2_first) begin
+      enable_div2 <= cfg_enable;
+    end
+  end
 
   always_comb begin
     count_next = count;
@@ -55,10 +70,12 @@ module sar_gearbox_down (
       count <= 2'd0;
       write_index <= 1'b0;
       read_index <= 1'b0;
+      frame_open <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= domains_ready && (count_next < 2'd2);
+      frame_open <= frame_open_next;
+      in_ready <= domains_ready && (count_next < 2'd2) && (enable_div2 || frame_open_next);
       if (push) begin
         write_index <= !write_index;
       end

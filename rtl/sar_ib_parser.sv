@@ -75,9 +75,15 @@ module sar_ib_parser
   logic         skid_push;
   logic         skid_pop;
   logic [134:0] head;
+  logic         port_open;
+  logic         port_open_next;
 
   assign skid_push = link_rx_valid && link_rx_ready;
   assign head = skid_word[skid_read];
+
+  // The enable is applied at the port, so a packet whose sop was taken there
+  // finishes even when the bit clears while its words wait in the skid.
+  assign port_open_next = skid_push ? !link_rx_eop : port_open;
 
   always_comb begin
     skid_count_next = skid_count;
@@ -93,10 +99,12 @@ module sar_ib_parser
       skid_count <= 2'd0;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
+      port_open <= 1'b0;
       link_rx_ready <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      link_rx_ready <= domains_ready && (skid_count_next < 2'd2);
+      port_open <= port_open_next;
+      link_rx_ready <= domains_ready && (skid_count_next < 2'd2) && (cfg_enable || port_open_next);
       if (skid_push) begin
         skid_write <= !skid_write;
       end
@@ -122,11 +130,10 @@ module sar_ib_parser
   logic [9:0]   word_index;
   logic         word_done;
   logic         head_sop;
-  logic         in_packet;
   logic         filling;
 
   assign head_sop = head[134];
-  assign skid_pop = (skid_count != 2'd0) && (!word_valid || word_done) && !filling && (!head_sop || cfg_enable || in_packet);
+  assign skid_pop = (skid_count != 2'd0) && (!word_valid || word_done) && !filling;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,14 +150,6 @@ module sar_ib_parser
   end
 
   // packet position
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_packet <= 1'b0;
-    end else if (skid_pop) begin
-      in_packet <= !head[133];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (skid_pop) begin
       if (head_sop) begin

@@ -8,6 +8,7 @@ module sar_ib_sender
   input  logic                   rst_n,
   input  logic                   domains_ready,
 
+  input  logic                   cfg_enable,
   input  logic [3:0]             cfg_ib_vl,
   input  logic [15:0]            cfg_ib_slid,
 
@@ -353,7 +354,9 @@ module sar_ib_sender
   logic        ack;
 
   assign ack = (opcode == OP_SEND_LAST) || (opcode == OP_SEND_ONLY);
-  assign frame_start = !active && header_valid && header_aged && (frames_open < 3'd4);
+  // a disabled channel holds its next packet here, before the header takes
+  // the configuration
+  assign frame_start = !active && header_valid && header_aged && (frames_open < 3'd4) && cfg_enable;
   assign need_body = past_header && (body_words != 9'd0);
   assign emit = active && queue_room && (!need_body || body_valid);
   assign frame_done = emit && (word == last_word);

@@ -109,7 +109,7 @@ module sar_qp_records (
     end
   end
 
-  // report sources in fixed priority: table, drop, segmenter, sender
+  // report sources in fixed priority: drop, sender, table, segmenter
   // A source that finds the queue full waits. The drop and segmenter
   // sources keep their own queues and lose a report rather than stall.
   // No report uses bits 35:0 or a type above 7, so only bits 94:36 are
@@ -126,21 +126,21 @@ module sar_qp_records (
   // verilator lint_on UNUSEDSIGNAL
 
   assign queue_room = domains_ready && (queue_count != 4'd8);
-  assign table_report_ready = queue_room;
-  assign drop_report_ready = queue_room && !table_report_valid;
-  assign seg_report_ready = queue_room && !table_report_valid && !drop_report_valid;
-  assign send_report_ready = queue_room && !table_report_valid && !drop_report_valid && !seg_report_valid;
-  assign queue_push = queue_room && (table_report_valid || drop_report_valid || seg_report_valid || send_report_valid);
+  assign drop_report_ready = queue_room;
+  assign send_report_ready = queue_room && !drop_report_valid;
+  assign table_report_ready = queue_room && !drop_report_valid && !send_report_valid;
+  assign seg_report_ready = queue_room && !drop_report_valid && !send_report_valid && !table_report_valid;
+  assign queue_push = queue_room && (drop_report_valid || send_report_valid || table_report_valid || seg_report_valid);
 
   always_comb begin
-    if (table_report_valid) begin
-      queue_record = table_report_record;
-    end else if (drop_report_valid) begin
+    if (drop_report_valid) begin
       queue_record = drop_report_record;
-    end else if (seg_report_valid) begin
-      queue_record = seg_report_record;
-    end else begin
+    end else if (send_report_valid) begin
       queue_record = send_report_record;
+    end else if (table_report_valid) begin
+      queue_record = table_report_record;
+    end else begin
+      queue_record = seg_report_record;
     end
   end
 

@@ -4,7 +4,6 @@ module sar_roce_parser
   input  logic                clk_core,
   input  logic                rst_core_n,
   input  logic                domains_ready,
-  input  logic                cfg_enable,
 
   input  logic                down_valid,
   input  logic [127:0]        down_data,
@@ -65,7 +64,7 @@ module sar_roce_parser
   logic         in_take;
 
   // a new frame needs room for its header entry, so at most one header is in flight
-  assign down_ready = domains_ready && payload_room && (!down_sop || (hdr_room && cfg_enable));
+  assign down_ready = domains_ready && payload_room && (!down_sop || hdr_room);
   assign in_take = down_valid && down_ready;
 
   always_ff @(posedge clk_core) begin

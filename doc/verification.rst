@@ -97,9 +97,10 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
    * - ``+test=workload``
      - All four channels in both directions with two interleaved QPs per
        channel, messages of 64, 129, 1024 and 4096 bytes at 1 KB MTU and of
-       4096 bytes at 4 KB MTU. ``link_rx`` is offered back to back and
-       ``mac_rx`` at the 100 Gb/s wire rate. Prints ``FIGURE line_rate_pct``.
-       Also the power workload.
+       4096 bytes at 4 KB MTU, then one QP per channel at 64, 129 and 256
+       bytes. ``link_rx`` is offered back to back and ``mac_rx`` at the
+       100 Gb/s wire rate. Prints ``FIGURE line_rate_pct``. Also the power
+       workload.
      - R3, R11, R12
    * - ``+test=resets +seed=1``, ``+seed=2``
      - Twelve resets each: ``rst_core_n`` alone, ``presetn`` alone and both,
@@ -142,7 +143,10 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        ``mac_rx_error``). Duplicate and out-of-order reasons at the edges of
        the 2\ :sup:`23` window, bad ICRC over PSN. Two interleaved 4 KB
        messages per channel at 1 KB MTU, channels in step at line rate, with
-       no no_space drop. Frames 1, 4, 16 or 31 bytes longer or 1 or 4 bytes
+       no no_space drop. At 64, 129 and 256 bytes, 40 ONLY fragments of one
+       QP per channel at the wire rate, which must not fall more than 8 core
+       cycles behind their places on the wire from the third to the last.
+       Frames 1, 4, 16 or 31 bytes longer or 1 or 4 bytes
        shorter than their IPv4 total length (counted unknown). With
        ``link_tx`` stalled behind one to six closed stagings, a FIRST
        followed by a LAST without payload, and a FIRST followed by a
@@ -194,9 +198,26 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        and two-word packets of one QP back to back. ``qp_out`` held while
        20 DROP and 20 IB_PSN_ERROR reports, 12 RECORD_ERROR (unknown type,
        row above ``QP_COUNT``) and a FLUSH_DONE wait: the data path goes on,
-       some reports are lost but counted, and none is reordered. The CONTROL
-       bit of channel 1 cleared in mid-traffic. A slow QP holding the
-       guarantee while another QP of its channel sends five 4 KB messages.
+       some reports are lost but counted, and none is reordered. Entry order
+       of the report queue, with ``qp_out`` held for 1000 core cycles: on
+       channel 0 the FLUSH_DONE of an idle row behind 12 IB_PSN_ERROR, on
+       channel 2 a DROP (duplicate) behind 14 RECORD_ERROR (types 9 to 14)
+       that hold ``qp_in``. Each must leave ahead of at least one report that
+       waited with it. On channel 1, two-word packets with a wrong PSN back
+       to back for 1500 core cycles make one IB_PSN_ERROR per clk_div4
+       cycle, and the FLUSH_DONE
+       of an idle row flushed 1000 cycles in must leave within 200 core
+       cycles of its FLUSH. The CONTROL bit of channel 1 cleared in
+       mid-traffic. Each channel disabled in turn while idle must take no
+       word of a packet and a frame offered 50 to 590 core cycles later. A
+       write clears CONTROL while packets and frames start on every channel,
+       16 to 39 core cycles after the write begins, one cycle apart (the
+       write reaches the register 27 to 35 cycles in), and each must be
+       taken whole or not at all. Channel 2 disabled while it sends the
+       first of three closed stagings with ``link_tx_ready`` high in 30% of
+       cycles: that packet must finish and no other start until the bit is
+       set. A slow QP holding the guarantee while another QP of its channel
+       sends five 4 KB messages.
      - R3, R4
    * - ``+test=vectors +cases=FILE,...``
      - Replays vector files from ``tests/cases`` written by the Python model,
@@ -276,7 +297,7 @@ pass without it.
        4 required", on the divider's output and every partition's pin
    * - ``+test=workload +bubble=N``
      - see `Rate figure`_
-     - the figure reads 99.9 at N = 100 and 98.1 at N = 8
+     - the lowest two-QP stream reads 99.9 at N = 100 and 98.1 at N = 8
 
 Run time
 ========
@@ -294,7 +315,10 @@ cases.
    * - workload sizes
      - Messages of 64, 129 and 1024 bytes are a single fragment and a
        single IB packet at either MTU, so they run at 1 KB MTU only. The
-       4096-byte messages run at both MTUs (four fragments or one).
+       4096-byte messages run at both MTUs (four fragments or one). The
+       one-QP streams run at 64, 129 and 256 bytes with windows of about
+       1,100 to 1,300 core cycles, because a stream that keeps pace reads
+       100.0 over any window.
    * - flush record (``+flush_step``)
      - 4 core cycles by default. ``qp_in`` is sampled once per clk_div4
        cycle, so this is the finest step that places the record in a new
@@ -325,7 +349,10 @@ Rate figure
 ``line_rate_pct`` is the sustained delivered rate of the block, measured on
 the RTL by the workload run. Each of the eight streams (four channels, two
 directions) is measured at each size and MTU, and the figure is the lowest of
-these rates.
+these rates. At 64, 129, 1024 and 4096 bytes a stream carries two QPs whose
+messages alternate. At 64, 129 and 256 bytes it then carries a single QP, so
+that fragments of one QP follow each other on ``mac_rx`` and packets of one
+QP on ``link_rx``.
 
 The offered load is given in wire bytes. A RoCEv2 frame takes its length plus
 24 bytes for the FCS, preamble and gap, so a 64-byte message is 146 bytes, or
@@ -344,9 +371,10 @@ closing fragment.
 The window of a stream runs from its third message i, because the first
 message of each QP meets an empty pipeline, to its last message j of the
 same QP, because the two interleaved QPs leave the sender with different
-latencies. S is the wire time offered in the window, (offered[j] -
-offered[i]) / 11.76 core cycles. A message is delivered at the first word of
-its first output packet or frame.
+latencies. With a single QP, j is the last message of the stream. S is the
+wire time offered in the window, (offered[j] - offered[i]) / 11.76 core
+cycles. A message is delivered at the first word of its first output packet
+or frame.
 
 ``link_rx`` is offered back to back, so a segmenter stream shows the
 block's capacity, S over the time between the deliveries of i and j::
@@ -366,63 +394,113 @@ behind reads 100 * S / (S + L). The delivery times are not used for these
 streams, because the sender starts every packet of a channel on the same
 slot of the 8-bank rotation, so each delivery carries up to 8 core cycles of
 rounding. Taken from two deliveries, the rate of a stream that kept pace read
-99.87 to 100.14, and the lowest of the 20 such readings put the figure at 99.9.
+99.87 to 100.14, and the lowest of the 20 such readings of the two-QP streams
+would put the figure at 99.9.
 The workload still prints that reading beside each rate, as "by delivery
 times".
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 14 10 10 16 16 16 18
 
    * - Message
      - MTU
+     - QPs
      - Messages per stream
      - Wire cycles each
      - Window (core cycles)
      - Segmenter capacity
    * - 64
      - 1 KB
+     - 2
      - 288
      - 12.41
      - 3,524
      - 137.9
    * - 129
      - 1 KB
+     - 2
      - 192
      - 18.19
      - 3,420
      - 139.9
    * - 1024
      - 1 KB
+     - 2
      - 38
      - 94.0
      - 3,196
      - 136.2
    * - 4096
      - 1 KB
+     - 2
      - 12
      - 376.0
      - 3,008
      - 136.2
    * - 4096
      - 4 KB
+     - 2
      - 12
      - 355.1
      - 2,841
      - 136.1
+   * - 64
+     - 1 KB
+     - 1
+     - 96
+     - 12.41
+     - 1,154
+     - 137.7
+   * - 129
+     - 1 KB
+     - 1
+     - 64
+     - 18.19
+     - 1,110
+     - 139.7
+   * - 256
+     - 1 KB
+     - 1
+     - 48
+     - 28.73
+     - 1,293
+     - 136.7
 
-On rtl 2311c75 every reassembler stream reads 100.0 at every size, 0.0 cycles
-behind, and the figure is 100.0. The figures of 6a5cfb9 are the same.
+On rtl fc26617 every reassembler stream with two QPs reads 100.0, 0.0 cycles
+behind. With one QP the reassembler falls further behind with every fragment,
+and the figure is 52.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Message, one QP
+     - Reassembler rate
+     - Cycles behind in the window
+     - Core cycles ``mac_rx`` held
+   * - 64
+     - 52.6 to 52.7
+     - 1,035 to 1,041 in 1,154
+     - 1,446 to 1,454
+   * - 129
+     - 76.6 to 77.2
+     - 328 to 338 in 1,110
+     - 694 to 714
+   * - 256
+     - 90.3 to 90.7
+     - 132 to 138 in 1,293
+     - 514 to 536
 
 The workload also prints, per stream, the core cycles in which the block
 refused an offered word and those in which it sent no word inside a packet
 while the bench was ready, with the first of each. The segmenter holds
 ``link_rx`` (852 core cycles a stream at 64 bytes, 35 at 4 KB MTU), because
-its RoCEv2 frames are longer than the packets it takes. The reassembler never
-holds ``mac_rx`` at 64 and 129 bytes. From 1 KB on it holds ``mac_rx_ready``
-low for 2 to 4 clk_div2 cycles at beat 11 of most fragments, 174 to 434 core
-cycles a stream and more on the higher channels, first at core cycle 8643 on
-channel 0. There the writer has its reservation 12 cycles after the sop word
+its RoCEv2 frames are longer than the packets it takes. With two QPs the
+reassembler never holds ``mac_rx`` at 64 and 129 bytes. From 1 KB on it holds
+``mac_rx_ready`` low for 2 to 4 clk_div2 cycles at beat 11 of most fragments,
+174 to 434 core cycles a stream and more on the higher channels, first at core
+cycle 8643 on channel 0. There the writer has its reservation 12 cycles after the sop word
 and waits 7 more for bank 0, so 13 words wait in the alignment FIFO. The
 Alignment FIFO section of the specification sizes the FIFO at 16 words for
 these two waits, but the FIFO stops the parser once more than 10 words are
@@ -440,11 +518,11 @@ core cycles, as a block that lost a beat of the wire would.
    :widths: 20 20 60
 
    * - Plusargs
-     - Figure
-     - Lowest stream
+     - Lowest two-QP stream
+     - Where
    * - ``+test=workload``
      - 100.0
-     - every reassembler stream 0.0 cycles behind
+     - every two-QP reassembler stream 0.0 cycles behind
    * - ``+test=workload +bubble=100``
      - 99.9
      - 129 bytes, 4 cycles behind in 3,420. At 1 KB one bubble puts a stream
@@ -452,6 +530,10 @@ core cycles, as a block that lost a beat of the wire would.
    * - ``+test=workload +bubble=8``
      - 98.1
      - 64 bytes, 70 cycles behind in 3,524
+
+On rtl fc26617 the figure reads 52.6 in all three runs, because a one-QP
+stream that is already behind takes its frames late whether or not a beat
+was lost.
 
 Vector files
 ============

@@ -16,6 +16,16 @@ module sar_tb;
   localparam int MAX_ERRORS = 25;
   localparam int STALL_CYCLES = 2000;
 
+  // A CONTROL write reaches the register 27 to 35 core cycles after the bus
+  // access starts, so packets are offered from 16 to 39 cycles after the start,
+  // one cycle apart over the channels and steps.
+  localparam int ENABLE_FIRST = 16;
+  localparam int ENABLE_STEPS = 6;
+
+  // report latency and rate limits
+  localparam int FLUSH_DONE_CYCLES = 200;
+  localparam int PACE_SLACK = 8;
+
   // ports
 
   logic clk_core = 0;
@@ -178,6 +188,8 @@ module sar_tb;
   int tx_ready_percent = 100;
   int link_tx_ready_percent = 100;
   bit [CH-1:0] qp_out_blocked;
+  int unsigned link_rx_words[CH];
+  int unsigned mac_rx_beats[CH];
 
   // monitors and scoreboards
   bytes_t link_tx_buffer[CH];
@@ -354,11 +366,15 @@ module sar_tb;
       #(period_ns * 0.5);
       for (int c = 0; c < CH; c++) begin
         link_rx_fire[c] = link_rx_valid[c] && link_rx_ready[c];
+        if (link_rx_fire[c])
+          link_rx_words[c]++;
         sample_link_tx(c);
       end
       if (phase == 1 || phase == 3)
         for (int c = 0; c < CH; c++) begin
           mac_rx_fire[c] = mac_rx_valid[c] && mac_rx_ready[c];
+          if (mac_rx_fire[c])
+            mac_rx_beats[c]++;
           if (mac_rx_fire[c] && mac_rx_sop[c]) begin
             mac_rx_start_cycle[c] = cycle;
             mac_rx_current[c].taken_at = cycle;
@@ -1083,8 +1099,8 @@ module sar_tb;
   // workload
 
   task automatic test_workload();
-    int sizes[5] = '{64, 129, 1024, 4096, 4096};
-    int counts[5] = '{144, 96, 19, 6, 6};
+    int sizes[8] = '{64, 129, 1024, 4096, 4096, 64, 129, 256};
+    int counts[8] = '{144, 96, 19, 6, 6, 96, 64, 48};
     real lowest = 1.0e9;
     string lowest_case = "";
     real bytes_per_cycle = 12.5 * period_ns;
@@ -1094,11 +1110,16 @@ module sar_tb;
     mac_rx_paced = 1;
     measuring = 1;
 
-    // below 4 KB a message is one piece at either mtu, so only 4 KB runs at both
-    for (int s = 0; s < 5; s++) begin
+    // below 4 KB a message is one piece at either mtu, so only 4 KB runs at
+    // both. The last three sizes give each stream a single queue pair, so
+    // that its fragments follow each other on mac_rx.
+    for (int s = 0; s < 8; s++) begin
       int size = sizes[s];
       int count = counts[s];
       bit mtu_4k = (s == 4);
+      bit pair = (s < 5);
+      int messages = pair ? 2 * count : count;
+      string pairs = "two queue pairs";
       int ra = 2 * s % ROWS;
       int rb = ra + 1;
 
@@ -1118,12 +1139,21 @@ module sar_tb;
         tx_gaps[st] = 0;
       end
 
+      if (!pair)
+        pairs = "one queue pair";
       for (int c = 0; c < CH; c++) begin
-        for (int i = 0; i < count; i++) begin
-          model.ib_message(c, ra, size, 2 * i, 2 * c);
-          model.ib_message(c, rb, size, 2 * i + 1, 2 * c);
+        if (pair) begin
+          for (int i = 0; i < count; i++) begin
+            model.ib_message(c, ra, size, 2 * i, 2 * c);
+            model.ib_message(c, rb, size, 2 * i + 1, 2 * c);
+          end
+          model.roce_pair(c, ra, rb, size, count, 0, 2 * c + 1);
+        end else begin
+          for (int i = 0; i < count; i++) begin
+            model.ib_message(c, ra, size, i, 2 * c);
+            model.roce_message(c, ra, size, i, 2 * c + 1);
+          end
         end
-        model.roce_pair(c, ra, rb, size, count, 0, 2 * c + 1);
       end
       drain(40000, 100);
 
@@ -1150,9 +1180,9 @@ module sar_tb;
           from = "mac_rx";
           to = "link_tx";
         end
-        if (n != 2 * count) begin
+        if (n != messages) begin
           error($sformatf("stream %0d at %0d bytes, mtu %0d: %0d messages delivered of %0d",
-                          st, size, mtu_4k ? 4096 : 1024, n, 2 * count));
+                          st, size, mtu_4k ? 4096 : 1024, n, messages));
           continue;
         end
         last = n - 1;
@@ -1167,13 +1197,14 @@ module sar_tb;
           behind = 0.0;
           percent = timed;
         end
-        note($sformatf("rate channel %0d %s to %s, %0d bytes at mtu %0d: %0.1f %%", st / 2, from, to, size,
-                       mtu_4k ? 4096 : 1024, percent));
+        note($sformatf("rate channel %0d %s to %s, %0d bytes at mtu %0d, %s: %0.1f %%", st / 2, from, to, size,
+                       mtu_4k ? 4096 : 1024, pairs, percent));
         note($sformatf("  %0.1f cycles behind in %0.1f, %0.2f %% by delivery times; %0d cycles held on %s (first %0d), %0d idle inside %s packets (first %0d)",
                        behind, span, timed, rx_held[st], from, rx_first_held[st], tx_gaps[st], to, tx_first_gap[st]));
         if (percent < lowest) begin
           lowest = percent;
-          lowest_case = $sformatf("channel %0d stream %0d, %0d bytes, mtu %0d", st / 2, st % 2, size, mtu_4k ? 4096 : 1024);
+          lowest_case = $sformatf("channel %0d stream %0d, %0d bytes, mtu %0d, %s", st / 2, st % 2, size,
+                                  mtu_4k ? 4096 : 1024, pairs);
         end
       end
     end
@@ -1701,6 +1732,8 @@ module sar_tb;
     drain();
     mac_rx_paced = 0;
 
+    review_one_qp_rate();
+
     note("reassembler: frame length against the ipv4 total length");
     for (int c = 0; c < CH; c++) begin
       int changes[6] = '{1, 4, 16, 31, -1, -4};
@@ -1745,6 +1778,45 @@ module sar_tb;
     end
     drain();
     check_counters();
+  endtask
+
+  // Line rate with one queue pair: ONLY fragments of one row follow each
+  // other on mac_rx at the wire rate on every channel, and from the third on
+  // a stream must not fall behind its places on the wire.
+  task automatic review_one_qp_rate();
+    int sizes[3] = '{64, 129, 256};
+    int count = 40;
+    packet sent[CH][$];
+    real behind[CH];
+    real span;
+    int worst;
+
+    foreach (sizes[s]) begin
+      note($sformatf("reassembler: one queue pair's %0d-byte fragments at the wire rate", sizes[s]));
+      mac_rx_paced = 1;
+      for (int c = 0; c < CH; c++) begin
+        sent[c].delete();
+        for (int i = 0; i < count; i++) begin
+          model.roce_message(c, 2, sizes[s], 870 + i);
+          sent[c].push_back(model.mac_rx_queue[c][model.mac_rx_queue[c].size() - 1]);
+        end
+      end
+      drain();
+      mac_rx_paced = 0;
+      worst = -1;
+      for (int c = 0; c < CH; c++) begin
+        span = 0.0;
+        for (int i = 2; i < count - 1; i++)
+          span += real'(sent[c][i].data.size() + 24) / (12.5 * period_ns);
+        behind[c] = lateness(sent[c][count - 1]) - lateness(sent[c][2]);
+        note($sformatf("reassembler: channel %0d, %0.1f cycles behind in %0.1f", c, behind[c], span));
+        if (behind[c] > real'(PACE_SLACK) && (worst < 0 || behind[c] > behind[worst]))
+          worst = c;
+      end
+      if (worst >= 0)
+        error($sformatf("reassembler: one queue pair's %0d-byte fragments fell up to %0.1f core cycles behind the wire in %0.1f (channel %0d, %0.1f %% of line rate): a channel must keep line rate from 64 bytes",
+                        sizes[s], behind[worst], span, worst, 100.0 * span / (span + behind[worst])));
+    end
   endtask
 
   function automatic void roce_fragment(int c, int r, bit [7:0] opcode, bit [23:0] psn, int length,
@@ -2180,7 +2252,11 @@ module sar_tb;
     review_frames();
     review_packets();
     review_reports();
+    review_report_order();
+    review_flush_busy();
     review_enable();
+    review_enable_idle();
+    review_enable_sender();
     review_slow_qp();
     check_counters();
     check_pool_idle();
@@ -2499,6 +2575,240 @@ module sar_tb;
       error("enable: channel 1 had no traffic left to hold");
     apb_write(A_CONTROL, 32'hF);
     drain();
+  endtask
+
+  // Channels disabled one by one while idle must take no word of a packet or
+  // frame offered 50 to 590 core cycles later. Then CONTROL is cleared while
+  // packets start on every channel, and each must be taken whole or not at all.
+  task automatic review_enable_idle();
+    bit [3:0] control = 4'hF;
+    int unsigned words[CH];
+    int unsigned beats[CH];
+    int delay[CH];
+    int partial = 0;
+    string taken = "";
+    string first = "";
+
+    note("enable: packets offered to channels disabled while idle");
+    for (int c = 0; c < CH; c++) begin
+      control[c] = 0;
+      delay[c] = 50 + 180 * c;
+      apb_write(A_CONTROL, {28'd0, control});
+      step(delay[c]);
+      words[c] = link_rx_words[c];
+      beats[c] = mac_rx_beats[c];
+      model.ib_message(c, 0, 300, 1880 + c);
+      model.roce_message(c, 0, 300, 1880 + c);
+      step(100);
+    end
+    for (int c = 0; c < CH; c++)
+      if (link_rx_words[c] != words[c] || mac_rx_beats[c] != beats[c])
+        taken = {taken, $sformatf(" channel %0d after %0d cycles: %0d words, %0d beats;", c, delay[c],
+                                  link_rx_words[c] - words[c], mac_rx_beats[c] - beats[c])};
+    if (taken != "")
+      error({"enable: words of packets and frames offered to a disabled channel were taken:", taken,
+             " a disabled channel must hold link_rx_ready and mac_rx_ready low and take none"});
+    apb_write(A_CONTROL, 32'hF);
+    drain();
+
+    note("enable: packets offered while CONTROL is cleared");
+    for (int k = 0; k < ENABLE_STEPS; k++) begin
+      fork
+        apb_write(A_CONTROL, 32'h0);
+        begin
+          step(ENABLE_FIRST + k);
+          for (int c = 0; c < CH; c++) begin
+            model.ib_message(c, 0, 300, 1884 + k);
+            model.roce_message(c, 0, 300, 1884 + k);
+            step(ENABLE_STEPS);
+          end
+        end
+      join
+      step(100);
+      for (int c = 0; c < CH; c++) begin
+        if (link_rx_current[c] != null && link_rx_offset[c] > 0) begin
+          partial++;
+          if (first == "")
+            first = $sformatf("channel %0d link_rx, %0d of %0d bytes, offered %0d core cycles after the write began", c,
+                              link_rx_offset[c], link_rx_current[c].data.size(), ENABLE_FIRST + k + ENABLE_STEPS * c);
+        end
+        if (mac_rx_current[c] != null && mac_rx_offset[c] > 0) begin
+          partial++;
+          if (first == "")
+            first = $sformatf("channel %0d mac_rx, %0d of %0d bytes, offered %0d core cycles after the write began", c,
+                              mac_rx_offset[c], mac_rx_current[c].data.size(), ENABLE_FIRST + k + ENABLE_STEPS * c);
+        end
+      end
+      apb_write(A_CONTROL, 32'hF);
+      drain(20000, 20);
+    end
+    if (partial > 0)
+      error($sformatf("enable: %0d of %0d packets and frames offered as CONTROL was cleared were taken in part and held (first: %s): each must be taken whole or not at all",
+                      partial, 2 * CH * ENABLE_STEPS, first));
+  endtask
+
+  // three stagings closed, CONTROL bit 2 cleared while the first is on
+  // link_tx: it must finish, and the other two wait for the bit
+  task automatic review_enable_sender();
+    int c = 2;
+    int ra = 2;
+    int rb = 3;
+    int unsigned sent;
+    int unsigned cleared;
+    bit started = 0;
+    int guard = 0;
+
+    note("enable: channel 2 disabled while its sender holds three closed stagings");
+    model.rows[c][ra].mtu_4k = 1;
+    model.rows[c][rb].mtu_4k = 1;
+    model.load_row(c, ra);
+    model.load_row(c, rb);
+    wait_records();
+    link_tx_ready_percent = 30;
+    model.roce_message(c, ra, 4096, 1890);
+    model.roce_message(c, rb, $urandom_range(1, 2000), 1891);
+    model.roce_message(c, ra, $urandom_range(1, 2000), 1892);
+    while ((model.mac_rx_queue[c].size() || mac_rx_current[c] != null || !link_tx_open[c]) && guard < 5000) begin
+      guard++;
+      step();
+    end
+    if (guard >= 5000)
+      error("enable: channel 2 did not start its first packet");
+    sent = link_tx_packets[c];
+    apb_write(A_CONTROL, 32'hB);
+    cleared = cycle;
+    for (int i = 0; i < 1500 && !started; i++) begin
+      step();
+      if (link_tx_open[c] && link_tx_start[c] > cleared) begin
+        error($sformatf("enable: channel 2 started a link_tx packet %0d core cycles after its CONTROL bit was cleared: a disabled channel must start no new output packet",
+                        link_tx_start[c] - cleared));
+        started = 1;
+      end
+    end
+    if (!started && link_tx_packets[c] != sent + 1)
+      error($sformatf("enable: channel 2 ended %0d link_tx packets while disabled, expected the one in progress",
+                      link_tx_packets[c] - sent));
+    apb_write(A_CONTROL, 32'hF);
+    link_tx_ready_percent = 100;
+    drain();
+  endtask
+
+  // Sources ready in one cycle enter the report queue as DROP, FLUSH_DONE,
+  // RECORD_ERROR, segmenter reports. Channel 0 fills the queue with
+  // IB_PSN_ERROR and channel 2 with RECORD_ERROR while qp_out is held, then a
+  // FLUSH_DONE and a DROP join them, and each must leave ahead of at least
+  // one report that waited with it.
+  task automatic review_report_order();
+    int first_seen[CH];
+    int after;
+    int position;
+    int idle_row = 5;
+    bit [23:0] expected;
+    roce_header_t f;
+
+    note("reports: a FLUSH_DONE and a DROP waiting beside reports of lower rank");
+    qp_out_blocked[0] = 1;
+    qp_out_blocked[2] = 1;
+    for (int c = 0; c < CH; c++)
+      first_seen[c] = qp_out_seen[c].size();
+    for (int i = 0; i < 12; i++) begin
+      ib_header_t h = model.ib_header(0, 0, OP_ONLY, model.rows[0][0].ib_expected_psn + 24'(i + 1));
+      model.send_ib(0, h, pattern(0, 0, 1920 + i, 16));
+      if (i >= 8)
+        model.qp_out_expect[0][model.qp_out_expect[0].size() - 1].optional = 1;
+    end
+    for (int i = 0; i < 14; i++) begin
+      bit [95:0] record = '0;
+      record[95:92] = 4'(9 + i % 6);
+      record[91:87] = 5'(i % ROWS);
+      model.qp_in_queue[2].push_back(record);
+      model.qp_out_expect[2].push_back('{report_record_error(i % ROWS, record[95:92]), 0});
+    end
+    step(200);
+    model.qp_in_queue[0].push_back(record_flush(idle_row));
+    model.qp_out_expect[0].push_back('{report_flush_done(idle_row), 0});
+    model.rows[0][idle_row].valid = 0;
+    expected = model.rows[2][0].roce_expected_psn;
+    f = model.roce_header(2, 0, OP_ONLY, expected - 24'd1);
+    model.send_roce(2, f, pattern(2, 0, 1940, 64));
+    step(1000);
+    qp_out_blocked[0] = 0;
+    qp_out_blocked[2] = 0;
+    drain();
+
+    position = -1;
+    after = 0;
+    for (int j = first_seen[0]; j < qp_out_seen[0].size(); j++)
+      if (qp_out_seen[0][j] == report_flush_done(idle_row))
+        position = j - first_seen[0];
+      else if (position >= 0 && qp_out_seen[0][j][95:92] == OUT_IB_PSN_ERROR)
+        after++;
+    if (position >= 0 && after == 0)
+      error($sformatf("reports channel 0: FLUSH_DONE left after all %0d IB_PSN_ERROR reports that waited with it: FLUSH_DONE must enter the queue ahead of segmenter reports",
+                      position));
+
+    position = -1;
+    after = 0;
+    for (int j = first_seen[2]; j < qp_out_seen[2].size(); j++)
+      if (qp_out_seen[2][j][95:92] == OUT_DROP)
+        position = j - first_seen[2];
+      else if (position >= 0 && qp_out_seen[2][j][95:92] == OUT_RECORD_ERROR)
+        after++;
+    if (position >= 0 && after == 0)
+      error($sformatf("reports channel 2: DROP left after all %0d RECORD_ERROR reports that waited with it: DROP must enter the queue ahead of RECORD_ERROR",
+                      position));
+
+    model.random_row(0, idle_row);
+    model.load_row(0, idle_row);
+    wait_records();
+  endtask
+
+  // Wrong-PSN packets of two words back to back on link_rx make one
+  // IB_PSN_ERROR per clk_div4 cycle, as fast as qp_out drains. A FLUSH of an
+  // idle row must still get its FLUSH_DONE within FLUSH_DONE_CYCLES.
+  task automatic review_flush_busy();
+    int c = 1;
+    int idle_row = 5;
+    int seen;
+    int guard = 0;
+    int unsigned pushed;
+    int ahead = 0;
+    bit done = 0;
+
+    note("reports: a FLUSH while wrong-psn packets keep qp_out busy");
+    qp_out_blocked[c] = 1;
+    for (int i = 0; i < 375; i++) begin
+      ib_header_t h = model.ib_header(c, 0, OP_ONLY, model.rows[c][0].ib_expected_psn + 24'(i + 1));
+      model.send_ib(c, h, pattern(c, 0, 3000 + i, 4));
+      model.qp_out_expect[c][model.qp_out_expect[c].size() - 1].optional = 1;
+    end
+    step(600);
+    qp_out_blocked[c] = 0;
+    step(400);
+    model.qp_in_queue[c].push_back(record_flush(idle_row));
+    model.qp_out_expect[c].push_back('{report_flush_done(idle_row), 0});
+    model.rows[c][idle_row].valid = 0;
+    pushed = cycle;
+    seen = qp_out_seen[c].size();
+    while (!done && guard < 4000) begin
+      step();
+      guard++;
+      for (; seen < qp_out_seen[c].size() && !done; seen++)
+        if (qp_out_seen[c][seen] == report_flush_done(idle_row))
+          done = 1;
+        else if (qp_out_seen[c][seen][95:92] == OUT_IB_PSN_ERROR)
+          ahead++;
+    end
+    note($sformatf("reports: FLUSH_DONE %0d core cycles after its FLUSH, behind %0d IB_PSN_ERROR", cycle - pushed, ahead));
+    if (!done)
+      error($sformatf("reports channel %0d: no FLUSH_DONE for idle row %0d within 4000 core cycles", c, idle_row));
+    else if (cycle - pushed > FLUSH_DONE_CYCLES)
+      error($sformatf("reports channel %0d: FLUSH_DONE of idle row %0d left %0d core cycles after its FLUSH, behind %0d IB_PSN_ERROR reports: it must enter the queue ahead of segmenter reports and leave within %0d",
+                      c, idle_row, cycle - pushed, ahead, FLUSH_DONE_CYCLES));
+    drain();
+    model.random_row(c, idle_row);
+    model.load_row(c, idle_row);
+    wait_records();
   endtask
 
   // r3: the guarantee holder stays open while another queue pair streams 4 KB messages

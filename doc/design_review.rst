@@ -85,9 +85,9 @@ report is named.
      - A LAST followed at once by the next FIRST of the same QP reads the row
        before the LAST has decided, so two messages merge or pages leak.
      - The decision takes the whole row through a bypass from the previous
-       decision on the same QP. A fragment opens or appends only after its
-       QP's previous fragment decided, its words waiting in the alignment
-       FIFO.
+       decision on the same QP. A fragment opens or appends to a staging only
+       at its own decision, in fragment order. Its words go to pages of its
+       own, and the decision waits for its last word.
      - Murphi pipeline model, review run ``part=reassembler``, vectors
        ``r7_last_first_good``, ``r7_last_first_bad``, ``r7_close_next_good``
        and ``r7_close_next_bad``

@@ -29,10 +29,8 @@ type
     opcode: opcode_t;
     countdown: countdown_t;
     row: row_t;
+    retry: boolean;
     written: boolean;
-    pages: 0..1;
-    write_staging: staging_id_t;
-    write_pointer: words_t;
   end;
 
 var
@@ -72,26 +70,6 @@ begin
   return n;
 end;
 
-function pages_needed(r: row_t): 0..1;
-begin
-  if r.open then
-    return 0;
-  end;
-  return 1;
-end;
-
-function qp_waits(s: slot_t): boolean;
-begin
-  for t: slot_t do
-    if t < s then
-      if fragments[t].qp = fragments[s].qp then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
 procedure remove_head();
 begin
   for s: slot_t do
@@ -121,13 +99,14 @@ begin
   busy := false;
 end;
 
--- one core cycle. The inputs are: does a header arrive (and its QP, PSN and
--- opcode), and the ICRC verdict of a fragment that decides in this cycle.
-ruleset start: boolean; q: qp_t; in_order: boolean; opcode: opcode_t; good: boolean do
+-- one core cycle. The inputs are: does a header arrive (and its QP, PSN,
+-- opcode and whether its early reservation is refused), and the ICRC verdict
+-- of a fragment that decides in this cycle.
+ruleset start: boolean; q: qp_t; in_order: boolean; opcode: opcode_t; refused: boolean; good: boolean do
   rule "cycle"
     (start -> (!busy & fragment_count < SLOTS))
-    & (!start -> (q = 0 & in_order & opcode = FIRST))
-    & (!(fragment_count > 0 & fragments[0].countdown = 0) -> good)
+    & (!start -> (q = 0 & in_order & opcode = FIRST & !refused))
+    & (!(fragment_count > 0 & fragments[0].countdown = 0 & fragments[0].written) -> good)
   ==>
   var
     f: fragment_t;
@@ -135,14 +114,15 @@ ruleset start: boolean; q: qp_t; in_order: boolean; opcode: opcode_t; good: bool
     decided: boolean;
     decided_qp: qp_t;
     decided_row: row_t;
+    writing: boolean;
   begin
     decided := false;
     undefine decided_qp;
     undefine decided_row;
 
-    -- decision
+    -- decision, once the verdict is in and the words are written
     if fragment_count > 0 then
-      if fragments[0].countdown = 0 then
+      if fragments[0].countdown = 0 & fragments[0].written then
         f := fragments[0];
         if last_valid & last_qp = f.qp then
           r := last_row;
@@ -151,16 +131,6 @@ ruleset start: boolean; q: qp_t; in_order: boolean; opcode: opcode_t; good: bool
         end;
         if r != golden[f.qp] then
           error "decision sees a stale row";
-        end;
-        if !f.written then
-          error "fragment decides before its words are written";
-        end;
-        if f.pages != pages_needed(golden[f.qp]) then
-          error "reservation computed from a stale row";
-        end;
-        if f.write_pointer != golden[f.qp].write_pointer
-           | (golden[f.qp].open & f.write_staging != golden[f.qp].staging) then
-          error "words written to a stale staging";
         end;
         r := next_row(golden[f.qp], f, good);
         golden[f.qp] := r;
@@ -186,22 +156,16 @@ ruleset start: boolean; q: qp_t; in_order: boolean; opcode: opcode_t; good: bool
       end;
     end;
 
-    -- writer and reservation, once the QP's earlier fragments decided
+    -- reservation and writer, one fragment a cycle in fragment order, into
+    -- the fragment's own pages. A refused early request is made again once
+    -- every earlier fragment has decided, and later fragments wait.
+    writing := true;
     for s: slot_t do
-      if s < fragment_count then
-        if !fragments[s].written & !qp_waits(s) then
-          if last_valid & last_qp = fragments[s].qp then
-            r := last_row;
-          else
-            r := fragments[s].row;
-          end;
-          fragments[s].written := true;
-          fragments[s].pages := pages_needed(r);
-          fragments[s].write_pointer := r.write_pointer;
-          if r.open then
-            fragments[s].write_staging := r.staging;
-          else
-            fragments[s].write_staging := (r.staging + 1) % 2;
+      if s < fragment_count & writing then
+        if !fragments[s].written then
+          writing := false;
+          if !fragments[s].retry | s = 0 then
+            fragments[s].written := true;
           end;
         end;
       end;
@@ -234,10 +198,8 @@ ruleset start: boolean; q: qp_t; in_order: boolean; opcode: opcode_t; good: bool
       else
         f.row := table[q];
       end;
+      f.retry := refused;
       f.written := false;
-      f.pages := 0;
-      f.write_pointer := 0;
-      f.write_staging := 0;
       fragments[fragment_count] := f;
       fragment_count := fragment_count + 1;
       busy := true;

@@ -41,6 +41,7 @@ type
     gen: gen_t;
     psn: psn_t;
     requested: boolean;
+    retry: boolean;
     granted: boolean;
     oldest: boolean;
   end;
@@ -571,6 +572,7 @@ ruleset q: qp_t do
     inflight[c][inflight_count[c]].gen := far_gen[q];
     inflight[c][inflight_count[c]].psn := far_sent[q];
     inflight[c][inflight_count[c]].requested := false;
+    inflight[c][inflight_count[c]].retry := false;
     inflight[c][inflight_count[c]].granted := false;
     inflight[c][inflight_count[c]].oldest := false;
     inflight_count[c] := inflight_count[c] + 1;
@@ -589,10 +591,11 @@ ruleset q: qp_t do
   end;
 
   -- a timeout fires only while nothing of the QP is on the way. Only QP 0 has
-  -- a late ACK, and only channel 0 sees bad frames and timeouts, to keep the
-  -- state count down. Channel 1 competes for pages.
+  -- a late ACK, and only channel 0 sees bad frames, to keep the state count
+  -- down. Channel 1 competes for pages. Every QP times out, because a report
+  -- that finds the QP's report slot taken is lost.
   rule "far end times out"
-    channel_of(q) = 0 & far_live[q] & far_base[q] < far_sent[q] & !report[q].valid
+    far_live[q] & far_base[q] < far_sent[q] & !report[q].valid
     & forall s: slot_t do
         s >= inflight_count[channel_of(q)] | inflight[channel_of(q)][s].qp != q
       end
@@ -626,20 +629,26 @@ ruleset q: qp_t do
   end;
 end;
 
--- reassembler pipeline, one channel
+-- reassembler pipeline, one channel. Requests go in fragment order, and a
+-- fragment may request before the earlier fragments of its channel have
+-- decided. A refusal of such an early request is not final: the fragment
+-- keeps its place and requests again once it is the oldest undecided one.
 ruleset c: channel_t; s: slot_t do
   rule "reservation"
     s < inflight_count[c] & !inflight[c][s].requested
+    & (!inflight[c][s].retry | s = 0)
     & forall t: slot_t do
-        t >= s | (inflight[c][t].requested & inflight[c][t].qp != inflight[c][s].qp)
+        t >= s | inflight[c][t].requested
       end
   ==>
   var
     q: qp_t;
     grant: boolean;
     oldest: boolean;
+    early: boolean;
   begin
     q := inflight[c][s].qp;
+    early := s != 0;
     for d: channel_t do
       if queue_count[d] != 0 then
         lagging := true;
@@ -656,12 +665,17 @@ ruleset c: channel_t; s: slot_t do
       grant := shared_total() + 1 <= SHARED & 1 <= available()
                & held[c] + untaken[c] + 1 <= POOL_LIMIT;
     end;
-    inflight[c][s].requested := true;
-    inflight[c][s].oldest := oldest;
-    inflight[c][s].granted := grant;
-    if grant then
-      untaken[c] := untaken[c] + 1;
-      charge(c, oldest, 1);
+    if early & !grant then
+      inflight[c][s].retry := true;
+      settle_token(c);
+    else
+      inflight[c][s].requested := true;
+      inflight[c][s].oldest := oldest;
+      inflight[c][s].granted := grant;
+      if grant then
+        untaken[c] := untaken[c] + 1;
+        charge(c, oldest, 1);
+      end;
     end;
   end;
 end;

@@ -194,6 +194,7 @@ module sar_stage
   logic [12:0]         f_length [DEPTH];
   logic [4:0]          f_pages [DEPTH];
   logic [DEPTH-1:0]    f_requested;
+  logic [DEPTH-1:0]    f_retry;
   logic [DEPTH-1:0]    f_answered;
   logic [DEPTH-1:0]    f_granted;
   logic [DEPTH-1:0]    f_oldest;
@@ -289,27 +290,23 @@ module sar_stage
   assign token_promote = settle_quiet && !holder_valid && (|open_rows);
 
   // reservation requests, in fragment order
-  logic       resv_block_row;
   logic       resv_start;
-  logic       resv_quiet;
+  logic       resv_settled;
+  logic       resv_final;
+  logic       resv_early;
+  logic       resv_retry;
   logic       resv_low;
   logic       accounting_idle;
-  logic [1:0] resv_ahead;
 
-  always_comb begin
-    resv_block_row = 1'b0;
-    for (int e = 0; e < DEPTH; e++) begin
-      resv_ahead = 2'(e) - head;
-      if (f_valid[e] && !f_flush[e] && (resv_ahead < (resv_index - head)) && (f_row[e] == f_row[resv_index])) begin
-        resv_block_row = 1'b1;
-      end
-    end
-  end
-
-  // a request waits for every accounting operation to leave, and for the token to settle
-  assign resv_quiet = accounting_idle && !check_busy && !token_release && !(!holder_valid && (|open_rows));
+  // A request waits for every accounting operation to leave and for the token to settle,
+  // but may go before the earlier fragments of the channel have decided. Its refusal is
+  // final only when they all have, otherwise the fragment keeps its place and asks again
+  // once they have.
+  assign resv_settled = accounting_idle && !token_release && !(!holder_valid && (|open_rows));
+  assign resv_final = (resv_index == head) && !check_busy;
   assign resv_start = f_valid[resv_index] && !f_answered[resv_index] && !f_requested[resv_index]
-                   && !resv_block_row && resv_quiet && !resv_req && resv_low;
+                   && (resv_final || !f_retry[resv_index]) && resv_settled && !resv_req && resv_low;
+  assign resv_retry = resv_done && resv_req && !resv_grant && resv_early;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -329,6 +326,7 @@ module sar_stage
     if (resv_start) begin
       resv_pages <= f_pages[resv_index];
       resv_oldest <= !holder_valid || (holder == ROW_BITS'(f_row[resv_index]));
+      resv_early <= !resv_final;
     end
   end
 
@@ -420,7 +418,7 @@ module sar_stage
         f_valid[head] <= 1'b0;
         head <= head + 2'd1;
       end
-      if ((resv_done && resv_req) || (f_valid[resv_index] && f_answered[resv_index] && !resv_req)) begin
+      if ((resv_done && resv_req && !resv_retry) || (f_valid[resv_index] && f_answered[resv_index] && !resv_req)) begin
         resv_index <= resv_index + 2'd1;
       end
       if (word_done || (f_valid[write_index] && f_written[write_index])) begin
@@ -446,6 +444,7 @@ module sar_stage
       f_length[tail] <= hdr_length;
       f_pages[tail] <= hdr_pages;
       f_requested[tail] <= 1'b0;
+      f_retry[tail] <= 1'b0;
       f_answered[tail] <= hdr_flush || (hdr_pages == 5'd0);
       f_granted[tail] <= !hdr_flush;
       f_oldest[tail] <= 1'b0;
@@ -457,7 +456,10 @@ module sar_stage
       f_requested[resv_index] <= 1'b1;
       f_oldest[resv_index] <= !holder_valid || (holder == ROW_BITS'(f_row[resv_index]));
     end
-    if (resv_done && resv_req) begin
+    if (resv_retry) begin
+      f_requested[resv_index] <= 1'b0;
+      f_retry[resv_index] <= 1'b1;
+    end else if (resv_done && resv_req) begin
       f_answered[resv_index] <= 1'b1;
       f_granted[resv_index] <= resv_grant;
     end

@@ -61,10 +61,11 @@ timing-sar_channel:
 # clock trees, routing and GDS on eight threads
 CHANNEL_BIG := $(ORFS_BASE) DONT_USE_CELLS='$(CHANNEL_DONT_USE)' DESIGN_CONFIG=flow/sar_channel/config.mk WORK_HOME=$(BUILD)/sar_channel NUM_CORES=$(THREADS_BIG)
 
-# CHANNEL_TREE_TARGETS=file (such as flow/sar_channel/flat_targets.tcl) gives the capture pins that
-# flat timing finds short their extra clock uncertainty from the tree stage on, so that the hold
-# repair of the tree stage and of global route meets them before routing. The stage saves its SDC
-# with them, and global route reads that
+# the capture pins that flat timing finds short get their extra clock uncertainty from the tree
+# stage on (flow/sar_channel/flat_targets.tcl, from make flat-targets), so that the hold repair of
+# the tree stage and of global route meets them before routing. The stage saves its SDC with them,
+# and global route reads that. CHANNEL_TREE_TARGETS= (empty) builds the partition without them
+CHANNEL_TREE_TARGETS ?= flow/sar_channel/flat_targets.tcl
 CHANNEL_TREE_SDC = $(if $(CHANNEL_TREE_TARGETS), CLOCKED_SDC=$(CURDIR)/flow/sar_channel/tree_targets.sdc \
 	CHANNEL_TREE_TARGETS=$(abspath $(CHANNEL_TREE_TARGETS)))
 

@@ -467,30 +467,10 @@ times".
      - 1,293
      - 136.7
 
-On rtl fc26617 every reassembler stream with two QPs reads 100.0, 0.0 cycles
-behind. With one QP the reassembler falls further behind with every fragment,
-and the figure is 52.6.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Message, one QP
-     - Reassembler rate
-     - Cycles behind in the window
-     - Core cycles ``mac_rx`` held
-   * - 64
-     - 52.6 to 52.7
-     - 1,035 to 1,041 in 1,154
-     - 1,446 to 1,454
-   * - 129
-     - 76.6 to 77.2
-     - 328 to 338 in 1,110
-     - 694 to 714
-   * - 256
-     - 90.3 to 90.7
-     - 132 to 138 in 1,293
-     - 514 to 536
+On rtl e0eec9f every reassembler stream reads 100.0, 0.0 cycles behind, with
+two QPs and with one, and the figure is 100.0. With one QP the reassembler
+never holds ``mac_rx`` at 64 and 129 bytes, and holds it for 12 to 18 core
+cycles a stream at 256 bytes on channels 1 to 3 without falling behind.
 
 The workload also prints, per stream, the core cycles in which the block
 refused an offered word and those in which it sent no word inside a packet
@@ -518,22 +498,18 @@ core cycles, as a block that lost a beat of the wire would.
    :widths: 20 20 60
 
    * - Plusargs
-     - Lowest two-QP stream
-     - Where
+     - Figure
+     - Lowest stream
    * - ``+test=workload``
      - 100.0
-     - every two-QP reassembler stream 0.0 cycles behind
+     - every reassembler stream 0.0 cycles behind
    * - ``+test=workload +bubble=100``
-     - 99.9
-     - 129 bytes, 4 cycles behind in 3,420. At 1 KB one bubble puts a stream
-       2 cycles behind in 3,196 (99.9), where its delivery times read 100.14.
+     - 99.8
+     - one QP at 64 bytes, 2 cycles behind in 1,154
    * - ``+test=workload +bubble=8``
-     - 98.1
-     - 64 bytes, 70 cycles behind in 3,524
-
-On rtl fc26617 the figure reads 52.6 in all three runs, because a one-QP
-stream that is already behind takes its frames late whether or not a beat
-was lost.
+     - 98.0
+     - one QP at 64 bytes, 24 cycles behind in 1,154 (two QPs at 64 bytes:
+       70 cycles behind in 3,524, 98.0)
 
 Vector files
 ============

@@ -284,3 +284,54 @@ report is named.
      - floorplan check at placement (run 13: 153.4 x 210.9 um, 55.2%
        placed, no global-route overflow); sign-off timing of the pool paths
        not yet run
+
+Review of the early reservation requests
+========================================
+
+One reader, given only the requirements and the changed specification, worked
+cases through the change that lets a fragment request its reservation before
+the earlier fragments of its channel have decided (Reservations, rule 5). No
+model or testbench was run for the review. The specification has been
+corrected as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - serious
+     - Read as written, rules 1 and 2 gave the guarantee to an open staging
+       and let a request take it when no staging held it. With early
+       requests, the FIRSTs of two QPs both take it before either decides,
+       both grow to 16 guarantee pages between them, and each next fragment
+       is refused for good: an RNR livelock with an empty pool. The RTL and
+       the protocol model already keep one holder per channel.
+     - The guarantee belongs to one QP of the channel, which keeps it while
+       it has an open staging or a requested guarantee fragment that has not
+       decided; a fragment that opens the holder's next staging is charged
+       to the guarantee.
+     - protocol model (one holder per channel), ``+part=space``
+   * - E2
+     - minor
+     - The 14-cycle answer budget of the alignment FIFO left out the wait for
+       the channel's accounting updates. A fragment that follows a close with
+       four updates on channel 3 has its answer at 16 or 17 cycles, and up to
+       three more words wait than the FIFO table allows.
+     - No change to the design. The specification states the case and that
+       ``mac_rx_ready`` drops for a few cycles, which the bus's idle cycles
+       make up.
+     - workload rate (100.0 with one and two QPs); the largest sop-to-answer
+       distance is not measured by any test
+   * - E3
+     - minor
+     - Deadlock freedom counted open stagings and untaken reservations but
+       not the pages taken by undecided fragments, which now exist between
+       a fragment's writes and its decision.
+     - The count includes them, and the argument states that an undecided
+       fragment decides without waiting for a later one.
+     - protocol model (early requests, no stuck state)

@@ -544,7 +544,7 @@ Coverage
 
 Coverage is measured by ``signoff`` over all runs of the bench on the RTL,
 once for the top and once for the partition. The top's figures are those of
-rtl 2311c75. The partition's were measured on the divider that held its
+rtl e0eec9f. The partition's were measured on the divider that held its
 counter and have not been measured since.
 
 .. list-table::
@@ -555,8 +555,8 @@ counter and have not been measured since.
      - Lines
      - Branches
    * - ``ananas_sar``
-     - 99.6% (2407 of 2416)
-     - 99.3% (979 of 986)
+     - 99.6% (2424 of 2433)
+     - 99.3% (981 of 988)
    * - ``sar_channel``
      - 99.5% (2385 of 2397)
      - 99.2% (984 of 992)
@@ -572,7 +572,7 @@ The points that no run reaches cannot be reached from the ports.
    * - ``sar_crc16.sv:260``, odd end of the VCRC
      - The VCRC covers LRH through ICRC, whose length is a multiple of 4
        bytes in every packet checked or sent.
-   * - ``sar_ib_sender.sv:101``, ``117`` and ``144``, release of pages
+   * - ``sar_ib_sender.sv:102``, ``118`` and ``145``, release of pages
        that are not read
      - A closed staging holds exactly the pages that its bytes fill,
        because a fragment takes a page only for a word that it writes and
@@ -589,7 +589,7 @@ The points that no run reaches cannot be reached from the ports.
        The core half drops the acknowledge within a few core cycles, so it
        is back at 0 through the pclk synchronizer by then, even for
        back-to-back accesses.
-   * - ``sar_stage.sv:656``, accounting amount above 16 pages
+   * - ``sar_stage.sv:658``, accounting amount above 16 pages
      - Updates of one kind are sent one per cycle and each is at most 16
        pages, so an amount above 16 needs several to wait behind a
        promotion. No run makes them meet.
@@ -600,7 +600,7 @@ The points that no run reaches cannot be reached from the ports.
 Known survivors
 ===============
 
-Mutants are drawn at both levels. The top's draw on rtl a1578fa (as on 2311c75) catches 28
+Mutants are drawn at both levels. The top's draw on rtl e0eec9f (as on a1578fa and 2311c75) catches 28
 of 30 mutants over all modules and 19 of 20 in control logic, and the
 partition's draw on rtl b6c99f8 with the bench of this page 30 of 30 and
 19 of 20.
@@ -629,7 +629,7 @@ did not finish in 20 minutes.
        12 bytes past the end. Byte lane 2 is past the end only with 14 or
        more such bytes, so its mask is never selected. The bytes of lanes 0
        to 3 are always data.
-   * - ``sar_ib_parser.sv:251``, bit 0 of the empty count of the last payload
+   * - ``sar_ib_parser.sv:250``, bit 0 of the empty count of the last payload
        word stuck at 1
      - The count is odd exactly when the pad count is odd, and the mutant
        changes only even counts, by one. The count is only compared with the
@@ -638,7 +638,7 @@ did not finish in 20 minutes.
        for the count plus one. The output empty of the RoCEv2 realigner is
        not used, because the builder takes the frame end from the payload
        length.
-   * - ``sar_roce_parser.sv:385``, ``a_eop`` stuck at 1 in the load of
+   * - ``sar_roce_parser.sv:384``, ``a_eop`` stuck at 1 in the load of
        ``end_early_accept``
      - The register is then loaded on every word, not only at the end of a
        frame. It is read only in the cycle after an end, when it holds the

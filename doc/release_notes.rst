@@ -190,3 +190,9 @@ flow, and their runs stand in ``runs/``:
 - Run 38 reads the flat targets with the partition's SDC from the tree stage
   on (``CHANNEL_TREE_TARGETS``); it meets them at global route and was not
   yet routed.
+- The partition RTL of commit ``e0eec9f`` applies the CONTROL enable at the
+  ports and in the sender, lets one QP's back-to-back fragments reach line
+  rate (52.6% at 64 bytes before), and enters ``qp_out`` reports in the
+  documented order. The partition was built on it with the flat targets
+  read from the tree stage on (run 39) and gives SIGNOFF PASS with 27 checks
+  (``runs/signoff-39.txt``). The top against its views is run 40.

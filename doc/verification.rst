@@ -544,8 +544,8 @@ Coverage
 
 Coverage is measured by ``signoff`` over all runs of the bench on the RTL,
 once for the top and once for the partition. The top's figures are those of
-rtl e0eec9f. The partition's were measured on the divider that held its
-counter and have not been measured since.
+rtl e0eec9f, and the partition's those of the same RTL in run 39's
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +558,8 @@ counter and have not been measured since.
      - 99.6% (2424 of 2433)
      - 99.3% (981 of 988)
    * - ``sar_channel``
-     - 99.5% (2385 of 2397)
-     - 99.2% (984 of 992)
+     - 99.5% (2377 of 2389)
+     - 99.2% (977 of 985)
 
 The points that no run reaches cannot be reached from the ports.
 
@@ -602,11 +602,11 @@ Known survivors
 
 Mutants are drawn at both levels. The top's draw on rtl e0eec9f (as on a1578fa and 2311c75) catches 28
 of 30 mutants over all modules and 19 of 20 in control logic, and the
-partition's draw on rtl b6c99f8 with the bench of this page 30 of 30 and
-19 of 20.
+partition's draw on rtl e0eec9f (run 39's sign-off) 30 of 30 and 18 of
+20.
 The table below lists the survivors of both draws, the partition's first.
-None of them changes a byte, record or counter at the ports under any input
-that the bench can drive, for the reasons given. The reasons are argued from
+Apart from the last row, none of them changes a byte, record or counter at
+the ports under any input that the bench can drive, for the reasons given. The reasons are argued from
 the RTL and not proved: a proof of the first on the parser alone (ABC's pdr)
 did not finish in 20 minutes.
 
@@ -616,7 +616,7 @@ did not finish in 20 minutes.
 
    * - Mutant
      - Reason
-   * - ``sar_roce_parser.sv:80``, ``in_take`` stuck at 1 in the load of
+   * - ``sar_roce_parser.sv:79``, ``in_take`` stuck at 1 in the load of
        ``a_error`` (partition)
      - ``a_error`` is read only through ``end_error`` at the position of
        ``end_token``, which is set in a cycle where ``a_valid`` is 1. In
@@ -643,6 +643,12 @@ did not finish in 20 minutes.
      - The register is then loaded on every word, not only at the end of a
        frame. It is read only in the cycle after an end, when it holds the
        value loaded at that end in both versions.
+   * - ``sar_stage.sv:305``, ``|open_rows`` stuck at 0 in
+       ``resv_settled`` (partition)
+     - A request can then start while the guarantee waits to be promoted
+       and take it for its own row. No run of the bench makes an early
+       request meet that window, so the survivor stands until a case that
+       does is added. It is a weakness of the bench, not an argued survivor.
 
 Not covered
 ===========

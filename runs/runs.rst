@@ -439,6 +439,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 3,232 after the second pass, not finished
      - 126,704 cells (124,216 in run 36)
      - 38-sar_channel-tree-targets.rst
+   * - 39
+     - sar_channel
+     - e0eec9f
+     - GDS and views from a clean ``build/`` at df9dec1 (``make abstract-sar_channel-final``): the repaired RTL (channel enable at the ports and sender, early reservation requests, report order), with the flat targets from the tree stage on by default; sign-off SIGNOFF PASS, 27 checks, figures recorded (runs/signoff-39.txt)
+     - +3.76 in sign-off (+3.76 in the flow, no swap needed)
+     - 0.0
+     - +5.25 in sign-off; +14.0 at global route with the targets and the 14 ps margin (1,186 hold buffers at the tree, 39 at global route)
+     - 0 (global route)
+     - 0 after the seventh pass (32,016, 3,417, 1,989, 61, 11, 11, 0)
+     - 19,013 in sign-off (125,651 cells)
+     - 39-sar_channel-repaired-rtl.rst
 
 Cell counts per level
 ---------------------

@@ -12,11 +12,19 @@ ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 ![ananas_sar routed (run 27, whose placement and routing runs 29 and 33 keep): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/27-ananas_sar-routed.png)
 
 The design is **not signed off as a whole**: the partition is; the top
-is not. Run 37's sign-off (`runs/signoff-37.txt`) gives SIGNOFF OPEN with
-29 checks passing, routing, slack, electrical, drc, lvs, ir, clocks and
-levels among them, and one open: sdc, whose rows are a fault of the command
-(`tool:` rows in `signoff/pending`). The clock figures and flat timing over
-both levels, which the project's own scripts measure, are not met.
+is not. The partition RTL of commit `e0eec9f` applies the CONTROL enable at
+the ports and in the sender, lets one QP's back-to-back fragments reach line
+rate (a reservation is requested before the earlier fragments decide), and
+enters `qp_out` reports in the documented order. The partition was built
+again on it (run 39) and signs off. The top, whose own RTL is unchanged since
+`a1578fa`, is being built against run 39's views (run 40); until that run
+lands, the top's figures below are those of run 37, built against the
+partition of the earlier RTL (`2311c75`). Run 37's sign-off
+(`runs/signoff-37.txt`) gives SIGNOFF OPEN with 29 checks passing, routing,
+slack, electrical, drc, lvs, ir, clocks and levels among them, and one open:
+sdc, whose rows are a fault of the command (`tool:` rows in
+`signoff/pending`). The clock figures and flat timing over both levels, which
+the project's own scripts measure, are not met on run 37.
 
 After the first full pass (runs 10 and 11), the divided clocks are made by two
 clock gates beside the clk_core pin, and each partition receives the gates'
@@ -25,13 +33,15 @@ clock report of run 11 and review findings C3 and C5 (rtl `2311c75`). The top
 holds a copy of the configuration registers (rtl `b6c99f8`) and of the
 reset's second stages (rtl `a1578fa`) for each partition.
 
-The partition (153.5 x 211.0 um) is **signed off**: run 23 (rtl `2311c75`,
-flow of commit `43f6d7b`) gives SIGNOFF PASS with every check passing,
-again on the same database at commit `3c0266c` (`runs/signoff-23-again.txt`,
-27 checks; first `runs/signoff-23.txt`), and passes the release bars
-(`runs/signoff-release-23.txt`). Run 36 built it again from a clean checkout
-at commit `3a67c14` on a new machine: every stage gave run 23's figures, and
-sign-off gives SIGNOFF PASS with 28 checks (`runs/signoff-36.txt`).
+The partition (153.5 x 211.1 um) is **signed off** on the current RTL: run
+39 (rtl `e0eec9f`, flow of commit `df9dec1`, from a clean `build/`) gives
+SIGNOFF PASS with 27 checks (`runs/signoff-39.txt`; the record check is not
+compared in a run that records the new figures). Its flow reads the flat
+targets (`flow/sar_channel/flat_targets.tcl`) with the SDC from the tree
+stage on. The earlier partition, run 23 (rtl `2311c75`, built again as run
+36 at commit `3a67c14`), gave SIGNOFF PASS with 28 checks
+(`runs/signoff-36.txt`) and passed the release bars
+(`runs/signoff-release-23.txt`).
 
 The top (664.1 x 361.0 um) is run 27 (rtl `a1578fa`) taken through its ECO
 stages again as run 33, with the flow of commit `aee2e87`, and judged against
@@ -44,8 +54,9 @@ Runs 36 and 37 built both levels again from a clean checkout at commit
 `3a67c14` on a new machine (`make abstract-sar_channel-final`, then `make
 gds-ananas_sar`, 4 h 41 min on eight threads), and gave run 23's and run 33's
 databases stage by stage, with the same sign-off results, checks and
-hand-off views. Figures in this README come from runs 23 and 33, reproduced
-by runs 36 and 37 at that commit, unless the table names another run.
+hand-off views. Partition figures in this README come from run 39 and top
+and flat figures from run 33, reproduced by run 37, unless the table names
+another run.
 
 ## Targets and results
 
@@ -57,10 +68,10 @@ and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | met | +5.6 ps in sign-off (func; every corner and shift met), after 2 threshold swaps (-0.24 ps before) | 23 |
-| Hold at FF, partition | met | +6.9 ps in sign-off, func and shift; 2,129 hold buffers at the tree stage with the scan chains in tree order (10,704 in run 21) | 23 |
-| Partition clk_core tree at SS | within the cap with the trunk | 265.2 ps mean arrival in sign-off; 76.0 ps skew | 23 |
-| Partition routing, DRC, LVS, slew | clean | 0 router violations in 7 passes; sign-off's routing, drc, lvs and electrical pass | 23 |
+| Setup at SS, partition | met | +3.76 ps in sign-off (func; every corner and shift met), with no threshold swap (run 23: +5.6 ps after 2) | 39 |
+| Hold at FF, partition | met | +5.25 ps in sign-off, func and shift; with the flat targets from the tree stage on, 1,186 hold buffers at the tree stage and 39 at global route, where hold meets the targets with the 14 ps margin | 39 |
+| Partition clk_core tree at SS | within the cap with the trunk | 264.2 ps mean arrival in sign-off; 88.0 ps skew | 39 |
+| Partition routing, DRC, LVS, slew | clean | 0 router violations in 7 passes (102 min, 40.9 GB); sign-off's routing, drc, lvs and electrical pass | 39 |
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
 | Top clock pins of the partitions | core and divided reached together | late arrivals at SS within 1.1 to 26.6 ps of each other at each partition's pins (run 26, the top's own session); the early core arrival against the late divided one is what flat timing misses on | 26 |
 | Top global route | no overflow | 0 overflowing gcells at the first route; after the repair, 41 gcells over by 1 to 8 in the stage's last congestion report, left to the detailed router (run 27's record gives 82 over by at most 5, from a report that was not kept) | 37 |
@@ -73,26 +84,25 @@ and are estimates.
 | Skew per domain | 100 ps | clk_core 126.0 ps at SS and 73.1 ps at FF; clk_div2 73.4 ps, clk_div4 26.0 ps at SS, flat | 33 |
 | Core/divided launch and capture window | 100 ps | 58.4 ps at SS, 34.0 ps at FF (155.7 ps in run 24), flat | 33 |
 | Flat timing over both levels | met | func setup -11.0 ps at SS on 33 clk_core endpoints (the clk_div2 to clk_core crossing in partition 3's builder, and `link_rx_valid` into the partitions' parsers, -7.1 to -6.2 ps); func hold -38.2 ps at SS on 273 clk_div2 endpoints, and at FF -29.1 ps (clk_div2), -4.4 ps (clk_core), -2.9 ps (clk_div4), on the crossings inside the partitions; shift met (hold +28.7 ps at SS, +4.0 ps at FF) | 33 |
-| Line rate, workload on RTL | at least 100% | 100.0% (bench on rtl `a1578fa`); a planted one-cycle bubble every 100 frames reads 99.9% | bench |
-| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 124,216 placed cells in sign-off (119,057 after synthesis) | 23 |
-| Partition starting utilization | 56% | 56% at the floorplan, 60.1% routed | 23 |
-| Die area | partition 34,000 um2, top 302,500 um2 at most | 32,395 um2 (153.5 x 211.0 um) and 239,741 um2 (664.1 x 361.0 um) in sign-off | 23, 29 |
+| Line rate, workload on RTL | at least 100% | 100.0% with two interleaved QPs and with one QP per channel at 64, 129 and 256 bytes (bench on rtl `e0eec9f`; 52.6% with one QP on the RTL before it); a planted one-cycle bubble every 100 frames reads 99.8% | bench |
+| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 125,651 placed cells in sign-off (118,749 after synthesis) | 39 |
+| Partition starting utilization | 56% | 56% at the floorplan, 60.5% routed | 39 |
+| Die area | partition 34,000 um2, top 302,500 um2 at most | 32,409 um2 (153.5 x 211.1 um) and 239,741 um2 (664.1 x 361.0 um) in sign-off | 39, 29 |
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 33 |
 | SLVT share | 28% of cells at most | 17.1% partition, 18.8% top, 17.2% with the partitions (`make slvt-share`, on the final netlists) | 23, 33 |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.41% (VSS) and 0.37% (VDD), top 0.61% (VDD) and 0.42% (VSS), in sign-off; sum 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 23, 33 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks on the clean build of run 36 (`runs/signoff-36.txt`), and with the release bars, 28 (`runs/signoff-release-23.txt`); top SIGNOFF OPEN, 29 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-37.txt`; run 33: 28 and the same open row), and with the release bars SIGNOFF FAIL, 29 pass, sdc failed (`runs/signoff-release-37.txt`) | 36, 37 |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.40% (VDD) and 0.38% (VSS) in sign-off (run 39); top 0.61% (VDD) and 0.42% (VSS) (run 33); sum on runs 23 and 33 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 39, 33 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks on run 39 (`runs/signoff-39.txt`; run 36: 28, and 28 with the release bars on run 23); top SIGNOFF OPEN, 29 checks pass, open: sdc, whose rows are tool rows (`runs/signoff-37.txt`; run 33: 28 and the same open row), and with the release bars SIGNOFF FAIL, 29 pass, sdc failed (`runs/signoff-release-37.txt`) | 36, 37 |
 
 ## Closed and open
 
 Closed:
-- The partition is signed off (run 23, built again from a clean checkout as
-  run 36, SIGNOFF PASS with all 28 checks): its scan chains are ordered along the built clock
-  tree, which cut the tree stage's hold buffers from 10,704 to 2,129, hold
-  is repaired at global route to 14 ps, the router ends clean without a pass
-  cap, and a setup ECO of threshold swaps took the last input path from
-  -0.24 ps to +5.6 ps. The scan shift simulation passes on its four chains
-  (23,177 flip-flops), and on all 20 chains of run 33's top with the
-  partition four times.
+- The partition is signed off on the current RTL (run 39, SIGNOFF PASS with
+  27 checks): its scan chains are ordered along the built clock tree, the
+  flat targets are met at the tree stage and global route with a 14 ps hold
+  margin, and the router ends clean without a pass cap. The scan shift
+  simulation passed on the four chains of run 23's partition (23,177
+  flip-flops) and on all 20 chains of run 33's top with that partition four
+  times; it has not been run on run 39.
 - At the top, run 37's sign-off (run 33's database built again) passes every check but sdc: routing, levels, slack, electrical, drc, lvs, parasitics, clocks, constrained, exceptions, ir, grid, structure, crossings, gatesim, equivalence, rtl, bench, coverage, mutants, macros, corners, placement, power, goals and record.
   The ECO's router sees the trunks' 160 nm segments as drawn
   (`flow/common/wide_wires.tcl`), so the nets it routes again keep the LEF's
@@ -104,14 +114,16 @@ Closed:
 - Flat over both levels, the divided insertion, both divided skews and the
   core/divided launch and capture window meet their limits, and shift timing
   is met.
-- Specification, interface, review table (findings R1 to R14 and C1 to C6)
-  and integration documents, and the reference and Murphi models
+- Specification, interface, review table (findings R1 to R14, C1 to C6 and
+  E1 to E3) and integration documents, and the reference and Murphi models
   (`make model`).
 - RTL of both levels with the clock-gate divider, and the self-checking
   testbench: twelve runs, among them realignment in mid-traffic at every
   wrong phase on all four channels (review C3) and `div_align` at each phase
-  around core reset entry (C5). All pass on rtl `a1578fa`. Coverage 99.6% of
-  lines and 99.3% of branches at the top; mutants caught as sign-off reports
+  around core reset entry (C5), the CONTROL enable at the ports and in the
+  sender, the order of `qp_out` reports, and one QP's back-to-back fragments
+  at the wire rate. All pass on rtl `e0eec9f`. Coverage 99.6% of lines and
+  99.3% of branches at the top; mutants caught as sign-off reports
   them, with the survivors argued in `doc/verification.rst`. The line rate
   reads 100.0%.
 - Run 11's and run 18's gate-level failures are diagnosed; the gate-level
@@ -123,7 +135,12 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off: sign-off's sdc check stays open on its tool
-  rows (below), and the clock figures and flat timing miss.
+  rows (below), and the clock figures and flat timing miss. The top has not
+  yet been built against the repaired partition; run 40 does so.
+- One mutant of the partition's draw survives without an argued reason
+  (`sar_stage.sv:305`, a request that may start while a promotion is
+  pending): no run of the bench makes a request meet that window
+  (`doc/verification.rst`, Known survivors).
 - Clocks, flat: clk_core insertion 663.2 ps at SS against 595 ps after three
   attempts (runs 15, 24 and 26, each recorded): the partition's tree (270 ps
   at SS) and the trunk from the west clk_core pin to the partitions' pins
@@ -146,8 +163,10 @@ Open (each stands in `signoff/pending` with its figure):
   `CHANNEL_TREE_TARGETS`), so that the hold repair meets them before
   routing: at global route it met them with 1,598 hold buffers, no overflow
   and setup +0.26 ps; its detailed route follows run 36's over its first two
-  passes (3,232 violations after the second) and did not finish, and the top
-  against its views is still to run. The `link_rx_valid` input
+  passes (3,232 violations after the second) and did not finish. The
+  partition of run 39 is built this way by default, on the repaired RTL,
+  and is signed off; flat timing over both levels waits for the top against
+  its views (run 40). The `link_rx_valid` input
   paths into the partitions' parsers miss setup by up to 7.1 ps flat;
   taking out the top's input buffers (run 31) put the partitions' link pins
   below hold at FF.
@@ -185,7 +204,7 @@ and the Debian package `rumur` for the Murphi models.
 | `make gds-sar_channel`, `make gds-ananas_sar` | one level to GDS, stage by stage |
 | `make timing-sar_channel REPORT_STAGE=5_1_grt` | timing and clock arrivals of a saved stage |
 | `make scan-shift four-state slvt-share flat-timing clock-figures` | the project's own checks, one by one |
-| `make flat-targets` | from flat timing over both levels' final databases, clock uncertainty for the partition's ECO on its capture pins below 5 ps (`flow/sar_channel/flat_targets.tcl`, used with `CHANNEL_ECO=both`) |
+| `make flat-targets` | from flat timing over both levels' final databases, clock uncertainty on the partition's capture pins below 5 ps (`flow/sar_channel/flat_targets.tcl`, read by the partition's tree stage and global route; `CHANNEL_TREE_TARGETS=` builds without it) |
 | `make model` | the two Murphi models |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took
@@ -194,6 +213,10 @@ partition's build on four threads: the bench and mutants of both levels run besi
 placement, then the partition's checks, its early sign-off and the top's
 synthesis with its early sign-off run side by side (`scripts/ci_parts.sh`,
 which keeps each part's log in `build/ci-parts`).
+
+The partition's hold ECO with buffers (`CHANNEL_ECO=1` or `both`) is not
+used by the default build and stays outside CI; it last ran at commit
+`8e8aab0` (run 35).
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes; `BUILD=` points the flow and the sign-off

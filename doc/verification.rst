@@ -165,10 +165,15 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        own PSN, an out-of-order and a duplicate fragment keep their reasons,
        the guarantee holders still grow, and every refused fragment goes
        through once the stagings close. Then a ``POOL_LIMIT`` of 32 pages
-       refuses the eighth staging of channel 2. Last, on channels 0 and 2, a
+       refuses the eighth staging of channel 2. Then, on channels 0 and 2, a
        shared piece refused by a ``POOL_LIMIT`` of 32 waits at the head of a
        full fragment buffer behind a stalled ``link_tx`` while three short
-       frames arrive behind it, and must still leave as refused.
+       frames arrive behind it, and must still leave as refused. Last, the
+       holder of channel 2 closes while another row has 8 shared pages open
+       and the other 52 are taken, its close and two duplicates decide back
+       to back behind a rolled-back 3 KB fragment (0 to 9 cycles after it,
+       in turn) with a FIRST of a third row just behind, and the open row
+       must take the guarantee and grow to 16 pages with no no_space drop.
      - R10
    * - ``+test=review +part=flush``
      - FLUSH with nothing staged, and FLUSH of all eight rows while a
@@ -605,8 +610,9 @@ of 30 mutants over all modules and 19 of 20 in control logic, and the
 partition's draw on rtl e0eec9f (run 39's sign-off) 30 of 30 and 18 of
 20.
 The table below lists the survivors of both draws, the partition's first.
-Apart from the last row, none of them changes a byte, record or counter at
-the ports under any input that the bench can drive, for the reasons given. The reasons are argued from
+Apart from the last row, which the bench now catches, none of them changes
+a byte, record or counter at the ports under any input that the bench can
+drive, for the reasons given. The reasons are argued from
 the RTL and not proved: a proof of the first on the parser alone (ABC's pdr)
 did not finish in 20 minutes.
 
@@ -645,10 +651,11 @@ did not finish in 20 minutes.
        value loaded at that end in both versions.
    * - ``sar_stage.sv:305``, ``|open_rows`` stuck at 0 in
        ``resv_settled`` (partition)
-     - A request can then start while the guarantee waits to be promoted
-       and take it for its own row. No run of the bench makes an early
-       request meet that window, so the survivor stands until a case that
-       does is added. It is a weakness of the bench, not an argued survivor.
+     - Caught since the draw by the hand-over case of ``+part=space``: on a
+       copy of the RTL with this mutation the run fails at the first delay
+       that meets the window (row 1 refused with no_space), and it passes
+       on the RTL. The partition's draw has not been run again since the
+       case was added.
 
 Not covered
 ===========

@@ -1996,8 +1996,89 @@ module sar_tb;
       last_piece(c, 0, 1500);
     apb_write(A_POOL_LIMIT, 32'd64);
     drain();
+    review_hand_over();
     check_counters();
     check_pool_idle();
+  endtask
+
+  // Row 0 of channel 2 holds the guarantee and closes while row 1 has 8
+  // shared pages open, and the FIRST of row 2 is the next to ask. A 3 KB
+  // fragment of row 0 is rolled back first, and the release of its 12 pages
+  // holds the decisions, so that the close and two duplicates decide back to
+  // back and the header of row 2 comes in behind them. Row 2 must ask only
+  // after row 1 has taken the guarantee, so it is charged to the shared
+  // class and row 1 grows to 16 pages. The tail follows the rollback after
+  // 0 to 9 cycles because the window lasts a few cycles only.
+  task automatic review_hand_over();
+    int c = 2;
+    bytes_t holder_message;
+    bytes_t open_message;
+    bytes_t late_message;
+    bytes_t none;
+    bit [23:0] open_psn;
+    int seen;
+    int guard;
+    packet rollback;
+    roce_header_t f;
+
+    note("no space: guarantee hand-over ahead of an early request");
+    for (int delay = 0; delay < 10; delay++) begin
+      holder_message = pattern(c, 0, 1600 + delay, 4096);
+      open_message = pattern(c, 1, 1620 + delay, 4096);
+      late_message = pattern(c, 2, 1640 + delay, 2048);
+      model.roce_send_piece(c, 0, holder_message, 0, 4, model.rows[c][0].roce_expected_psn, 0);
+      for (int k = 0; k < 2; k++)
+        model.roce_send_piece(c, 1, open_message, k, 4, model.rows[c][1].roce_expected_psn, 0);
+      drain(20000, 20);
+
+      // 52 shared pages leave room for row 2 but not for row 1 in the shared class
+      if (delay == 0) begin
+        for (int r = 0; r < ROWS; r++)
+          first_piece(0, r, 1660 + r);
+        for (int r = 0; r < ROWS - 1; r++)
+          first_piece(3, r, 1680 + r);
+        drain(20000, 20);
+      end
+
+      seen = qp_out_seen[c].size();
+      f = model.roce_header(c, 0, OP_MIDDLE, model.rows[c][0].roce_expected_psn);
+      model.send_roce(c, f, model.slice(holder_message, 1024, 3072), 1);
+      rollback = model.mac_rx_queue[c][model.mac_rx_queue[c].size() - 1];
+      guard = 0;
+      while ((model.mac_rx_queue[c].size() || mac_rx_current[c] == rollback) && guard < 5000) begin
+        guard++;
+        step();
+      end
+      step(delay);
+
+      f = model.roce_header(c, 0, OP_LAST, model.rows[c][0].roce_expected_psn);
+      model.send_roce(c, f, none);
+      for (int d = 1; d <= 2; d++) begin
+        f = model.roce_header(c, 3, OP_ONLY, model.rows[c][3].roce_expected_psn - 24'(d));
+        model.send_roce(c, f, none);
+      end
+      model.roce_send_piece(c, 2, late_message, 0, 2, model.rows[c][2].roce_expected_psn, 0);
+      drain(20000, 20);
+
+      for (int k = 2; k < 4; k++) begin
+        open_psn = model.rows[c][1].roce_expected_psn;
+        model.roce_send_piece(c, 1, open_message, k, 4, open_psn, 0);
+        drain(20000, 20);
+        for (int i = seen; i < qp_out_seen[c].size(); i++)
+          if (qp_out_seen[c][i] == report_drop(1, WHY_SPACE, open_psn, open_psn))
+            error($sformatf("hand-over at delay %0d: row 1 psn %06x refused with no_space, so row 1 did not take the guarantee when row 0 closed",
+                            delay, open_psn));
+      end
+      model.roce_send_piece(c, 2, late_message, 1, 2, model.rows[c][2].roce_expected_psn, 0);
+      drain(20000, 20);
+    end
+
+    for (int r = 0; r < ROWS; r++) begin
+      last_piece(0, r, 1660 + r);
+      if (r < ROWS - 1)
+        last_piece(3, r, 1680 + r);
+    end
+    drain();
   endtask
 
   task automatic wait_mac_rx_taken();

@@ -137,10 +137,10 @@ Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off: sign-off's sdc check stays open on its tool
   rows (below), and the clock figures and flat timing miss. The top has not
   yet been built against the repaired partition; run 40 does so.
-- One mutant of the partition's draw survives without an argued reason
-  (`sar_stage.sv:305`, a request that may start while a promotion is
-  pending): no run of the bench makes a request meet that window
-  (`doc/verification.rst`, Known survivors).
+- Run 39's mutant draw at the partition left one survivor without an argued
+  reason (`sar_stage.sv:305`, a request that may start while a promotion is
+  pending). A case in `+part=space` now catches it, shown on a copy of the
+  RTL with that mutation; the partition's draw has not been run again.
 - Clocks, flat: clk_core insertion 663.2 ps at SS against 595 ps after three
   attempts (runs 15, 24 and 26, each recorded): the partition's tree (270 ps
   at SS) and the trunk from the west clk_core pin to the partitions' pins
@@ -208,8 +208,8 @@ and the Debian package `rumur` for the Murphi models.
 | `make model` | the two Murphi models |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took
-15 min 57 s at commit `3a67c14` on a new machine's 15 cores, beside the
-partition's build on four threads: the bench and mutants of both levels run beside the partition's flow to
+18 min 15 s at commit `abbcae9` on the machine's 15 cores, beside the top's
+global route: the bench and mutants of both levels run beside the partition's flow to
 placement, then the partition's checks, its early sign-off and the top's
 synthesis with its early sign-off run side by side (`scripts/ci_parts.sh`,
 which keeps each part's log in `build/ci-parts`).

@@ -607,8 +607,9 @@ Known survivors
 
 Mutants are drawn at both levels. The top's draw on rtl e0eec9f (as on a1578fa and 2311c75) catches 28
 of 30 mutants over all modules and 19 of 20 in control logic, and the
-partition's draw on rtl e0eec9f (run 39's sign-off) 30 of 30 and 18 of
-20.
+partition's draw on rtl e0eec9f 30 of 30 and 19 of 20 with the bench of
+commit b1202d6 (18 of 20 in run 39's sign-off, before the hand-over case of
+``+part=space``).
 The table below lists the survivors of both draws, the partition's first.
 Apart from the last row, which the bench now catches, none of them changes
 a byte, record or counter at the ports under any input that the bench can
@@ -651,11 +652,11 @@ did not finish in 20 minutes.
        value loaded at that end in both versions.
    * - ``sar_stage.sv:305``, ``|open_rows`` stuck at 0 in
        ``resv_settled`` (partition)
-     - Caught since the draw by the hand-over case of ``+part=space``: on a
-       copy of the RTL with this mutation the run fails at the first delay
-       that meets the window (row 1 refused with no_space), and it passes
-       on the RTL. The partition's draw has not been run again since the
-       case was added.
+     - Survived run 39's draw, and is caught by the hand-over case of
+       ``+part=space`` added after it: the same draw with the bench of
+       commit b1202d6 catches it, and on a copy of the RTL with this
+       mutation the run fails at the first delay that meets the window (row
+       1 refused with no_space).
 
 Not covered
 ===========

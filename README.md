@@ -123,9 +123,11 @@ Closed:
   around core reset entry (C5), the CONTROL enable at the ports and in the
   sender, the order of `qp_out` reports, and one QP's back-to-back fragments
   at the wire rate. All pass on rtl `e0eec9f`. Coverage 99.6% of lines and
-  99.3% of branches at the top; mutants caught as sign-off reports
-  them, with the survivors argued in `doc/verification.rst`. The line rate
-  reads 100.0%.
+  99.3% of branches at the top, 99.5% and 99.2% in the partition; the
+  partition's draw catches 30 of 30 mutants and 19 of 20 in control logic
+  with the bench of `b1202d6` (run 39's sign-off, before the bench's
+  hand-over case, left `sar_stage.sv:305` alive); the remaining survivors
+  are argued in `doc/verification.rst`. The line rate reads 100.0%.
 - Run 11's and run 18's gate-level failures are diagnosed; the gate-level
   items pass at both levels (runs 23 and 29).
 - The routed trunk trial (run 12) sets the trunks' repeater spacing; the
@@ -137,10 +139,6 @@ Open (each stands in `signoff/pending` with its figure):
 - The top is not signed off: sign-off's sdc check stays open on its tool
   rows (below), and the clock figures and flat timing miss. The top has not
   yet been built against the repaired partition; run 40 does so.
-- Run 39's mutant draw at the partition left one survivor without an argued
-  reason (`sar_stage.sv:305`, a request that may start while a promotion is
-  pending). A case in `+part=space` now catches it, shown on a copy of the
-  RTL with that mutation; the partition's draw has not been run again.
 - Clocks, flat: clk_core insertion 663.2 ps at SS against 595 ps after three
   attempts (runs 15, 24 and 26, each recorded): the partition's tree (270 ps
   at SS) and the trunk from the west clk_core pin to the partitions' pins

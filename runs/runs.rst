@@ -450,6 +450,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 after the seventh pass (32,016, 3,417, 1,989, 61, 11, 11, 0)
      - 19,013 in sign-off (125,651 cells)
      - 39-sar_channel-repaired-rtl.rst
+   * - 40
+     - ananas_sar
+     - e0eec9f
+     - GDS against run 39's views (``make gds-ananas_sar`` at abbcae9); flat timing over both levels: hold mostly met (13 clk_div2 endpoints at SS, -32.6 ps; FF -15.9 ps), setup at SS -40.2 ps on 486 clk_div2 to clk_core endpoints; the top's sign-off reports slack (one pool read path) and electrical (one scan_out slew) failing
+     - -23.5 at SS in the flow and in sign-off, one pool read path (estimate; -57.3 before 7 threshold swaps)
+     - -23.5
+     - +2.73 at FF in the flow after 1 hold swap
+     - 0 at the first route
+     - 0 router violations after the eighth pass and after the hold ECO (63 hold buffers, 15 slew buffers)
+     - 
+     - 40-ananas_sar-repaired-partition.rst
 
 Cell counts per level
 ---------------------

@@ -17,8 +17,14 @@ the ports and in the sender, lets one QP's back-to-back fragments reach line
 rate (a reservation is requested before the earlier fragments decide), and
 enters `qp_out` reports in the documented order. The partition was built
 again on it (run 39) and signs off. The top, whose own RTL is unchanged since
-`a1578fa`, is being built against run 39's views (run 40); until that run
-lands, the top's figures below are those of run 37, built against the
+`a1578fa`, was built against run 39's views (run 40, flow of commit
+`abbcae9`): it routes clean, and its sign-off reports one pool read path at
+-23.5 ps (an estimate on the SRAM's typical-only view) and one `scan_out`
+slew of 349 ps against 320 ps, both listed in `signoff/pending`. Flat over
+run 40 and run 39, hold misses on 13 clk_div2 endpoints at SS (-32.6 ps)
+where run 33 missed on 273, and setup on the crossings back into clk_core
+falls to -40.2 ps (`runs/40-ananas_sar-repaired-partition.rst`). The other
+top figures below are those of run 33 and its rebuild, run 37, against the
 partition of the earlier RTL (`2311c75`). Run 37's sign-off
 (`runs/signoff-37.txt`) gives SIGNOFF OPEN with 29 checks passing, routing,
 slack, electrical, drc, lvs, ir, clocks and levels among them, and one open:
@@ -75,6 +81,7 @@ and are estimates.
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
 | Top clock pins of the partitions | core and divided reached together | late arrivals at SS within 1.1 to 26.6 ps of each other at each partition's pins (run 26, the top's own session); the early core arrival against the late divided one is what flat timing misses on | 26 |
 | Top global route | no overflow | 0 overflowing gcells at the first route; after the repair, 41 gcells over by 1 to 8 in the stage's last congestion report, left to the detailed router (run 27's record gives 82 over by at most 5, from a report that was not kept) | 37 |
+| Setup at SS, top, repaired partition | met | -23.5 ps in sign-off on one pool read path (bank 1 to a register placed at the band's east end; estimate), after 7 threshold swaps (-57.3 ps before) | 40 |
 | Setup at SS, top | met | +2.5 ps in sign-off, every corner and shift met, after 17 threshold swaps (-16.6 ps before them in the flow, on the pool's read paths, the clk_div4 enable register, `link_rx_valid` input buffers and the register bank's counters); estimates where the SRAM is on the path | 33 |
 | Hold at FF, top | met | +4.0 ps in sign-off, func and shift; +2.12 ps in the flow after 4 swaps to slower thresholds (-4.51 ps before) | 33 |
 | Top routing | clean | 0 router violations after eight passes (30 min, 10.7 GB) and after the hold ECO, whose router sees the trunks' wide segments as drawn; sign-off's routing, drc and lvs pass (run 29: 6 M6 spacing markers beside the trunks) | 27, 33 |
@@ -83,6 +90,7 @@ and are estimates.
 | Insertion delay, divided clocks | 714 ps | 659.4 and 618.2 ps at SS, 420.6 and 408.4 ps at FF, flat | 33 |
 | Skew per domain | 100 ps | clk_core 126.0 ps at SS and 73.1 ps at FF; clk_div2 73.4 ps, clk_div4 26.0 ps at SS, flat | 33 |
 | Core/divided launch and capture window | 100 ps | 58.4 ps at SS, 34.0 ps at FF (155.7 ps in run 24), flat | 33 |
+| Flat timing over both levels, repaired RTL | met | func setup -40.2 ps at SS on 486 clk_div2 to clk_core endpoints; func hold -32.6 ps at SS on 13 clk_div2 endpoints (the new `enable_div2` crossing, which the flat targets of run 33 do not name), at FF -15.9 ps (clk_div2, 17), -2.0 ps (clk_core, 11), clk_div4 met; shift met | 40 with 39 |
 | Flat timing over both levels | met | func setup -11.0 ps at SS on 33 clk_core endpoints (the clk_div2 to clk_core crossing in partition 3's builder, and `link_rx_valid` into the partitions' parsers, -7.1 to -6.2 ps); func hold -38.2 ps at SS on 273 clk_div2 endpoints, and at FF -29.1 ps (clk_div2), -4.4 ps (clk_core), -2.9 ps (clk_div4), on the crossings inside the partitions; shift met (hold +28.7 ps at SS, +4.0 ps at FF) | 33 |
 | Line rate, workload on RTL | at least 100% | 100.0% with two interleaved QPs and with one QP per channel at 64, 129 and 256 bytes (bench on rtl `e0eec9f`; 52.6% with one QP on the RTL before it); a planted one-cycle bubble every 100 frames reads 99.8% | bench |
 | Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 125,651 placed cells in sign-off (118,749 after synthesis) | 39 |

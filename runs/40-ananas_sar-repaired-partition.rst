@@ -107,8 +107,33 @@ where they missed by 11.0.
 
 Shift mode meets flat (hold +27.1 ps at SS, +3.3 ps at FF).
 
+Clock figures
+-------------
+
+``make clock-figures`` at SS on runs 40 and 39 (the FF half had not
+finished when this record was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 40 with run 39
+     - Run 33 with run 23
+   * - clk_core insertion, skew
+     - 654.4 ps (limit 595), 115.6 ps (limit 100)
+     - 663.2 ps, 126.0 ps
+   * - clk_div2 insertion, skew
+     - 672.9 ps, 73.2 ps
+     - 659.4 ps, 73.4 ps
+   * - clk_div4 insertion, skew
+     - 609.5 ps, 16.3 ps
+     - 618.2 ps, 26.0 ps
+   * - launch and capture window
+     - 66.6 ps (limit 100)
+     - 58.4 ps
+
 Not run here, or not finished when this record was written: the top's
 sign-off on run 40 (started on six threads; it had reported slack and
 electrical as failing on the items above, sdc open on its tool rows, and
-every other check reached as passing), the clock figures, the scan shift
+every other check reached as passing), the FF half of the clock figures, the scan shift
 simulation, the SLVT share, the IR sum and the hand-off views.

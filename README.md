@@ -87,7 +87,7 @@ and are estimates.
 | Top routing | clean | 0 router violations after eight passes (30 min, 10.7 GB) and after the hold ECO, whose router sees the trunks' wide segments as drawn; sign-off's routing, drc and lvs pass (run 29: 6 M6 spacing markers beside the trunks) | 27, 33 |
 | Top slew | 320 ps at every pin | 0 pins over in sign-off (run 27: 5 on the `scan_mode` port's net; run 26: 32 on the pool's long routes) | 33 |
 | Insertion delay, clk_core | 595 ps | 663.2 ps at SS, 437.6 ps at FF, flat (669.2 ps at SS in run 26) | 33 |
-| Clocks flat, repaired partition | as above | clk_core 654.4 ps at SS and skew 115.6 ps (fail); clk_div2 672.9 and clk_div4 609.5 ps, skews 73.2 and 16.3 ps, window 66.6 ps (pass); FF not measured | 40 with 39 |
+| Clocks flat, repaired partition | as above | clk_core 654.4 ps at SS and skew 115.6 ps (fail), 443.9 and 78.4 ps at FF; clk_div2 672.9 and clk_div4 609.5 ps, skews 73.2 and 16.3 ps, window 66.6 ps at SS (28.5 ps at FF), all met | 40 with 39 |
 | Insertion delay, divided clocks | 714 ps | 659.4 and 618.2 ps at SS, 420.6 and 408.4 ps at FF, flat | 33 |
 | Skew per domain | 100 ps | clk_core 126.0 ps at SS and 73.1 ps at FF; clk_div2 73.4 ps, clk_div4 26.0 ps at SS, flat | 33 |
 | Core/divided launch and capture window | 100 ps | 58.4 ps at SS, 34.0 ps at FF (155.7 ps in run 24), flat | 33 |

@@ -133,8 +133,11 @@ limits.
      - 66.6 ps (limit 100)
      - 58.4 ps
 
-Not run here, or not finished when this record was written: the top's
-sign-off on run 40 (started on six threads; it had reported slack and
-electrical as failing on the items above, sdc open on its tool rows, and
-every other check reached as passing), the scan shift
+Not finished when this record was written: the top's sign-off on run 40
+(``signoff run signoff/ananas_sar.toml -D build=build -j 6 --out
+build/signoff/ananas_sar``, started 09:54; its output up to 72 minutes is
+``runs/signoff-40-partial.txt``). It had reported slack and electrical as
+failing on the items above, sdc open on its tool rows, and 23 other checks
+passing, among them routing, lvs, ir, power, gatesim, clocks, bench and
+mutants; drc, levels, goals and record had not reported. Not run: the scan shift
 simulation, the SLVT share, the IR sum and the hand-off views.

@@ -428,6 +428,7 @@ module sar_channel
   logic [ROW_BITS-1:0] flush_req_row;
   logic                flush_req_ready;
   logic                hdr_room;
+  logic                marker_room;
   logic                hdr_valid;
   logic                hdr_flush;
   logic [ROW_BITS-1:0] hdr_row;
@@ -467,6 +468,7 @@ module sar_channel
     .flush_req_row     (flush_req_row),
     .flush_req_ready   (flush_req_ready),
     .hdr_room          (hdr_room),
+    .marker_room       (marker_room),
     .hdr_valid         (hdr_valid),
     .hdr_flush         (hdr_flush),
     .hdr_row           (hdr_row),
@@ -580,6 +582,8 @@ module sar_channel
   logic                head_icrc_ok;
   logic                head_pop;
   logic                action_room;
+  logic                release_room;
+  logic                push_room;
   logic                check_busy;
   logic                row_read_valid;
   logic [ROW_BITS-1:0] row_read_row;
@@ -714,6 +718,10 @@ module sar_channel
     .head_icrc_ok        (head_icrc_ok),
     .head_pop            (head_pop),
     .action_room         (action_room),
+    .release_room        (release_room),
+    .push_room           (push_room),
+    .marker_room         (marker_room),
+    .marker_create       (flush_req_ready),
     .check_busy          (check_busy),
     .row_read_valid      (row_read_valid),
     .row_read_row        (row_read_row),
@@ -767,6 +775,7 @@ module sar_channel
   sar_psn_check u_psn_check (
     .clk_core                 (clk_core),
     .rst_core_n               (rst_core_n),
+    .enable                   (enable),
     .head_valid               (head_valid),
     .head_flush               (head_flush),
     .head_row                 (head_row),
@@ -785,6 +794,8 @@ module sar_channel
     .head_icrc_ok             (head_icrc_ok),
     .head_pop                 (head_pop),
     .action_room              (action_room),
+    .release_room             (release_room),
+    .push_room                (push_room),
     .check_busy               (check_busy),
     .reasm_read_valid         (reasm_read_valid),
     .reasm_read_row           (reasm_read_row),

@@ -3,6 +3,7 @@ module sar_psn_check
 (
   input  logic                clk_core,
   input  logic                rst_core_n,
+  input  logic                enable,
 
   input  logic                head_valid,
   input  logic                head_flush,
@@ -22,6 +23,8 @@ module sar_psn_check
   input  logic                head_icrc_ok,
   output logic                head_pop,
   input  logic                action_room,
+  input  logic                release_room,
+  input  logic                push_room,
   output logic                check_busy,
 
   output logic                reasm_read_valid,
@@ -93,7 +96,10 @@ module sar_psn_check
   // read stage
   logic issue;
 
-  assign issue = head_valid && action_room;
+  // A marker has its queue entry from the parser on. A disabled channel's sender
+  // starts no packet, so its decisions go without queue room and a close that
+  // finds none drops the fragment.
+  assign issue = head_valid && (action_room || (release_room && (head_flush || !enable)));
   assign head_pop = issue;
   assign reasm_read_valid = issue;
   assign reasm_read_row = head_row;
@@ -116,6 +122,7 @@ module sar_psn_check
   logic [111:0]        d_pages;
   logic                d_frame_ok;
   logic                d_icrc_ok;
+  logic                d_full;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -142,6 +149,7 @@ module sar_psn_check
       d_pages <= head_pages;
       d_frame_ok <= head_frame_ok;
       d_icrc_ok <= head_icrc_ok;
+      d_full <= !push_room;
     end
   end
 
@@ -268,6 +276,9 @@ module sar_psn_check
     end else if (!fits) begin
       silent = 1'b1;
     end else if (!d_granted) begin
+      report = 1'b1;
+      reason = DROP_NO_SPACE;
+    end else if (d_full && (d_end || reaches_limit)) begin
       report = 1'b1;
       reason = DROP_NO_SPACE;
     end else begin

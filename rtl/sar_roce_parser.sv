@@ -23,6 +23,7 @@ module sar_roce_parser
   output logic                flush_req_ready,
 
   input  logic                hdr_room,
+  input  logic                marker_room,
   output logic                hdr_valid,
   output logic                hdr_flush,
   output logic [ROW_BITS-1:0] hdr_row,
@@ -234,7 +235,8 @@ module sar_roce_parser
   end
 
   assign hdr_frame = lookup_pending && header_ok_held && reasm_lookup_hit;
-  assign hdr_marker = flush_req_valid && !header_phase && !lookup_pending && !hdr_valid && hdr_room && !(in_take && down_sop);
+  assign hdr_marker = flush_req_valid && !header_phase && !lookup_pending && !hdr_valid && hdr_room && marker_room
+                   && !(in_take && down_sop);
   assign flush_req_ready = hdr_marker;
 
   always_ff @(posedge clk_core) begin

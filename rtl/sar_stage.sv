@@ -80,6 +80,10 @@ module sar_stage
   output logic                head_icrc_ok,
   input  logic                head_pop,
   output logic                action_room,
+  output logic                release_room,
+  output logic                push_room,
+  output logic                marker_room,
+  input  logic                marker_create,
   input  logic                check_busy,
 
   input  logic                row_read_valid,
@@ -812,13 +816,38 @@ module sar_stage
     end
   end
 
-  // room for the decision in flight and the next one
+  // markers taken by the parser and not yet in the queue keep an entry each
+  logic [2:0] markers_waiting;
+  logic [2:0] markers_waiting_next;
+  logic [3:0] entries_next;
+  logic       release_idle_next;
+
+  assign markers_waiting_next = markers_waiting + 3'(marker_create) - 3'(push_valid && push_marker);
+  assign entries_next = {1'b0, send_count_next} + {1'b0, markers_waiting_next};
+  assign release_idle_next = (release_used + 2'(release_valid) - 2'(release_finish)) == 2'd0;
+
+  // a decision issued now pushes one cycle later, when entries_next is the count
+  assign push_room = entries_next < 4'(SEND_DEPTH);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      markers_waiting <= '0;
+    end else begin
+      markers_waiting <= markers_waiting_next;
+    end
+  end
+
+  // Flags are one cycle old when used. A closing decision needs room for itself and
+  // the one in flight, a new marker also for the two decisions issued on older flags.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       action_room <= 1'b0;
+      release_room <= 1'b0;
+      marker_room <= 1'b0;
     end else begin
-      action_room <= (send_count_next <= 3'(SEND_DEPTH - 2))
-                  && ((release_used + 2'(release_valid) - 2'(release_finish)) == 2'd0);
+      action_room <= (entries_next <= 4'(SEND_DEPTH - 2)) && release_idle_next;
+      release_room <= release_idle_next;
+      marker_room <= entries_next <= 4'(SEND_DEPTH - 3);
     end
   end
 

@@ -940,7 +940,12 @@ that use them are disabled, or a packet in flight may carry a mix of old and
 new values. A channel whose CONTROL bit is cleared finishes the packets in
 progress on each port, then holds ``link_rx_ready`` and ``mac_rx_ready`` low
 and starts no new output packet, until the bit is set again. The pieces of a
-``link_rx`` packet taken before the bit was cleared are all sent.
+``link_rx`` packet taken before the bit was cleared are all sent. A ``mac_rx``
+frame whose first beat was taken before the bit was cleared is taken whole and
+decides as usual, except that a fragment that would close its staging while
+the send queue has no free entry is dropped with no_space (specification,
+section Reassembler direction). Closed stagings wait in the send queue and are
+sent once the bit is set again.
 
 .. list-table::
    :header-rows: 1

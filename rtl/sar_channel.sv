@@ -453,6 +453,7 @@ module sar_channel
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .domains_ready     (domains_ready),
+    .enable            (enable),
     .down_valid        (down_valid),
     .down_data         (down_data),
     .down_sop          (down_sop),

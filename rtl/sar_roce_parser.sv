@@ -4,6 +4,7 @@ module sar_roce_parser
   input  logic                clk_core,
   input  logic                rst_core_n,
   input  logic                domains_ready,
+  input  logic                enable,
 
   input  logic                down_valid,
   input  logic [127:0]        down_data,
@@ -65,7 +66,13 @@ module sar_roce_parser
   logic         in_take;
 
   // a new frame needs room for its header entry, so at most one header is in flight
-  assign down_ready = domains_ready && payload_room && (!down_sop || hdr_room);
+  logic flush_ahead;
+
+  // A waiting FLUSH goes ahead of new frames while the channel is enabled, because its
+  // marker needs a nearly empty send queue, which closes of later frames could keep away.
+  // A disabled channel never drains its queue, so there frames go first.
+  assign flush_ahead = enable && flush_req_valid;
+  assign down_ready = domains_ready && payload_room && (!down_sop || (hdr_room && !flush_ahead));
   assign in_take = down_valid && down_ready;
 
   always_ff @(posedge clk_core) begin

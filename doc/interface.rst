@@ -848,8 +848,10 @@ Bits [95:92] hold the type and [91:87] the row, and unused bits are 0. Reports
 wait in a queue of eight records. DROP reports have a queue of four of their
 own in front of it, and segmenter reports a queue of two. A DROP
 or segmenter report that finds its queue full is lost, and its event counter
-still counts it, so the data path never waits for ``qp_out``. FLUSH_DONE and
-RECORD_ERROR are never lost and wait for room. Sources that are ready in the
+still counts it, so these reports never hold the data path. FLUSH_DONE and
+RECORD_ERROR are never lost and wait for room. A FLUSH_DONE that waits holds
+the reassembler's sender, so its send queue fills and ``mac_rx`` stops until
+``qp_out`` takes records again. Sources that are ready in the
 same cycle enter the queue in the order DROP, FLUSH_DONE, RECORD_ERROR,
 segmenter reports. A source is ready in every cycle in which its report waits
 for room. IB_PSN_ERROR is queued at the packet's header and SEG_ERROR at its
@@ -945,7 +947,10 @@ frame whose first beat was taken before the bit was cleared is taken whole and
 decides as usual, except that a fragment that would close its staging while
 the send queue has no free entry is dropped with no_space (specification,
 section Reassembler direction). Closed stagings wait in the send queue and are
-sent once the bit is set again.
+sent once the bit is set again, and their pages stay allocated meanwhile, so
+the other channels can see no_space drops while a channel with a full send
+queue is disabled. Records on ``qp_in`` and ``qp_out`` go on while the bit is
+clear.
 
 .. list-table::
    :header-rows: 1

@@ -78,6 +78,13 @@ if {$slew_mend} {
   source $::env(FLOW_DIR)/common/slew_mend.tcl
   puts $report "ECO: [mend_slew BUFx4f_ASAP7_75t_L 200 $report] buffers halfway along long nets"
 }
+# Setup misses left by the router get sizing and buffers before the hold repair. Run 40's pool read
+# path crossed the band from bank 1 to a register at its east end through a 146 ps wire buffer
+# (-57.3 ps at SS), which the later threshold swaps, moving no cell, could not close.
+if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer" -verbose
+  worst setup
+}
 # capture pins that flat timing over both levels finds short get the shortfall as extra clock
 # uncertainty (scripts/flat_targets.py)
 if {[info exists ::env(ECO_FLAT_TARGETS)] && $::env(ECO_FLAT_TARGETS) ne ""} {

@@ -59,6 +59,9 @@ proc mend_slew {master_name max_nets report} {
       continue
     }
     if {[$iterm isOutputSignal]} {
+      if {![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] {}
+      }
       foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
           dict lappend nets [$net getName] $load
@@ -105,6 +108,38 @@ proc mend_slew {master_name max_nets report} {
       $buffer setPlacementStatus PLACED
       incr inserted
       puts $report "slew mend: $net_name, driven by its port, $moved pins moved onto buffer [$buffer getName] beside the port"
+      continue
+    }
+    # a cell driving an output port alone gets its buffer halfway to the port, and the driver moves
+    # to a new net, so that the port keeps its net (run 40: scan_out_14_buffer drove 580 um to the
+    # west edge at 349 ps)
+    if {$driver ne "" && [llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "OUTPUT"
+        && [llength $loads] == 0} {
+      set box [[lindex $ports 0] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {(abs($px - $dx) + abs($py - $dy)) / double($micron)}]
+      if {$distance < 20} {
+        puts $report [format "slew mend: %s port %.1f um from the driver, left" $net_name $distance]
+        continue
+      }
+      set index [incr ::slew_mend_index]
+      set buffer [odb::dbInst_create $block $master slew_mend_$index]
+      set in [odb::dbNet_create $block slew_mend_net_$index]
+      $driver disconnect
+      $driver connect $in
+      [$buffer findITerm A] connect $in
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr inserted
+      puts $report [format "slew mend: %s, port %.1f um from the driver, buffer %s halfway" \
+        $net_name $distance [$buffer getName]]
+      continue
+    }
+    if {[llength $loads] == 0} {
+      puts $report "slew mend: $net_name has no load pin, left"
       continue
     }
     if {$driver eq "" || [llength [$net getBTerms]]} {

@@ -642,9 +642,13 @@ module sar_ib_sender
   logic [1:0]   tx_count;
   logic         tx_pop;
 
+  logic         tx_shown;
+
+  // A packet started before the channel was disabled can wait behind the one on
+  // link_tx, so a first word is shown only while enabled, and once shown it stays.
   assign tx_room = tx_count != 2'd2;
   assign tx_pop = link_tx_valid && link_tx_ready;
-  assign link_tx_valid = tx_count != 2'd0;
+  assign link_tx_valid = (tx_count != 2'd0) && (!link_tx_sop || cfg_enable || tx_shown);
   assign {link_tx_sop, link_tx_eop, tx_empty, link_tx_data} = tx_slot[tx_read];
   assign link_tx_empty = {tx_empty, 1'b0};
 
@@ -661,6 +665,14 @@ module sar_ib_sender
         tx_read <= !tx_read;
       end
       tx_count <= tx_count + {1'b0, queue_pop} - {1'b0, tx_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_shown <= 1'b0;
+    end else begin
+      tx_shown <= link_tx_valid && !link_tx_ready;
     end
   end
 

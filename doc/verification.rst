@@ -222,7 +222,23 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        first of three closed stagings with ``link_tx_ready`` high in 30% of
        cycles: that packet must finish and no other start until the bit is
        set. A slow QP holding the guarantee while another QP of its channel
-       sends five 4 KB messages.
+       sends five 4 KB messages. Each channel in turn is then disabled with
+       a backlog. Its ``link_tx_ready`` is held low while 24 SEND ONLY
+       fragments of 100 to 400 bytes arrive back to back on four QPs, and
+       once ``mac_rx_ready`` has stayed low inside a frame for 200 core
+       cycles its CONTROL bit is cleared for 20,000 core cycles with
+       ``link_tx_ready`` high. The frame in progress must be taken whole
+       within 1000 core cycles of the write, and no beat after it. Only the
+       ``link_tx`` packet that had begun may be sent. Every fragment taken
+       commits, except that a closing fragment that finds the send queue
+       full is dropped with no_space, and so is every closing fragment after
+       it. No more than five stagings close, the four entries and the one
+       being sent. After the bit is set the bench resends from each QP's
+       expected PSN, and every fragment must arrive once, in order. Channel
+       1 carries a 4 KB message in 1 KB pieces, channel 2 the same and a
+       FLUSH while the bit is clear (its FLUSH_DONE waits for the bit, and a
+       KEYS record for the row is refused at once), and channel 3 holds a
+       100-byte packet on ``link_tx``.
      - R3, R4
    * - ``+test=vectors +cases=FILE,...``
      - Replays vector files from ``tests/cases`` written by the Python model,

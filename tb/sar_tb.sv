@@ -26,6 +26,18 @@ module sar_tb;
   localparam int FLUSH_DONE_CYCLES = 200;
   localparam int PACE_SLACK = 8;
 
+  // channel disabled with a backlog
+  localparam int DISABLE_ROWS = 4;
+  localparam int DISABLE_BACKLOG = 24;
+  localparam int DISABLE_PIECES_AT = 5;
+  localparam int DISABLE_HOLD = 200;
+  localparam int DISABLE_CYCLES = 20000;
+  localparam int DISABLE_TAKE_CYCLES = 1000;
+  localparam int DISABLE_SETTLE_CYCLES = 2000;
+  localparam int DISABLE_RECORD_CYCLES = 200;
+  localparam int DISABLE_RESUME_CYCLES = 500;
+  localparam int SEND_ENTRIES = 5;
+
   // ports
 
   logic clk_core = 0;
@@ -188,6 +200,7 @@ module sar_tb;
   int tx_ready_percent = 100;
   int link_tx_ready_percent = 100;
   bit [CH-1:0] qp_out_blocked;
+  bit [CH-1:0] link_tx_blocked;
   int unsigned link_rx_words[CH];
   int unsigned mac_rx_beats[CH];
 
@@ -200,6 +213,10 @@ module sar_tb;
   int unsigned link_tx_packets[CH];
   int unsigned mac_tx_frames[CH];
   bit qp_out_lenient;
+
+  // outputs kept aside until a case knows what to expect of them
+  bit [CH-1:0] collecting;
+  packet link_tx_collected[CH][$];
   int unsigned link_tx_start[CH];
   int unsigned mac_tx_start[CH];
   int unsigned delivered_at[STREAMS][$];
@@ -348,7 +365,8 @@ module sar_tb;
       #(period_ns * 0.2);
       for (int c = 0; c < CH; c++) begin
         drive_link_rx(c);
-        link_tx_ready[c] = ($urandom_range(99) < tx_ready_percent) && ($urandom_range(99) < link_tx_ready_percent);
+        link_tx_ready[c] = ($urandom_range(99) < tx_ready_percent) && ($urandom_range(99) < link_tx_ready_percent) &&
+                           !link_tx_blocked[c];
       end
       if (phase == 0 || phase == 2)
         for (int c = 0; c < CH; c++) begin
@@ -379,8 +397,10 @@ module sar_tb;
             mac_rx_start_cycle[c] = cycle;
             mac_rx_current[c].taken_at = cycle;
           end
-          if (mac_rx_fire[c] && mac_rx_eop[c])
+          if (mac_rx_fire[c] && mac_rx_eop[c]) begin
             mac_rx_end_cycle[c] = cycle;
+            mac_rx_current[c].ended_at = cycle;
+          end
           sample_mac_tx(c);
         end
       if (phase == 3)
@@ -614,7 +634,14 @@ module sar_tb;
     if (link_tx_eop[c]) begin
       link_tx_open[c] = 0;
       link_tx_packets[c]++;
-      compare_packet("link_tx", c, link_tx_buffer[c], link_tx_start[c]);
+      if (collecting[c]) begin
+        packet p = new;
+        p.data = link_tx_buffer[c];
+        p.taken_at = link_tx_start[c];
+        link_tx_collected[c].push_back(p);
+      end else begin
+        compare_packet("link_tx", c, link_tx_buffer[c], link_tx_start[c]);
+      end
     end
   endfunction
 
@@ -669,6 +696,8 @@ module sar_tb;
 
     qp_out_seen[c].push_back(value);
     row = int'(value[91:87]);
+    if (collecting[c])
+      return;
 
     // a flush is done only after every closed staging of its row has left
     if (value[95:92] == OUT_FLUSH_DONE) begin
@@ -2339,6 +2368,7 @@ module sar_tb;
     review_enable_idle();
     review_enable_sender();
     review_slow_qp();
+    review_disable_backlog();
     check_counters();
     check_pool_idle();
   endtask
@@ -2918,6 +2948,311 @@ module sar_tb;
       for (int k = 1; k < 4; k++)
         model.roce_send_piece(c, 0, whole[c], k, 4, base[c] + 24'(k), 0);
     drain();
+  endtask
+
+  // The fragments that mac_rx took whole before the bit was cleared have all
+  // decided. A closing fragment may have found the send queue full, and then
+  // it and every closing fragment after it are dropped with no_space. The
+  // queue holds SEND_ENTRIES stagings with the one being sent, so no more
+  // than that close while link_tx is held or the channel disabled.
+  function automatic void settle_backlog(int c, fragment all[$], int first_seen, output int count,
+                                         output int closed, output int dropped, output string outcome);
+    bit [95:0] records[$];
+    bit full = 0;
+
+    count = 0;
+    closed = 0;
+    dropped = 0;
+    outcome = "";
+    for (int j = first_seen; j < qp_out_seen[c].size(); j++)
+      records.push_back(qp_out_seen[c][j]);
+
+    foreach (all[i]) begin
+      int r = all[i].row;
+      bit [23:0] expected = model.rows[c][r].roce_expected_psn;
+      bit closing;
+      bit no_entry = 0;
+      int at = -1;
+      int reports;
+      int sends = model.link_tx_expect[c].size();
+
+      if (all[i].frame.ended_at == 0)
+        break;
+      count++;
+      foreach (records[j])
+        if (at < 0 && records[j][95:92] == OUT_DROP)
+          at = j;
+      closing = model.rows[c][r].valid && all[i].header.psn == expected &&
+                model.would_close(c, r, all[i].header.opcode, all[i].payload.size());
+      if (closing) begin
+        no_entry = (at >= 0) && records[at] == report_drop(r, WHY_SPACE, expected, all[i].header.psn);
+        if (no_entry) begin
+          full = 1;
+          dropped++;
+        end else begin
+          closed++;
+          if (full)
+            error($sformatf("disable: channel %0d: %s closed its staging after an earlier closing fragment was dropped with no_space: with the bit clear no send queue entry frees",
+                            c, all[i].frame.label));
+          else if (closed == SEND_ENTRIES + 1)
+            error($sformatf("disable: channel %0d: %s closed staging %0d with link_tx held, then the bit clear, but the send queue holds %0d besides the staging being sent: it must be dropped with no_space",
+                            c, all[i].frame.label, closed, SEND_ENTRIES - 1));
+        end
+      end
+
+      reports = model.qp_out_expect[c].size();
+      model.expect_roce(c, all[i].header, all[i].payload, all[i].frame, 0, -1, 0, 0, no_entry);
+      if (model.link_tx_expect[c].size() > sends)
+        outcome = {outcome, "c"};
+      else if (no_entry)
+        outcome = {outcome, "s"};
+      else if (model.qp_out_expect[c].size() > reports)
+        outcome = {outcome, "d"};
+      else
+        outcome = {outcome, "o"};
+      if (model.qp_out_expect[c].size() > reports) begin
+        bit [95:0] wanted = model.qp_out_expect[c][reports].value;
+        model.qp_out_expect[c].delete(reports);
+        if (at < 0) begin
+          error($sformatf("disable: channel %0d: no report for %s, expected %s", c, all[i].frame.label, record_text(wanted)));
+        end else begin
+          if (records[at] != wanted)
+            error($sformatf("disable: channel %0d: %s reported as %s, expected %s", c, all[i].frame.label,
+                            record_text(records[at]), record_text(wanted)));
+          records.delete(at);
+        end
+      end
+    end
+    foreach (records[j])
+      error($sformatf("disable: channel %0d: unexpected record %s", c, record_text(records[j])));
+  endfunction
+
+  // Channel c's link_tx is held until its fragments fill the send queue and
+  // mac_rx_ready stays low inside a frame, then its CONTROL bit is cleared for
+  // DISABLE_CYCLES and link_tx released. The frame in progress must be taken
+  // whole and decide, then mac_rx_ready stays low, and only the link_tx packet
+  // that had begun is sent. Row 3 may carry a 4 KB message in 1 KB pieces,
+  // a row may be flushed while the bit is clear, and the packet held on
+  // link_tx may be short enough to leave the next one waiting behind it.
+  task automatic disable_backlog(int c, bit long_message, bit flush, bit short_first);
+    fragment all[$];
+    fragment by_row[DISABLE_ROWS][$];
+    bit [23:0] base[DISABLE_ROWS];
+    int start[DISABLE_ROWS];
+    bytes_t whole = pattern(c, 3, 2100, 4096);
+    bit [3:0] control = 4'hF;
+    int turn = 0;
+    string variant = "";
+    packet stuck;
+    int first_seen = qp_out_seen[c].size();
+    int held = 0;
+    int guard = 0;
+    bit begun;
+    int unsigned packets_before;
+    int unsigned write_start;
+    int unsigned write_done;
+    int unsigned beats = 0;
+    bit taken = 0;
+    bit late = 0;
+    bit ready_seen = 0;
+    bit started = 0;
+    bit settled = 0;
+    int settled_count = 0;
+    int closed = 0;
+    int dropped = 0;
+    string outcome;
+    int flush_row = -1;
+    int flush_seen = 0;
+    int unsigned flush_at = 0;
+    bit records_waited = 0;
+
+    if (long_message)
+      variant = {variant, ", a 4 KB message in 1 KB pieces on row 3"};
+    if (flush)
+      variant = {variant, ", a FLUSH while the bit is clear"};
+    if (short_first)
+      variant = {variant, ", the held link_tx packet short"};
+    note($sformatf("disable: channel %0d cleared with its reassembler backed up behind link_tx%s", c, variant));
+    if (long_message) begin
+      model.rows[c][3].mtu_4k = 0;
+      model.load_row(c, 3);
+      wait_records();
+    end
+    for (int r = 0; r < DISABLE_ROWS; r++) begin
+      if (!model.rows[c][r].valid || model.stage_open[c][r])
+        error($sformatf("disable: channel %0d row %0d is not idle and valid", c, r));
+      base[r] = model.rows[c][r].roce_expected_psn;
+    end
+    link_tx_blocked[c] = 1;
+    collecting[c] = 1;
+
+    // in-order fragments round robin over the rows, back to back, with the
+    // pieces of the long message together where the backlog forms
+    for (int i = 0; i < DISABLE_BACKLOG; i++) begin
+      fragment f = new;
+      bit piece = long_message && i >= DISABLE_PIECES_AT && i < DISABLE_PIECES_AT + 4;
+      int r = piece ? 3 : turn % DISABLE_ROWS;
+      int k = by_row[r].size();
+      bit [7:0] opcode = OP_ONLY;
+      if (!piece)
+        turn++;
+      if (piece) begin
+        opcode = model.piece_opcode(i - DISABLE_PIECES_AT, 4);
+        f.payload = model.slice(whole, 1024 * (i - DISABLE_PIECES_AT), 1024);
+      end else begin
+        f.payload = pattern(c, r, 2000 + i, (short_first && i == 0) ? 100 : $urandom_range(100, 400));
+      end
+      f.row = r;
+      f.header = model.roce_header(c, r, opcode, base[r] + 24'(k));
+      f.frame = new;
+      f.frame.data = roce_frame(f.header, f.payload);
+      f.frame.label = $sformatf("rocev2 row %0d psn %06x", r, f.header.psn);
+      f.frame.row = r;
+      all.push_back(f);
+      by_row[r].push_back(f);
+      model.mac_rx_queue[c].push_back(f.frame);
+    end
+
+    // backlog: mac_rx_ready low inside a frame
+    while (held < DISABLE_HOLD && guard < 20000) begin
+      step();
+      guard++;
+      if (mac_rx_current[c] != null && mac_rx_current[c].taken_at != 0 && mac_rx_current[c].ended_at == 0 &&
+          !mac_rx_ready[c])
+        held++;
+      else
+        held = 0;
+    end
+    if (held < DISABLE_HOLD)
+      error($sformatf("disable: channel %0d: mac_rx_ready did not stay low inside a frame with link_tx held", c));
+
+    stuck = mac_rx_current[c];
+    begun = link_tx_valid[c];
+    packets_before = link_tx_packets[c];
+    control[c] = 0;
+    write_start = cycle;
+    apb_write(A_CONTROL, {28'd0, control});
+    write_done = cycle;
+    link_tx_blocked[c] = 0;
+
+    while (cycle - write_done < DISABLE_CYCLES) begin
+      step();
+
+      // frame in progress taken whole, then no beat more
+      if (stuck != null && !taken && stuck.ended_at != 0) begin
+        taken = 1;
+        beats = mac_rx_beats[c];
+      end
+      if (stuck != null && !taken && !late && cycle - write_start > DISABLE_TAKE_CYCLES) begin
+        late = 1;
+        error($sformatf("disable: channel %0d: mac_rx frame in progress (%s) not taken whole %0d core cycles after the CONTROL write began, %0d of %0d bytes taken, mac_rx_ready %0d: a frame whose first beat was taken before the bit was cleared must be taken whole",
+                        c, stuck.label, DISABLE_TAKE_CYCLES, mac_rx_offset[c], stuck.data.size(), mac_rx_ready[c]));
+      end
+      if (taken && !ready_seen && cycle > stuck.ended_at && (mac_rx_ready[c] || mac_rx_beats[c] != beats)) begin
+        ready_seen = 1;
+        error($sformatf("disable: channel %0d: mac_rx_ready high %0d core cycles after the frame in progress ended, with the bit clear (%0d beats taken since)",
+                        c, cycle - stuck.ended_at, mac_rx_beats[c] - beats));
+      end
+
+      // only the link_tx packet that had begun
+      if (!started && int'(link_tx_packets[c] - packets_before) + int'(link_tx_open[c]) > int'(begun)) begin
+        started = 1;
+        error($sformatf("disable: channel %0d: a link_tx packet started %0d core cycles after the CONTROL write completed (%0d had begun before it): with the bit clear no output packet may start",
+                        c, link_tx_start[c] - write_done, begun));
+      end
+
+      if (!settled && cycle - write_start >= DISABLE_SETTLE_CYCLES) begin
+        settled = 1;
+        settle_backlog(c, all, first_seen, settled_count, closed, dropped, outcome);
+        collecting[c] = 0;
+        foreach (link_tx_collected[c][k])
+          compare_packet("link_tx", c, link_tx_collected[c][k].data, link_tx_collected[c][k].taken_at);
+        link_tx_collected[c].delete();
+        note($sformatf("disable: channel %0d: frame in progress %s, %0d fragments taken (%s), %0d stagings closed, %0d dropped with no_space",
+                       c, taken ? $sformatf("taken whole %0d core cycles after the write began", stuck.ended_at - write_start) :
+                       "not taken whole", settled_count, outcome, closed, dropped));
+
+        // the flushed row has a closed staging waiting, so FLUSH_DONE waits for the bit
+        if (flush) begin
+          flush_row = 0;
+          if (model.link_tx_expect[c].size() > 0)
+            flush_row = model.link_tx_expect[c][model.link_tx_expect[c].size() - 1].row;
+          model.qp_in_queue[c].push_back(record_flush(flush_row));
+          model.qp_in_queue[c].push_back(record_keys(flush_row, 1, 0, 24'h12_3456, 24'h65_4321));
+          model.qp_out_expect[c].push_back('{report_record_error(flush_row, IN_KEYS), 0});
+          model.qp_out_expect[c].push_back('{report_flush_done(flush_row), 0});
+          model.rows[c][flush_row].valid = 0;
+          flush_at = cycle;
+          flush_seen = qp_out_seen[c].size();
+        end
+      end
+      if (flush_row >= 0 && !records_waited && model.qp_in_queue[c].size() > 0 &&
+          cycle - flush_at > DISABLE_RECORD_CYCLES) begin
+        records_waited = 1;
+        error($sformatf("disable: channel %0d: qp_in took %0d of 2 records within %0d core cycles with the bit clear, FLUSH of row %0d first",
+                        c, 2 - model.qp_in_queue[c].size(), DISABLE_RECORD_CYCLES, flush_row));
+      end
+    end
+
+    if (begun && link_tx_packets[c] == packets_before)
+      error($sformatf("disable: channel %0d: the link_tx packet that had begun did not finish within %0d core cycles with link_tx_ready high",
+                      c, DISABLE_CYCLES));
+    if (flush_row >= 0) begin
+      for (int j = flush_seen; j < qp_out_seen[c].size(); j++)
+        if (qp_out_seen[c][j] == report_flush_done(flush_row))
+          error($sformatf("disable: channel %0d: FLUSH_DONE for row %0d with the bit clear, while a closed staging of the row waited in the send queue",
+                          c, flush_row));
+      foreach (model.qp_out_expect[c][i])
+        if (model.qp_out_expect[c][i].value == report_record_error(flush_row, IN_KEYS))
+          error($sformatf("disable: channel %0d: no RECORD_ERROR with the bit clear for KEYS sent after the FLUSH of row %0d",
+                          c, flush_row));
+    end
+
+    // the frames still offered, resends from each row's expected psn as the
+    // neighbor makes them, and one more message per row
+    foreach (all[i])
+      if (i >= settled_count)
+        model.expect_roce(c, all[i].header, all[i].payload, all[i].frame);
+    for (int r = 0; r < DISABLE_ROWS; r++)
+      start[r] = int'(model.rows[c][r].roce_expected_psn - base[r]);
+    for (int k = 0; k < DISABLE_BACKLOG; k++)
+      for (int r = 0; r < DISABLE_ROWS; r++)
+        if (model.rows[c][r].valid && start[r] + k < by_row[r].size()) begin
+          fragment f = by_row[r][start[r] + k];
+          packet p = new;
+          p.data = f.frame.data;
+          p.label = {f.frame.label, " resent"};
+          p.row = r;
+          model.mac_rx_queue[c].push_back(p);
+          model.expect_roce(c, f.header, f.payload, p);
+        end
+    for (int r = 0; r < DISABLE_ROWS; r++)
+      if (model.rows[c][r].valid)
+        model.roce_message(c, r, $urandom_range(100, 400), 2050 + r);
+
+    beats = mac_rx_beats[c];
+    apb_write(A_CONTROL, 32'hF);
+    guard = 0;
+    while (mac_rx_beats[c] == beats && guard < DISABLE_RESUME_CYCLES) begin
+      step();
+      guard++;
+    end
+    if (mac_rx_beats[c] == beats)
+      error($sformatf("disable: channel %0d: mac_rx took no beat within %0d core cycles after the bit was set again",
+                      c, DISABLE_RESUME_CYCLES));
+    drain();
+    if (flush_row >= 0) begin
+      model.random_row(c, flush_row);
+      model.load_row(c, flush_row);
+      wait_records();
+    end
+  endtask
+
+  task automatic review_disable_backlog();
+    disable_backlog(0, 0, 0, 0);
+    disable_backlog(1, 1, 0, 0);
+    disable_backlog(2, 1, 1, 0);
+    disable_backlog(3, 0, 0, 1);
   endtask
 
   // model vectors

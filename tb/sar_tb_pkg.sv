@@ -481,6 +481,7 @@ package sar_tb_pkg;
     string label;
     packet source;
     int unsigned taken_at;
+    int unsigned ended_at;
     real scheduled;
     real slip;
 
@@ -494,6 +495,14 @@ package sar_tb_pkg;
         value[255 - 8*i -: 8] = data[offset + i];
       return value;
     endfunction
+  endclass
+
+  // a mac_rx fragment whose outcome is known only once it has decided
+  class fragment;
+    packet frame;
+    roce_header_t header;
+    bytes_t payload;
+    int row;
   endclass
 
   typedef struct {
@@ -741,10 +750,6 @@ package sar_tb_pkg;
     function void send_roce(int c, roce_header_t f, bytes_t payload, input int bad = 0,
                                       input int stream = -1, input bit drop_optional = 0);
       packet p = new;
-      int r = find_roce_row(c, f.dest_qp);
-      int order;
-      bit [23:0] expected;
-      bit ends;
       int last_byte;
       longint offered;
 
@@ -759,6 +764,18 @@ package sar_tb_pkg;
         offered = stream_wire[stream];
         stream_wire[stream] += p.data.size() + 24;
       end
+      expect_roce(c, f, payload, p, bad, stream, offered, drop_optional);
+    endfunction
+
+    // the outcome of a fragment taken from mac_rx; no_entry stands for a
+    // closing decision of a disabled channel that found the send queue full
+    function void expect_roce(int c, roce_header_t f, bytes_t payload, packet p, input int bad = 0,
+                              input int stream = -1, input longint offered = 0,
+                              input bit drop_optional = 0, input bit no_entry = 0);
+      int r = find_roce_row(c, f.dest_qp);
+      int order;
+      bit [23:0] expected;
+      bit ends;
 
       expected_count[c][K_ROCE_RX]++;
       if (r < 0 || !(f.opcode inside {OP_FIRST, OP_MIDDLE, OP_LAST, OP_ONLY})) begin
@@ -780,6 +797,9 @@ package sar_tb_pkg;
 
       if (refuse_next) begin
         refuse_next = 0;
+        no_entry = 1;
+      end
+      if (no_entry) begin
         expected_count[c][K_DROP_SPACE]++;
         qp_out_expect[c].push_back('{report_drop(r, WHY_SPACE, expected, f.psn), 0});
         return;
@@ -798,6 +818,16 @@ package sar_tb_pkg;
       ends = (f.opcode == OP_LAST || f.opcode == OP_ONLY);
       if (ends || stage_data[c][r].size() >= 4096)
         close_staging(c, r, f, ends, stream, offered, p);
+    endfunction
+
+    // a fragment closes its staging at message end or at 4096 bytes
+    function bit would_close(int c, int r, bit [7:0] opcode, int length);
+      int staged = 0;
+      if (opcode == OP_LAST || opcode == OP_ONLY)
+        return 1;
+      if (opcode == OP_MIDDLE && stage_open[c][r])
+        staged = stage_data[c][r].size();
+      return staged + length >= 4096;
     endfunction
 
     // a stream's message is placed at the offered position of its closing fragment

@@ -941,7 +941,10 @@ IB_CONFIG values are static. Software changes them only while the channels
 that use them are disabled, or a packet in flight may carry a mix of old and
 new values. A channel whose CONTROL bit is cleared finishes the packets in
 progress on each port, then holds ``link_rx_ready`` and ``mac_rx_ready`` low
-and starts no new output packet, until the bit is set again. The pieces of a
+and starts no new output packet, until the bit is set again. A ``link_tx``
+packet has begun once its first word is shown (``link_tx_valid`` with
+``link_tx_sop``), and a packet that the sender started but has not shown
+waits for the bit. The pieces of a
 ``link_rx`` packet taken before the bit was cleared are all sent. A ``mac_rx``
 frame whose first beat was taken before the bit was cleared is taken whole and
 decides as usual, except that a fragment that would close its staging while

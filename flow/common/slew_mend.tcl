@@ -124,6 +124,15 @@ proc mend_slew {master_name max_nets report} {
         puts $report [format "slew mend: %s port %.1f um from the driver, left" $net_name $distance]
         continue
       }
+      # a BUFx4 still missed the limit on the first half alone in a trial on run 40's database,
+      # so a weak port buffer becomes a BUFx8, as on the neighbouring scan_out ports that met it
+      set driver_inst [$driver getInst]
+      if {[regexp {^BUFx[234]f?_ASAP7_75t_(.)$} [[$driver_inst getMaster] getName] -> vt]} {
+        set stronger [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
+        if {$stronger ne "NULL"} {
+          $driver_inst swapMaster $stronger
+        }
+      }
       set index [incr ::slew_mend_index]
       set buffer [odb::dbInst_create $block $master slew_mend_$index]
       set in [odb::dbNet_create $block slew_mend_net_$index]

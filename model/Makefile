@@ -7,7 +7,7 @@ LIMIT ?= 300
 RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck
 CFLAGS = -O2 -mcx16
 
-RUNS = protocol_flush protocol_pool pipeline
+RUNS = protocol_flush protocol_pool protocol_flush_disable protocol_pool_disable pipeline
 
 .PHONY: all clean check-tools $(RUNS)
 
@@ -19,13 +19,23 @@ check-tools:
 $(BUILD):
 	mkdir -p $@
 
-# the protocol model runs twice: with the flush and one busy channel, then
-# with two busy channels and no flush, to stay inside the time limit
+# the protocol model runs four times to stay inside the time limit: with the
+# flush and one busy channel, with two busy channels and no flush, and both
+# again with the channel 0 enable cleared once and no bad frame
+configure = sed -e 's/^  FLUSH_RUN: .*/  FLUSH_RUN: $(1);/' -e 's/^  FAULTS: .*/  FAULTS: $(2);/' \
+	-e 's/^  ENABLE_CLEAR: .*/  ENABLE_CLEAR: $(3);/'
+
 $(BUILD)/protocol_flush.m: protocol.m | $(BUILD)
-	sed 's/^  FLUSH_RUN: .*/  FLUSH_RUN: 1;/' $< > $@
+	$(call configure,1,1,0) $< > $@
 
 $(BUILD)/protocol_pool.m: protocol.m | $(BUILD)
-	sed 's/^  FLUSH_RUN: .*/  FLUSH_RUN: 0;/' $< > $@
+	$(call configure,0,1,0) $< > $@
+
+$(BUILD)/protocol_flush_disable.m: protocol.m | $(BUILD)
+	$(call configure,1,0,1) $< > $@
+
+$(BUILD)/protocol_pool_disable.m: protocol.m | $(BUILD)
+	$(call configure,0,0,1) $< > $@
 
 $(BUILD)/pipeline.m: pipeline.m | $(BUILD)
 	cp $< $@

@@ -9,9 +9,11 @@ const
   HAND_SIZE: 1;
   DEPTH: 2;
   QUEUE_SIZE: 2;
+  MARKER_LIMIT: 1;
   MAX_PSN: 4;
   FAULTS: 1;
   FLUSH_RUN: 1;
+  ENABLE_CLEAR: 1;
 
 type
   qp_t: 0..QP_COUNT-1;
@@ -29,7 +31,8 @@ type
   opcode_t: enum { FIRST, MIDDLE, LAST, ONLY };
   reason_t: enum { OUT_OF_ORDER, DUPLICATE, BAD_ICRC, NO_SPACE };
   owner_t: enum { FREE, HAND, TAKEN };
-  row_state_t: enum { LIVE, FLUSH_PENDING, DRAINING, RELOADABLE };
+  row_state_t: enum { LIVE, FLUSH_PENDING, FLUSH_ACCEPTED, DRAINING, RELOADABLE };
+  enable_phase_t: enum { ENABLED, CLEARED, CLEARED_UNTIL_IDLE, SET_AGAIN };
 
   tag_t: record
     gen: gen_t;
@@ -40,6 +43,7 @@ type
     qp: qp_t;
     gen: gen_t;
     psn: psn_t;
+    marker: boolean;
     requested: boolean;
     retry: boolean;
     granted: boolean;
@@ -93,6 +97,8 @@ var
   holder: array[channel_t] of qp_t;
   queue: array[channel_t] of array[entry_index_t] of entry_t;
   queue_count: array[channel_t] of queue_count_t;
+  markers_waiting: array[channel_t] of queue_count_t;
+  enable_phase: enable_phase_t;
 
   owner: array[page_t] of owner_t;
   page_channel: array[page_t] of channel_t;
@@ -109,7 +115,18 @@ var
 
   faults: 0..FAULTS;
   lagging: boolean;
+  flush_holding: boolean;
   no_space_seen: boolean;
+
+function enabled(c: channel_t): boolean;
+begin
+  return c != 0 | enable_phase = ENABLED | enable_phase = SET_AGAIN;
+end;
+
+function entry_free(c: channel_t): boolean;
+begin
+  return queue_count[c] + markers_waiting[c] < QUEUE_SIZE;
+end;
 
 -- message scripts
 function channel_of(q: qp_t): channel_t;
@@ -247,19 +264,28 @@ begin
   return n;
 end;
 
--- the free list refills the hands at once, lowest stock first
+-- the free list refills the hands at once, lowest stock first, and never
+-- beyond a channel's untaken pages
 procedure refill();
-var c: channel_t;
+var
+  c: channel_t;
+  found: boolean;
 begin
   for p: page_t do
     if owner[p] = FREE then
       c := 0;
+      found := false;
       for d: channel_t do
-        if hand_count[d] < hand_count[c] then
-          c := d;
+        if hand_count[d] < HAND_SIZE & hand_count[d] < untaken[d] then
+          if !found then
+            c := d;
+            found := true;
+          elsif hand_count[d] < hand_count[c] then
+            c := d;
+          end;
         end;
       end;
-      if hand_count[c] < HAND_SIZE then
+      if found then
         owner[p] := HAND;
         page_channel[p] := c;
         hand_count[c] := hand_count[c] + 1;
@@ -315,7 +341,7 @@ end;
 -- send queue
 procedure push_entry(c: channel_t; e: entry_t);
 begin
-  assert queue_count[c] < QUEUE_SIZE "send queue overflow";
+  assert entry_free(c) "send queue overflow";
   queue[c][queue_count[c]] := e;
   queue_count[c] := queue_count[c] + 1;
 end;
@@ -365,6 +391,8 @@ var
   e: entry_t;
 begin
   c := channel_of(q);
+  assert row_state[q] = FLUSH_ACCEPTED & markers_waiting[c] > 0 "marker without its entry";
+  markers_waiting[c] := markers_waiting[c] - 1;
   if staging[q].open then
     for i: stage_index_t do
       if i < staging[q].count then
@@ -389,9 +417,6 @@ end;
 
 procedure send_report(q: qp_t; reason: reason_t; psn: psn_t);
 begin
-  if reason = NO_SPACE then
-    no_space_seen := true;
-  end;
   if !report[q].valid then
     report[q].valid := true;
     report[q].reason := reason;
@@ -419,15 +444,26 @@ var
   op: opcode_t;
   starts: boolean;
   ends: boolean;
+  in_order: boolean;
+  closes: boolean;
 begin
   f := inflight[c][0];
   q := f.qp;
   remove_head(c);
 
-  if row_state[q] = LIVE & row_gen[q] = f.gen & good & f.psn = expected[q] & f.granted then
+  in_order := row_state[q] = LIVE & row_gen[q] = f.gen & good & f.psn = expected[q];
+  closes := false;
+  if in_order then
     op := opcode(q, f.gen, f.psn);
     starts := op = FIRST | op = ONLY;
     ends := op = LAST | op = ONLY;
+    closes := ends | (staging[q].open & staging[q].count + 1 = STAGE_PAGES);
+  end;
+  cover "a close finds no free entry"
+    ENABLE_CLEAR = 0 | (in_order & f.granted & closes & !entry_free(c));
+
+  -- a disabled channel decides without queue room, so a close can find none
+  if in_order & f.granted & (!closes | entry_free(c)) then
     if starts & in_message[q] then
       error "message start inside a message";
     end;
@@ -453,7 +489,7 @@ begin
     if q != 0 & far_gen[q] = f.gen & !report[q].valid then
       far_base[q] := expected[q];
     end;
-    if ends | staging[q].count = STAGE_PAGES then
+    if closes then
       close_staging(q, ends);
     else
       settle_token(c);
@@ -469,16 +505,18 @@ begin
     uncharge(c, f.oldest, 1);
   end;
 
-  if row_gen[q] != f.gen | row_state[q] = DRAINING | row_state[q] = RELOADABLE then
-  elsif row_state[q] = FLUSH_PENDING then
-    apply_flush(q);
+  if row_gen[q] != f.gen | row_state[q] != LIVE then
   elsif !good then
     send_report(q, BAD_ICRC, f.psn);
   elsif f.psn < expected[q] then
     send_report(q, DUPLICATE, f.psn);
   elsif f.psn > expected[q] then
     send_report(q, OUT_OF_ORDER, f.psn);
+  elsif !f.granted then
+    no_space_seen := true;
+    send_report(q, NO_SPACE, f.psn);
   else
+    assert !enabled(c) "close without a free entry on an enabled channel";
     send_report(q, NO_SPACE, f.psn);
   end;
   settle_token(c);
@@ -543,6 +581,7 @@ begin
     inflight_count[c] := 0;
     holder_valid[c] := false;
     queue_count[c] := 0;
+    markers_waiting[c] := 0;
     hand_count[c] := 0;
     untaken[c] := 0;
     guaranteed[c] := 0;
@@ -553,8 +592,10 @@ begin
     owner[p] := FREE;
   end;
   flushed_once := false;
+  enable_phase := ENABLED;
   faults := 0;
   lagging := false;
+  flush_holding := false;
   no_space_seen := false;
   refill();
 end;
@@ -563,7 +604,7 @@ end;
 ruleset q: qp_t do
   rule "far end sends"
     far_live[q] & far_sent[q] < fragment_total(q, far_gen[q])
-    & inflight_count[channel_of(q)] < DEPTH
+    & inflight_count[channel_of(q)] < DEPTH & enabled(channel_of(q))
   ==>
   var c: channel_t;
   begin
@@ -571,6 +612,7 @@ ruleset q: qp_t do
     inflight[c][inflight_count[c]].qp := q;
     inflight[c][inflight_count[c]].gen := far_gen[q];
     inflight[c][inflight_count[c]].psn := far_sent[q];
+    inflight[c][inflight_count[c]].marker := false;
     inflight[c][inflight_count[c]].requested := false;
     inflight[c][inflight_count[c]].retry := false;
     inflight[c][inflight_count[c]].granted := false;
@@ -654,6 +696,11 @@ ruleset c: channel_t; s: slot_t do
         lagging := true;
       end;
     end;
+    for r: qp_t do
+      if row_state[r] != LIVE & staging[r].open then
+        flush_holding := true;
+      end;
+    end;
     if !holder_valid[c] then
       holder_valid[c] := true;
       holder[c] := q;
@@ -675,6 +722,7 @@ ruleset c: channel_t; s: slot_t do
       if grant then
         untaken[c] := untaken[c] + 1;
         charge(c, oldest, 1);
+        refill();
       end;
     end;
   end;
@@ -683,8 +731,9 @@ end;
 ruleset c: channel_t do
   ruleset good: boolean do
     rule "decision without page"
-      inflight_count[c] > 0 & inflight[c][0].requested & !inflight[c][0].granted
-      & queue_count[c] < QUEUE_SIZE & (good | (c = 0 & faults < FAULTS))
+      inflight_count[c] > 0 & !inflight[c][0].marker
+      & inflight[c][0].requested & !inflight[c][0].granted
+      & (entry_free(c) | !enabled(c)) & (good | (c = 0 & faults < FAULTS))
     ==>
     var p: page_t;
     begin
@@ -699,7 +748,7 @@ ruleset c: channel_t do
     ruleset p: page_t do
       rule "decision with page"
         inflight_count[c] > 0 & inflight[c][0].requested & inflight[c][0].granted
-        & owner[p] = HAND & page_channel[p] = c & queue_count[c] < QUEUE_SIZE
+        & owner[p] = HAND & page_channel[p] = c & (entry_free(c) | !enabled(c))
         & (good | (c = 0 & faults < FAULTS))
       ==>
       begin
@@ -718,9 +767,21 @@ ruleset c: channel_t do
     end;
   end;
 
+  -- the marker has its entry since the flush was accepted
+  rule "marker decision"
+    inflight_count[c] > 0 & inflight[c][0].marker
+  ==>
+  var q: qp_t;
+  begin
+    q := inflight[c][0].qp;
+    remove_head(c);
+    apply_flush(q);
+    refill();
+  end;
+
   -- sender
   rule "sender sends an entry"
-    queue_count[c] > 0
+    queue_count[c] > 0 & enabled(c)
   ==>
   var
     q: qp_t;
@@ -769,15 +830,47 @@ begin
   row_state[1] := FLUSH_PENDING;
 end;
 
-rule "flush takes effect between fragments"
-  row_state[1] = FLUSH_PENDING & queue_count[channel_of(1)] < QUEUE_SIZE
-  & forall s: slot_t do
-      s >= inflight_count[channel_of(1)] | inflight[channel_of(1)][s].qp != 1
-    end
+-- the parser puts the marker in the fragment order and takes its queue entry
+rule "flush accepted"
+  row_state[1] = FLUSH_PENDING & inflight_count[channel_of(1)] < DEPTH
+  & queue_count[channel_of(1)] + markers_waiting[channel_of(1)] <= MARKER_LIMIT
+==>
+var c: channel_t;
+begin
+  c := channel_of(1);
+  inflight[c][inflight_count[c]].qp := 1;
+  inflight[c][inflight_count[c]].gen := row_gen[1];
+  inflight[c][inflight_count[c]].marker := true;
+  inflight[c][inflight_count[c]].requested := true;
+  inflight[c][inflight_count[c]].retry := false;
+  inflight[c][inflight_count[c]].granted := false;
+  inflight[c][inflight_count[c]].oldest := false;
+  inflight_count[c] := inflight_count[c] + 1;
+  markers_waiting[c] := markers_waiting[c] + 1;
+  row_state[1] := FLUSH_ACCEPTED;
+end;
+
+-- CONTROL enable of channel 0, cleared once. After a clear until idle the bit
+-- is set only once channel 0 has no undecided fragment, so the liveness check
+-- fails if a fragment taken there needs the sender to decide.
+ruleset until_idle: boolean do
+  rule "channel 0 enable cleared"
+    ENABLE_CLEAR = 1 & enable_phase = ENABLED
+  ==>
+  begin
+    if until_idle then
+      enable_phase := CLEARED_UNTIL_IDLE;
+    else
+      enable_phase := CLEARED;
+    end;
+  end;
+end;
+
+rule "channel 0 enable set"
+  enable_phase = CLEARED | (enable_phase = CLEARED_UNTIL_IDLE & inflight_count[0] = 0)
 ==>
 begin
-  apply_flush(1);
-  refill();
+  enable_phase := SET_AGAIN;
 end;
 
 rule "row reload"
@@ -853,6 +946,11 @@ invariant "pages held match the free list"
     held[c] = taken_count(c)
   end;
 
+invariant "a hand holds only reserved pages"
+  forall c: channel_t do
+    hand_count[c] <= untaken[c]
+  end;
+
 invariant "class charges match stagings and reservations"
   forall c: channel_t do
     guaranteed[c] = class_charges(c, true) & shared[c] = class_charges(c, false)
@@ -860,8 +958,23 @@ invariant "class charges match stagings and reservations"
   end
   & shared_total() <= SHARED;
 
-invariant "no space only when the sender lags"
-  no_space_seen -> lagging;
+invariant "no space only when the sender lags or a flush holds pages"
+  no_space_seen -> lagging | flush_holding;
+
+invariant "send queue never overflows"
+  forall c: channel_t do
+    queue_count[c] + markers_waiting[c] <= QUEUE_SIZE
+  end;
+
+-- coverage of the send queue rules
+cover "a marker waits with a staging queued"
+  FLUSH_RUN = 0 | (markers_waiting[0] > 0 & queue_count[0] > 0);
+
+cover "the enable can return with the send queue full and a fragment undecided"
+  ENABLE_CLEAR = 0 | (enable_phase = CLEARED & inflight_count[0] > 0 & !entry_free(0));
 
 liveness "every message completes"
   all_done();
+
+liveness "a disabled channel decides every fragment taken"
+  enable_phase != CLEARED_UNTIL_IDLE | inflight_count[0] = 0;

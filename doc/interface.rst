@@ -815,7 +815,10 @@ acceptance of its FLUSH_DONE is rejected with RECORD_ERROR and changes
 nothing. Two valid rows with the same ``ib_local_qpn`` or ``roce_local_qpn``
 are a software error, and a lookup of that QPN then returns an undefined row.
 KEYS with valid 0 leaves an open staging and the message flag in place. A row
-is loaded with another QP only after its FLUSH_DONE.
+is loaded with another QP only after its FLUSH_DONE. While the channel is
+enabled, a FLUSH that waits for room in the send queue stops new ``mac_rx``
+frames of every QP of the channel until its marker is accepted, which needs at
+most one send queue entry taken (specification, section Flush).
 
 qp_out records
 ==============

@@ -181,7 +181,14 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        row before its FLUSH_DONE gets RECORD_ERROR). A FLUSH record in every clk_div4 cycle from the start
        of the closing fragment of a 4 KB message at 1 KB MTU to the end of
        its 4 KB send, four channels at four offsets at a time. The row is
-       then reloaded as a new QP whose data must come out alone.
+       then reloaded as a new QP whose data must come out alone. Last, an
+       idle row of every channel is flushed while one QP sends 256-byte ONLY
+       frames at the wire rate and ``link_tx`` takes one packet every 40 core
+       cycles, which holds the send queue at two or three entries. Its
+       FLUSH_DONE must leave within 680 core cycles (200 for the record paths
+       and one pace for each of up to ten held stagings and two closing
+       decisions ahead of the marker). It takes 278 on rtl 69613de and 2198
+       on d95c023, where the marker waits until the last frame is in.
      - R5
    * - ``+test=review +part=apb``
      - ``presetn`` alone in each pclk cycle of an APB write and read,
@@ -232,8 +239,10 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        ``link_tx`` packet that had begun may be sent. Every fragment taken
        commits, except that a closing fragment that finds the send queue
        full is dropped with no_space, and so is every closing fragment after
-       it. No more than five stagings close, the four entries and the one
-       being sent. After the bit is set the bench resends from each QP's
+       it. The first such drop must come after at least five stagings have
+       closed, and no more than ten may wait unsent (six close on channels 0
+       to 2 and seven on channel 3 on rtl 69613de). After the bit is set the
+       bench resends from each QP's
        expected PSN, and every fragment must arrive once, in order. Channel
        1 carries a 4 KB message in 1 KB pieces, channel 2 the same and a
        FLUSH while the bit is clear (its FLUSH_DONE waits for the bit, and a

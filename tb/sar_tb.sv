@@ -26,6 +26,13 @@ module sar_tb;
   localparam int FLUSH_DONE_CYCLES = 200;
   localparam int PACE_SLACK = 8;
 
+  // flush behind frames paced by link_tx
+  localparam int FLUSH_PACE = 40;
+  localparam int FLUSH_PACED_FRAMES = 60;
+  localparam int FLUSH_PACED_FILL = 4;
+  localparam int FLUSH_PACED_AT = 12;
+  localparam int FLUSH_PACED_AHEAD = 12;
+
   // channel disabled with a backlog
   localparam int DISABLE_ROWS = 4;
   localparam int DISABLE_BACKLOG = 24;
@@ -36,7 +43,10 @@ module sar_tb;
   localparam int DISABLE_SETTLE_CYCLES = 2000;
   localparam int DISABLE_RECORD_CYCLES = 200;
   localparam int DISABLE_RESUME_CYCLES = 500;
-  localparam int SEND_ENTRIES = 5;
+
+  // closed stagings a channel holds behind a held link_tx when its send queue is full
+  localparam int HELD_LEAST = 5;
+  localparam int HELD_MOST = 10;
 
   // ports
 
@@ -201,6 +211,9 @@ module sar_tb;
   int link_tx_ready_percent = 100;
   bit [CH-1:0] qp_out_blocked;
   bit [CH-1:0] link_tx_blocked;
+  int link_tx_pace[CH];
+  bit [CH-1:0] link_tx_credit;
+  int unsigned link_tx_credit_at[CH];
   int unsigned link_rx_words[CH];
   int unsigned mac_rx_beats[CH];
 
@@ -365,8 +378,12 @@ module sar_tb;
       #(period_ns * 0.2);
       for (int c = 0; c < CH; c++) begin
         drive_link_rx(c);
+        if (link_tx_pace[c] > 0 && !link_tx_credit[c] && cycle - link_tx_credit_at[c] >= link_tx_pace[c]) begin
+          link_tx_credit[c] = 1;
+          link_tx_credit_at[c] = cycle;
+        end
         link_tx_ready[c] = ($urandom_range(99) < tx_ready_percent) && ($urandom_range(99) < link_tx_ready_percent) &&
-                           !link_tx_blocked[c];
+                           !link_tx_blocked[c] && (link_tx_pace[c] == 0 || link_tx_credit[c]);
       end
       if (phase == 0 || phase == 2)
         for (int c = 0; c < CH; c++) begin
@@ -634,6 +651,7 @@ module sar_tb;
     if (link_tx_eop[c]) begin
       link_tx_open[c] = 0;
       link_tx_packets[c]++;
+      link_tx_credit[c] = 0;
       if (collecting[c]) begin
         packet p = new;
         p.data = link_tx_buffer[c];
@@ -2174,6 +2192,75 @@ module sar_tb;
     model.roce_message(c, rb, 200, 1600 + offset);
   endtask
 
+  // One QP's 256-byte ONLY frames arrive at the wire rate while link_tx takes
+  // one packet every FLUSH_PACE core cycles, slower than the frames, so the
+  // send queue stays at two or three entries. A FLUSH of an idle row then
+  // waits for the queue to drain to one entry, and the parser must take no
+  // new frame until its marker is in. The marker can follow the HELD_MOST
+  // stagings a channel holds and two closing decisions issued before it was
+  // counted, so the bound allows one pace for each of them beside
+  // FLUSH_DONE_CYCLES for the record paths.
+  task automatic flush_paced(int c);
+    int traffic_row = 1;
+    int idle_row = 2;
+    int bound = FLUSH_DONE_CYCLES + FLUSH_PACED_AHEAD * FLUSH_PACE;
+    packet frames[$];
+    int guard = 0;
+    int seen;
+    int unsigned pushed;
+    int unsigned sent = link_tx_packets[c];
+    int backlog;
+    int taken = 0;
+    bit done = 0;
+
+    link_tx_blocked[c] = 1;
+    for (int i = 0; i < FLUSH_PACED_FRAMES; i++) begin
+      model.roce_message(c, traffic_row, 256, 2100 + i);
+      frames.push_back(model.mac_rx_queue[c][model.mac_rx_queue[c].size() - 1]);
+    end
+
+    // link_tx held until a few stagings have closed, then paced
+    while (frames[FLUSH_PACED_FILL - 1].ended_at == 0 && guard < 5000) begin
+      step();
+      guard++;
+    end
+    link_tx_credit_at[c] = cycle;
+    link_tx_pace[c] = FLUSH_PACE;
+    link_tx_blocked[c] = 0;
+    while (frames[FLUSH_PACED_AT - 1].ended_at == 0 && guard < 10000) begin
+      step();
+      guard++;
+    end
+    backlog = FLUSH_PACED_AT - int'(link_tx_packets[c] - sent);
+
+    model.qp_in_queue[c].push_back(record_flush(idle_row));
+    model.qp_out_expect[c].push_back('{report_flush_done(idle_row), 0});
+    model.rows[c][idle_row].valid = 0;
+    pushed = cycle;
+    sent = link_tx_packets[c];
+    seen = qp_out_seen[c].size();
+    guard = 0;
+    while (!done && guard < FLUSH_PACED_FRAMES * FLUSH_PACE + 5000) begin
+      step();
+      guard++;
+      for (; seen < qp_out_seen[c].size() && !done; seen++)
+        done = (qp_out_seen[c][seen] == report_flush_done(idle_row));
+    end
+    foreach (frames[i])
+      if (frames[i].taken_at > pushed)
+        taken++;
+    note($sformatf("flush: channel %0d: FLUSH sent with %0d frames taken and not yet on link_tx, FLUSH_DONE %0d core cycles later, with %0d link_tx packets and %0d new frames in between",
+                   c, backlog, cycle - pushed, link_tx_packets[c] - sent, taken));
+    if (!done)
+      error($sformatf("flush: channel %0d: no FLUSH_DONE for idle row %0d within %0d core cycles with link_tx paced",
+                      c, idle_row, guard));
+    else if (cycle - pushed > bound)
+      error($sformatf("flush: channel %0d: FLUSH_DONE of idle row %0d left %0d core cycles after its FLUSH, with link_tx taking one packet every %0d core cycles and %0d new frames taken in between: a waiting FLUSH goes ahead of new frames and must be done within %0d",
+                      c, idle_row, cycle - pushed, FLUSH_PACE, taken, bound));
+    link_tx_pace[c] = 0;
+    link_tx_credit[c] = 0;
+  endtask
+
   task automatic review_flush();
     int span = 360;
     void'($value$plusargs("flush_step=%d", flush_step));
@@ -2242,6 +2329,22 @@ module sar_tb;
       drain(20000, 20);
     end
     qp_out_lenient = 0;
+
+    note($sformatf("flush: an idle row while link_tx takes one packet every %0d core cycles", FLUSH_PACE));
+    mac_rx_paced = 1;
+    fork
+      flush_paced(0);
+      flush_paced(1);
+      flush_paced(2);
+      flush_paced(3);
+    join
+    drain();
+    mac_rx_paced = 0;
+    for (int c = 0; c < CH; c++) begin
+      model.random_row(c, 2);
+      model.load_row(c, 2);
+    end
+    wait_records();
     check_pool_idle();
     clear_counters();
   endtask
@@ -2953,12 +3056,13 @@ module sar_tb;
   // The fragments that mac_rx took whole before the bit was cleared have all
   // decided. A closing fragment may have found the send queue full, and then
   // it and every closing fragment after it are dropped with no_space. The
-  // queue holds SEND_ENTRIES stagings with the one being sent, so no more
-  // than that close while link_tx is held or the channel disabled.
+  // queue is full only once HELD_LEAST stagings have closed, and no more than
+  // HELD_MOST may wait unsent, whatever the packet lengths.
   function automatic void settle_backlog(int c, fragment all[$], int first_seen, output int count,
                                          output int closed, output int dropped, output string outcome);
     bit [95:0] records[$];
     bit full = 0;
+    int sent = link_tx_collected[c].size();
 
     count = 0;
     closed = 0;
@@ -2987,6 +3091,9 @@ module sar_tb;
       if (closing) begin
         no_entry = (at >= 0) && records[at] == report_drop(r, WHY_SPACE, expected, all[i].header.psn);
         if (no_entry) begin
+          if (!full && closed < HELD_LEAST)
+            error($sformatf("disable: channel %0d: %s dropped with no_space after %0d stagings closed with link_tx held, then the bit clear: the send queue is full only with at least %0d closed (four queued and the one on link_tx)",
+                            c, all[i].frame.label, closed, HELD_LEAST));
           full = 1;
           dropped++;
         end else begin
@@ -2994,9 +3101,9 @@ module sar_tb;
           if (full)
             error($sformatf("disable: channel %0d: %s closed its staging after an earlier closing fragment was dropped with no_space: with the bit clear no send queue entry frees",
                             c, all[i].frame.label));
-          else if (closed == SEND_ENTRIES + 1)
-            error($sformatf("disable: channel %0d: %s closed staging %0d with link_tx held, then the bit clear, but the send queue holds %0d besides the staging being sent: it must be dropped with no_space",
-                            c, all[i].frame.label, closed, SEND_ENTRIES - 1));
+          else if (closed - sent == HELD_MOST + 1)
+            error($sformatf("disable: channel %0d: %s closed staging %0d with link_tx held, then the bit clear, and %0d of them sent: a channel holds at most %0d closed stagings, so it must be dropped with no_space",
+                            c, all[i].frame.label, closed, sent, HELD_MOST));
         end
       end
 

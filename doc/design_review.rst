@@ -335,3 +335,81 @@ corrected as listed.
      - The count includes them, and the argument states that an undecided
        fragment decides without waiting for a later one.
      - protocol model (early requests, no stuck state)
+
+Review of the disabled channel's decisions
+==========================================
+
+Two readings, each by one reader given only the requirements and the changed
+specification, worked cases through the change that lets a disabled
+channel's decisions go without send queue room and makes flush markers take
+their entry when the FLUSH is accepted, and then through the two changes that
+followed (a waiting FLUSH ahead of new frames, and no new first word on
+``link_tx`` while disabled). The readers ran no model. The second ran the
+bench's ports and flush runs once. The specification, interface and RTL have
+been corrected as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - serious
+     - A marker was accepted only with at most one entry taken, while closes
+       needed at most two. With ``link_tx`` opened for one packet after each
+       new close, the queue stays at two or three entries, and a FLUSH of an
+       idle QP waits as long as the traffic lasts. Its row then rejects every
+       record.
+     - While the channel is enabled, a waiting FLUSH goes ahead of new
+       frames, so the queue drains and the marker is accepted.
+     - ``+part=flush``: FLUSH_DONE within 680 cycles under paced ``link_tx``
+       (278 cycles; 2,198 cycles without the fix)
+   * - D2
+     - minor
+     - The deadlock argument said that closed stagings drain on
+       ``link_tx_ready`` alone, and the interface that the data path never
+       waits for ``qp_out``. A FLUSH_DONE that waits for the record queue
+       holds the sender, and the reassembler stops behind it.
+     - Both documents state the dependence on ``qp_out``.
+     - ``+part=ports`` holds ``qp_out`` while a FLUSH_DONE waits; the stop of
+       ``mac_rx`` behind it is not checked
+   * - D3
+     - minor
+     - The documents said that a disabled channel sends nothing and that
+       other channels can wait for its pages. Its sender still takes one
+       staging and can send FLUSH_DONE, up to ten closed stagings can wait,
+       and another channel's guarantee holder is refused and dropped with
+       no_space rather than made to wait.
+     - The Reassembler direction and Deadlock freedom sections give the
+       holdings and the effect on the other channels.
+     - ``+part=ports`` checks the bounds of five and ten; the no_space drops
+       on the other channels are not tested
+   * - D4
+     - minor
+     - The no_space condition for a disabled channel is taken when the
+       decision reads its row, so a row read just before the bit is set again
+       can still drop. The enabled rule was stated for closing decisions
+       only, while the RTL holds every decision at two entries taken.
+     - The outcome table and the send queue paragraph state the rules as
+       built.
+     - not tested: the bit changing between the read and the decision is
+       not reached from the ports
+   * - D5
+     - minor
+     - A sender holding a flush marker takes nothing, and FLUSH_DONE waits for
+       a packet started before the clear and not yet shown. A disabled
+       channel can also accept a FLUSH once its sender has taken an entry
+       from a short queue. The documents said otherwise.
+     - The Flush and Deadlock freedom sections state both.
+     - not tested
+   * - D6
+     - minor
+     - The stop of new ``mac_rx`` frames behind a waiting FLUSH while enabled
+       is visible at the ports and was not in the interface.
+     - The interface's qp_in record rules state it.
+     - ``+part=flush`` (the paced case takes no frame while the FLUSH waits);
+       the stop itself is not checked

@@ -411,5 +411,5 @@ been corrected as listed.
      - The stop of new ``mac_rx`` frames behind a waiting FLUSH while enabled
        is visible at the ports and was not in the interface.
      - The interface's qp_in record rules state it.
-     - ``+part=flush`` (the paced case takes no frame while the FLUSH waits);
-       the stop itself is not checked
+     - not tested: ``+part=flush`` runs the paced case but does not check
+       that no frame is taken while the FLUSH waits

@@ -247,7 +247,11 @@ The runs are selected by plusargs. ``+seed`` sets the random seed and
        1 carries a 4 KB message in 1 KB pieces, channel 2 the same and a
        FLUSH while the bit is clear (its FLUSH_DONE waits for the bit, and a
        KEYS record for the row is refused at once), and channel 3 holds a
-       100-byte packet on ``link_tx``.
+       100-byte packet on ``link_tx``. The rule that every closing fragment
+       after the first drop is dropped too holds for these short packets.
+       The specification lets a later one commit when the sender takes an
+       entry after the drop, for example at the end of a long packet on
+       ``link_tx``, which the case does not reach.
      - R3, R4
    * - ``+test=vectors +cases=FILE,...``
      - Replays vector files from ``tests/cases`` written by the Python model,

@@ -31,7 +31,7 @@ type
   opcode_t: enum { FIRST, MIDDLE, LAST, ONLY };
   reason_t: enum { OUT_OF_ORDER, DUPLICATE, BAD_ICRC, NO_SPACE };
   owner_t: enum { FREE, HAND, TAKEN };
-  row_state_t: enum { LIVE, FLUSH_PENDING, FLUSH_ACCEPTED, DRAINING, RELOADABLE };
+  row_state_t: enum { LIVE, FLUSH_RECORDED, FLUSH_PENDING, FLUSH_ACCEPTED, DRAINING, RELOADABLE };
   enable_phase_t: enum { ENABLED, CLEARED, CLEARED_UNTIL_IDLE, SET_AGAIN };
 
   tag_t: record
@@ -545,6 +545,11 @@ begin
   return true;
 end;
 
+function flush_waiting(c: channel_t): boolean;
+begin
+  return exists q: qp_t do channel_of(q) = c & row_state[q] = FLUSH_PENDING end;
+end;
+
 startstate
 begin
   undefine far_gen;
@@ -602,9 +607,12 @@ end;
 
 -- far end
 ruleset q: qp_t do
+  -- a waiting FLUSH request holds off new frames of an enabled channel, so
+  -- that its queue drains to the marker's limit
   rule "far end sends"
     far_live[q] & far_sent[q] < fragment_total(q, far_gen[q])
     & inflight_count[channel_of(q)] < DEPTH & enabled(channel_of(q))
+    & !flush_waiting(channel_of(q))
   ==>
   var c: channel_t;
   begin
@@ -827,6 +835,15 @@ rule "flush record"
 begin
   flushed_once := true;
   far_live[1] := false;
+  row_state[1] := FLUSH_RECORDED;
+end;
+
+-- the QP table raises the request a cycle after the row goes invalid, and the
+-- parser can take a frame in between
+rule "flush requested"
+  row_state[1] = FLUSH_RECORDED
+==>
+begin
   row_state[1] := FLUSH_PENDING;
 end;
 

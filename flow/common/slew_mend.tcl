@@ -110,9 +110,10 @@ proc mend_slew {master_name max_nets report} {
       puts $report "slew mend: $net_name, driven by its port, $moved pins moved onto buffer [$buffer getName] beside the port"
       continue
     }
-    # a cell driving an output port alone gets its buffer halfway to the port, and the driver moves
-    # to a new net, so that the port keeps its net (run 40: scan_out_14_buffer drove 580 um to the
-    # west edge at 349 ps)
+    # A cell driving an output port alone gets buffers every 150 um or less on the way to the port,
+    # and the driver moves to a new net, so that the port keeps its net. Run 40's scan_out_14 ran
+    # 580 um from a BUFx4 to the west edge (349 ps), and one buffer halfway still left 427 ps at
+    # its input in a trial on that database.
     if {$driver ne "" && [llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "OUTPUT"
         && [llength $loads] == 0} {
       set box [[lindex $ports 0] getBBox]
@@ -124,27 +125,29 @@ proc mend_slew {master_name max_nets report} {
         puts $report [format "slew mend: %s port %.1f um from the driver, left" $net_name $distance]
         continue
       }
-      # a BUFx4 still missed the limit on the first half alone in a trial on run 40's database,
-      # so a weak port buffer becomes a BUFx8, as on the neighbouring scan_out ports that met it
-      set driver_inst [$driver getInst]
-      if {[regexp {^BUFx[234]f?_ASAP7_75t_(.)$} [[$driver_inst getMaster] getName] -> vt]} {
-        set stronger [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
-        if {$stronger ne "NULL"} {
-          $driver_inst swapMaster $stronger
-        }
-      }
+      set count [expr {max(1, int(ceil($distance / 150.0)) - 1)}]
       set index [incr ::slew_mend_index]
-      set buffer [odb::dbInst_create $block $master slew_mend_$index]
-      set in [odb::dbNet_create $block slew_mend_net_$index]
+      set from [odb::dbNet_create $block slew_mend_net_$index]
       $driver disconnect
-      $driver connect $in
-      [$buffer findITerm A] connect $in
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]
-      $buffer setPlacementStatus PLACED
+      $driver connect $from
+      set names {}
+      for {set step 1} {$step <= $count} {incr step} {
+        set buffer [odb::dbInst_create $block $master slew_mend_${index}_$step]
+        [$buffer findITerm A] connect $from
+        if {$step == $count} {
+          [$buffer findITerm Y] connect $net
+        } else {
+          set from [odb::dbNet_create $block slew_mend_net_${index}_$step]
+          [$buffer findITerm Y] connect $from
+        }
+        set fraction [expr {double($step) / ($count + 1)}]
+        $buffer setLocation [expr {int($dx + ($px - $dx) * $fraction)}] [expr {int($dy + ($py - $dy) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        lappend names [$buffer getName]
+      }
       incr inserted
-      puts $report [format "slew mend: %s, port %.1f um from the driver, buffer %s halfway" \
-        $net_name $distance [$buffer getName]]
+      puts $report [format "slew mend: %s, port %.1f um from the driver, buffers %s" $net_name \
+        $distance [join $names {, }]]
       continue
     }
     if {[llength $loads] == 0} {

@@ -636,9 +636,9 @@ Known survivors
 
 Mutants are drawn at both levels. The top's draw on rtl e0eec9f (as on a1578fa and 2311c75) catches 28
 of 30 mutants over all modules and 19 of 20 in control logic, and the
-partition's draw on rtl e0eec9f 30 of 30 and 19 of 20 with the bench of
-commit b1202d6 (18 of 20 in run 39's sign-off, before the hand-over case of
-``+part=space``).
+partition's draw on rtl 69613de 30 of 30 and 19 of 20, the survivor being
+the first row below (the same draw on rtl e0eec9f left ``sar_stage.sv:305``
+as well before the hand-over case of ``+part=space``).
 The table below lists the survivors of both draws, the partition's first.
 Apart from the last row, which the bench now catches, none of them changes
 a byte, record or counter at the ports under any input that the bench can
@@ -652,7 +652,7 @@ did not finish in 20 minutes.
 
    * - Mutant
      - Reason
-   * - ``sar_roce_parser.sv:79``, ``in_take`` stuck at 1 in the load of
+   * - ``sar_roce_parser.sv:87``, ``in_take`` stuck at 1 in the load of
        ``a_error`` (partition)
      - ``a_error`` is read only through ``end_error`` at the position of
        ``end_token``, which is set in a cycle where ``a_valid`` is 1. In
@@ -674,7 +674,7 @@ did not finish in 20 minutes.
        for the count plus one. The output empty of the RoCEv2 realigner is
        not used, because the builder takes the frame end from the payload
        length.
-   * - ``sar_roce_parser.sv:384``, ``a_eop`` stuck at 1 in the load of
+   * - ``sar_roce_parser.sv:393``, ``a_eop`` stuck at 1 in the load of
        ``end_early_accept``
      - The register is then loaded on every word, not only at the end of a
        frame. It is read only in the cycle after an end, when it holds the

@@ -501,8 +501,8 @@ times".
      - 1,293
      - 136.7
 
-On rtl e0eec9f every reassembler stream reads 100.0, 0.0 cycles behind, with
-two QPs and with one, and the figure is 100.0. With one QP the reassembler
+On rtl 69613de, as on e0eec9f, every reassembler stream reads 100.0, 0.0 cycles behind, with
+two QPs and with one, and the figure is 100.0. On e0eec9f, with one QP the reassembler
 never holds ``mac_rx`` at 64 and 129 bytes, and holds it for 12 to 18 core
 cycles a stream at 256 bytes on channels 1 to 3 without falling behind.
 
@@ -577,9 +577,9 @@ Coverage
 ========
 
 Coverage is measured by ``signoff`` over all runs of the bench on the RTL,
-once for the top and once for the partition. The top's figures are those of
-rtl e0eec9f, and the partition's those of the same RTL in run 39's
-sign-off.
+once for the top and once for the partition, both on rtl 69613de with the
+bench of commit 980a124 (the runs of ``make ci-bench`` and of the partition's
+``signoff run --only lock,design,bench,coverage,mutants``).
 
 .. list-table::
    :header-rows: 1
@@ -589,11 +589,11 @@ sign-off.
      - Lines
      - Branches
    * - ``ananas_sar``
-     - 99.6% (2424 of 2433)
-     - 99.3% (981 of 988)
+     - 99.6% (2441 of 2450)
+     - 99.3% (986 of 993)
    * - ``sar_channel``
-     - 99.5% (2377 of 2389)
-     - 99.2% (977 of 985)
+     - 99.5% (2394 of 2406)
+     - 99.2% (982 of 990)
 
 The points that no run reaches cannot be reached from the ports.
 
@@ -634,7 +634,7 @@ The points that no run reaches cannot be reached from the ports.
 Known survivors
 ===============
 
-Mutants are drawn at both levels. The top's draw on rtl e0eec9f (as on a1578fa and 2311c75) catches 28
+Mutants are drawn at both levels. The top's draw on rtl 69613de (as on e0eec9f, a1578fa and 2311c75) catches 28
 of 30 mutants over all modules and 19 of 20 in control logic, and the
 partition's draw on rtl 69613de 30 of 30 and 19 of 20, the survivor being
 the first row below (the same draw on rtl e0eec9f left ``sar_stage.sv:305``

@@ -81,15 +81,24 @@ grt-sar_channel: cts-sar_channel
 	  "$(CHANNEL_BIG) do-5_1_grt" \
 	  -- flow/sar_channel/route.mk flow/sar_channel/fastroute.tcl
 
-# the router runs until it has no violation or stops by itself after its 64th pass (its default);
-# run 10 held it to two passes, which left 3,563 violations. ASAP7 has no antenna rules, so the
-# antenna rounds that rerun it are skipped
-CHANNEL_ROUTE_PASSES ?= 64
+# the router runs until it has no violation or stops after its 32nd pass, and the eco stage mends
+# what it leaves. Run 10 held it to two passes, which left 3,563 violations; run 41's router held
+# six markers beside the north pins from its 31st pass on, and its passes from the 43rd took 10 to
+# 25 minutes each without progress. ASAP7 has no antenna rules, so the antenna rounds that rerun
+# it are skipped
+CHANNEL_ROUTE_PASSES ?= 32
 
 route-sar_channel: grt-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/route.sha $(CHANNEL_STAMPS)/grt.sha $(CHANNEL_RESULTS)/5_2_route_drt.odb \
 	  "$(CHANNEL_BIG) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route \
 	  && cp $(CHANNEL_RESULTS)/5_2_route.odb $(CHANNEL_RESULTS)/5_2_route_drt.odb"
+
+# markers that the router leaves after its last pass are mended first (flow/common/route_mend.tcl,
+# which writes the router's database unchanged when there are none)
+CHANNEL_ROUTE_MEND_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend \
+	ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_route_mend.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/route_mend.txt \
+	ROUTE_DRC_REPORT=$(abspath $(BUILD))/sar_channel/reports/asap7/sar_channel/base/5_route_drc.rpt \
+	ECO_ROUTE_PASSES=$(CHANNEL_ECO_ROUTE_PASSES)
 
 # ECO on the routed partition, CHANNEL_ECO:
 #   vt  (default) setup by threshold swaps alone (flow/common/eco_vt.tcl), which move no pin or
@@ -108,11 +117,11 @@ CHANNEL_ECO_SETUP_MARGIN ?= 3
 CHANNEL_ECO_HOLD_FLOOR ?= 2
 ifeq ($(CHANNEL_ECO),1)
 CHANNEL_ECO_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco.txt \
+	ECO_INPUT=5_2_route_mend.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco.txt \
 	ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(CHANNEL_ECO_ROUTE_PASSES)
 else ifeq ($(CHANNEL_ECO),both)
 CHANNEL_ECO_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	ECO_INPUT=5_2_route_drt.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco.txt \
+	ECO_INPUT=5_2_route_mend.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco.txt \
 	ECO_HOLD_MARGIN=$(CHANNEL_ECO_HOLD_MARGIN) ECO_ROUTE_PASSES=$(CHANNEL_ECO_ROUTE_PASSES) \
 	ECO_FLAT_TARGETS=$(CHANNEL_ECO_FLAT_TARGETS) ECO_PAD_SITES=1 \
 	&& $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_vt \
@@ -121,19 +130,21 @@ CHANNEL_ECO_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl R
 	ECO_FLAT_TARGETS=$(CHANNEL_ECO_FLAT_TARGETS)
 else ifeq ($(CHANNEL_ECO),vt)
 CHANNEL_ECO_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_vt \
-	ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_route.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco_vt.txt \
+	ECO_INPUT=5_2_route_mend.odb ECO_OUTPUT=5_2_route.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/eco_vt.txt \
 	ECO_SDC=$(CURDIR)/sdc/sar_channel.func.sdc ECO_SETUP_MARGIN=$(CHANNEL_ECO_SETUP_MARGIN) ECO_HOLD_FLOOR=$(CHANNEL_ECO_HOLD_FLOOR)
 else
-CHANNEL_ECO_STEP = cp $(CHANNEL_RESULTS)/5_2_route_drt.odb $(CHANNEL_RESULTS)/5_2_route.odb
+CHANNEL_ECO_STEP = cp $(CHANNEL_RESULTS)/5_2_route_mend.odb $(CHANNEL_RESULTS)/5_2_route.odb
 endif
 
 eco-sar_channel: route-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/eco.sha $(CHANNEL_STAMPS)/route.sha $(CHANNEL_RESULTS)/5_route.odb \
-	  "rm -f $(CHANNEL_RESULTS)/5_2_route.odb $(CHANNEL_RESULTS)/5_route.odb \
+	  "rm -f $(CHANNEL_RESULTS)/5_2_route_mend.odb $(CHANNEL_RESULTS)/5_2_route.odb $(CHANNEL_RESULTS)/5_route.odb \
+	  && $(CHANNEL_ROUTE_MEND_STEP) \
+	  && test -f $(CHANNEL_RESULTS)/5_2_route_mend.odb \
 	  && $(CHANNEL_ECO_STEP) \
 	  && test -f $(CHANNEL_RESULTS)/5_2_route.odb \
 	  && $(CHANNEL_BIG) do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  -- flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/wide_wires.tcl flow/common/eco_vt.tcl sdc/sar_channel.func.sdc \
+	  -- flow/common/route_mend.tcl flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/wide_wires.tcl flow/common/eco_vt.tcl sdc/sar_channel.func.sdc \
 	  $(CHANNEL_ECO_FLAT_TARGETS)
 
 gds-sar_channel: eco-sar_channel

@@ -461,6 +461,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 router violations after the eighth pass and after the hold ECO (63 hold buffers, 15 slew buffers)
      - 
      - 40-ananas_sar-repaired-partition.rst
+   * - 41
+     - sar_channel
+     - 69613de
+     - the disabled channel's decisions mended; placed and globally routed (826 hold buffers at the tree, 1,002 at global route, 0 overflow); the first detailed route held six markers beside the north pins from its 31st pass and was stopped in its 44th; routed again with a cap of 32 passes and the route mend (not finished when recorded)
+     - 
+     - 
+     - 
+     - 0 (global route)
+     - 6 after the 31st to 43rd passes of the first route
+     - 
+     - 41-sar_channel-disabled-channel.rst
 
 Cell counts per level
 ---------------------

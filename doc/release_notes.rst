@@ -196,3 +196,14 @@ flow, and their runs stand in ``runs/``:
   documented order. The partition was built on it with the flat targets
   read from the tree stage on (run 39) and gives SIGNOFF PASS with 27 checks
   (``runs/signoff-39.txt``). The top against its views is run 40.
+- Run 40 builds the top against run 39's views; its sign-off fails on one
+  pool read path and one ``scan_out`` slew, which the ECO stage now repairs
+  (a trial on its database took the read path to +4.1 ps).
+- The partition RTL of commit ``69613de`` lets a channel whose CONTROL bit
+  is cleared take the ``mac_rx`` frame in progress whole: its decisions no
+  longer wait for its stopped sender, a close with no free send queue entry
+  drops with no_space, flush markers take their entry when the FLUSH is
+  accepted, a waiting FLUSH goes ahead of new frames while the channel is
+  enabled, and no new packet is shown on ``link_tx`` while it is disabled.
+  Its partition build is run 41, whose route is made again with a pass cap
+  and a scripted mend of the router's last markers.

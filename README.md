@@ -151,8 +151,8 @@ and the Debian package `rumur` for the Murphi models.
 | `make model` | the Murphi models: four protocol runs, two with channel 0 disabled, and the pipeline |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took
-18 min 15 s at commit `abbcae9` on the machine's 15 cores, beside the top's
-global route: the bench and mutants of both levels run beside the partition's flow to
+17 min 14 s at commit `186e92d` on the machine's 15 cores, beside the
+partition's detailed route: the bench and mutants of both levels run beside the partition's flow to
 placement, then the partition's checks, its early sign-off and the top's
 synthesis with its early sign-off run side by side (`scripts/ci_parts.sh`,
 which keeps each part's log in `build/ci-parts`).

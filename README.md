@@ -87,6 +87,9 @@ Closed:
 - The partition on rtl `e0eec9f` (run 39) signs off, with its scan chains
   ordered along the built clock tree and the flat targets met at the tree
   stage and global route with a 14 ps hold margin.
+- The scan shift simulation passes through the four chains of run 39's
+  partition (23,185 flip-flops) and all 20 chains of run 40's top with that
+  partition four times (`make scan-shift`).
 - The top of run 40 routes clean, and flat over both levels the divided
   insertion, both divided skews and the core/divided launch and capture
   window meet their limits, and shift timing is met.
@@ -119,8 +122,7 @@ not yet made):
 - `make handoff` was last run on runs 23 and 33 (again on runs 36 and 37);
   the top's timing models have no arc on the MAC and QP pins, whose clocks
   are generated inside the top, and the read-back fails there. The scan
-  shift simulation and the hand-off views have not been run on runs 39 and
-  40.
+  hand-off views have not been made from runs 39 and 40.
 - The partition's writer stops the parser when more than 10 words wait in its
   16-word alignment FIFO, so `mac_rx_ready` drops for 2 to 4 clk_div2 cycles
   in most fragments from 1 KB on; it costs no rate.

@@ -121,7 +121,7 @@ not yet made):
   where those registers are in the session, stands in.
 - `make handoff` was last run on runs 23 and 33 (again on runs 36 and 37);
   the top's timing models have no arc on the MAC and QP pins, whose clocks
-  are generated inside the top, and the read-back fails there. The scan
+  are generated inside the top, and the read-back fails there. The
   hand-off views have not been made from runs 39 and 40.
 - The partition's writer stops the parser when more than 10 words wait in its
   16-word alignment FIFO, so `mac_rx_ready` drops for 2 to 4 clk_div2 cycles

@@ -60,7 +60,7 @@ and are estimates.
 | Die area | partition 34,000 um2, top 302,500 um2 at most | 32,409 um2 (153.5 x 211.1 um) and 239,741 um2 (664.1 x 361.0 um) | 39, 29 |
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 40 |
 | SLVT share | 28% of cells at most | 18.6% partition (23,385 of 125,651 cells), 18.8% top, 18.6% with the partitions (`make slvt-share`, on the final netlists) | 39, 40 |
-| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.40% (VDD) and 0.38% (VSS) in sign-off (run 39); top 0.61% (VDD) and 0.42% (VSS) (run 33); sum on runs 23 and 33 0.97% VDD and 0.83% VSS (`scripts/ir_sum.py` on both reports) | 39, 33 |
+| Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.40% (VDD) and 0.38% (VSS) in sign-off (run 39); top 0.42% (VDD) and 0.32% (VSS) in sign-off's ir check alone (run 40); sum 0.83% VDD and 0.70% VSS (`scripts/ir_sum.py` on both reports) | 39, 40 |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with 27 checks on rtl `e0eec9f` (run 39, `runs/signoff-39.txt`), not yet run on the current RTL; top SIGNOFF FAIL on run 40 (slack and electrical; sdc open on its tool rows; `runs/signoff-40-partial.txt`, where drc, levels, goals and record had not reported) | 39, 40 |
 
 ## Closed and open

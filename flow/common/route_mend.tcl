@@ -77,8 +77,29 @@ if {[llength $markers]} {
   # the router sees wide segments of non-default rules only as rectangles (flow/common/wide_wires.tcl)
   source $::env(FLOW_DIR)/common/wide_wires.tcl
   set patched [show_wide_wires]
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_mend_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ECO_ROUTE_PASSES)
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_mend_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_PASSES)]
+
+  # a pin the router stops on with DRT-1231 (no access point) has its net unrouted and the
+  # router runs again, as in the ECO (flow/common/eco.tcl)
+  while {[catch {tee -variable output [list detailed_route {*}$arguments]} message]} {
+    set found {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} \
+      $output] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
+          && [[$iterm getNet] getWire] ne "NULL"} {
+        dict set found [[$iterm getNet] getName] $pin
+      }
+    }
+    if {![dict size $found]} {
+      error $message
+    }
+    foreach name [dict keys $found] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts $report "route mend: [dict size $found] nets unrouted after DRT-1231 ([dict values $found])"
+  }
   set left [drt::detailed_route_num_drvs]
   puts $report "route mend: $left router violations left"
   puts $report "route mend: [restore_wide_wires $patched $report] of [llength $patched] wires with\

@@ -96,15 +96,23 @@ The route stage now stops after its 32nd pass, and the eco stage starts
 with ``flow/common/route_mend.tcl``: it reads the router's last report,
 unroutes the nets named there and the nets of every cell within 3 um of a
 marker, and routes them again with incremental guides. With no marker it
-writes the router's database unchanged. The second route, from the same
-global route database on the same eight threads, started at commit
-``186e92d``.
+writes the router's database unchanged.
+
+The second route, from the same global route database on the same eight
+threads at commit ``186e92d``, gave the first route's counts pass for pass
+(33,971, 4,047, 2,578, 616, ... 6) and stopped after its 32nd pass with the
+same six markers, in 1 h 41 min. The mend named 9 signal nets and unrouted
+648 (3 um around the markers takes in many cells in that dense corner).
+Its router had 2,515 violations after its first pass and 1,977 at 70% of its
+second when this record was written, at about 15 minutes a pass.
 
 Not run yet
 -----------
 
-The second route and the mend, the eco stage (threshold swaps), the finish
-and the views, sign-off, and the top against these views. Flat timing and
+The end of the mend, the eco stage (threshold swaps), the finish and the
+views, sign-off, and the top against these views. If the mend does not
+converge, a smaller reach around the markers, or cell padding beside the
+north pins from placement on, is the next step. Flat timing and
 the clock figures over both levels need the top.
 
 Top ECO trial on run 40

@@ -17,9 +17,10 @@ RTL of commit `e0eec9f` (run 39, SIGNOFF PASS with 27 checks,
 `runs/signoff-39.txt`), which differs from the current RTL in the channel
 enable's handling of the reassembler and the sender. Its rebuild on the
 current RTL, run 41, is placed and globally routed; its first detailed route
-was stopped at six markers beside the north pins, and the route is being
-made again with a pass cap and a scripted mend of the markers that the router
-leaves (`runs/41-sar_channel-disabled-channel.rst`). The top's figures below
+held six markers beside the north pins. The route was made again with a
+pass cap, which gave the same six markers, and the scripted mend of those
+markers that the eco stage now starts with had not converged at this commit
+(`runs/41-sar_channel-disabled-channel.rst`). The top's figures below
 come from run 40, built at commit `abbcae9` against run 39's partition; the
 top's own RTL has not changed since. Run 40's sign-off fails on one pool read
 path (-23.5 ps at SS, an estimate on the SRAM's typical-only view) and on one
@@ -96,8 +97,8 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, unless it is a run
 not yet made):
-- Both levels on rtl `69613de`: run 41 (the partition) has to finish its
-  route, its mend and its sign-off, and the top has to be built against its
+- Both levels on rtl `69613de`: run 41 (the partition) has to finish the
+  mend of its route and its sign-off, and the top has to be built against its
   views with the ECO stage's setup repair and port-net buffers, then signed
   off. Run 40's top sign-off fails on slack and electrical (above), and its
   sdc check stays open on its tool rows.

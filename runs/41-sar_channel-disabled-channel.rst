@@ -101,7 +101,7 @@ writes the router's database unchanged.
 The second route, from the same global route database on the same eight
 threads at commit ``186e92d``, gave the first route's counts pass for pass
 (33,971, 4,047, 2,578, 616, ... 6) and stopped after its 32nd pass with the
-same six markers, in 1 h 41 min. The mend named 9 signal nets and unrouted
+same six markers, in about 1 h 42 min. The mend named 9 signal nets and unrouted
 648 (3 um around the markers takes in many cells in that dense corner).
 Its router had 2,515 violations after its first pass and 1,977 at 70% of its
 second when this record was written, at about 15 minutes a pass.

@@ -103,8 +103,12 @@ threads at commit ``186e92d``, gave the first route's counts pass for pass
 (33,971, 4,047, 2,578, 616, ... 6) and stopped after its 32nd pass with the
 same six markers, in about 1 h 42 min. The mend named 9 signal nets and unrouted
 648 (3 um around the markers takes in many cells in that dense corner).
-Its router had 2,515 violations after its first pass and 1,977 at 70% of its
-second when this record was written, at about 15 minutes a pass.
+Its router had 2,515 violations after its first pass and 1,443 after its
+second, at about 15 minutes a pass. In its third pass it stopped on DRT-1231
+(no access point) at ``u_roce_builder/u_gearbox/out_data[245]``'s SE pin,
+as runs 34 and 35 stopped at two ``u_qp_table`` pins; the mend unrouted that
+net and started the router again from its first pass, where this record
+ends.
 
 Not run yet
 -----------

@@ -464,7 +464,7 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 41
      - sar_channel
      - 69613de
-     - the disabled channel's decisions mended; placed and globally routed (826 hold buffers at the tree, 1,002 at global route, 0 overflow); the first detailed route held six markers beside the north pins from its 31st pass and was stopped in its 44th; routed again with a cap of 32 passes, which gave the same six markers pass for pass; the route mend unrouted 648 nets around them and had 1,977 violations in its second pass when recorded
+     - the disabled channel's decisions mended; placed and globally routed (826 hold buffers at the tree, 1,002 at global route, 0 overflow); the first detailed route held six markers beside the north pins from its 31st pass and was stopped in its 44th; routed again with a cap of 32 passes, which gave the same six markers pass for pass; the route mend unrouted 648 nets around them (2,515 and 1,443 violations after two passes), stopped on DRT-1231 at one gearbox pin in its third and started again, not finished
      - 
      - 
      - 

@@ -87,18 +87,26 @@ grt-sar_channel: cts-sar_channel
 # 25 minutes each without progress. ASAP7 has no antenna rules, so the antenna rounds that rerun
 # it are skipped
 CHANNEL_ROUTE_PASSES ?= 32
+# the router's seed for the order in which it rips up and reroutes nets; with the default, run 41
+# held the same six markers at the same spot in both of its routes, pass for pass
+CHANNEL_ROUTE_SEED ?= 7
 
 route-sar_channel: grt-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/route.sha $(CHANNEL_STAMPS)/grt.sha $(CHANNEL_RESULTS)/5_2_route_drt.odb \
-	  "$(CHANNEL_BIG) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route \
+	  "$(CHANNEL_BIG) DETAILED_ROUTE_END_ITERATION=$(CHANNEL_ROUTE_PASSES) OR_SEED=$(CHANNEL_ROUTE_SEED) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route \
 	  && cp $(CHANNEL_RESULTS)/5_2_route.odb $(CHANNEL_RESULTS)/5_2_route_drt.odb"
 
 # markers that the router leaves after its last pass are mended first (flow/common/route_mend.tcl,
-# which writes the router's database unchanged when there are none)
-CHANNEL_ROUTE_MEND_STEP = $(CHANNEL_BIG) run RUN_SCRIPT=$(CURDIR)/flow/common/route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend \
+# which writes the router's database unchanged when there are none). On four threads: on eight,
+# run 41's stepped mend grew from 38 to 47 GB in its first marker step and was killed for memory
+CHANNEL_ROUTE_MEND_STEP = $(CHANNEL) run RUN_SCRIPT=$(CURDIR)/flow/common/route_mend.tcl RUN_LOG_NAME_STEM=5_2_route_mend \
 	ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_route_mend.odb ECO_REPORT=$(abspath $(BUILD))/sar_channel/route_mend.txt \
 	ROUTE_DRC_REPORT=$(abspath $(BUILD))/sar_channel/reports/asap7/sar_channel/base/5_route_drc.rpt \
-	ECO_ROUTE_PASSES=$(CHANNEL_ECO_ROUTE_PASSES)
+	MEND_REACH=$(CHANNEL_MEND_REACH) MEND_FANOUT_LIMIT=$(CHANNEL_MEND_FANOUT_LIMIT) \
+	MEND_ROUNDS=$(CHANNEL_MEND_ROUNDS)
+CHANNEL_MEND_REACH ?= 1
+CHANNEL_MEND_FANOUT_LIMIT ?= 16
+CHANNEL_MEND_ROUNDS ?= 4
 
 # ECO on the routed partition, CHANNEL_ECO:
 #   vt  (default) setup by threshold swaps alone (flow/common/eco_vt.tcl), which move no pin or
@@ -173,34 +181,41 @@ $(eval $(call channel_views,final,gds,6_final.odb))
 TOP_THREADS ?= $(THREADS_BIG)
 TOP := $(ORFS) DESIGN_CONFIG=flow/ananas_sar/config.mk WORK_HOME=$(BUILD)/ananas_sar NUM_CORES=$(TOP_THREADS) \
 	CHANNEL_ABSTRACT=$(CHANNEL_VIEWS)
+# TOP_PLAN_VIEWS=cts builds the top from synthesis to detailed routing against the partition's
+# tree-stage views, so that it can start while the partition is routed; the ECO stage and all
+# after it then time the routed top against the final views (VIEWS_FROM) and repair what they
+# show. The partition's size and pins are fixed at its placement, so both views agree on them
+TOP_PLAN_VIEWS ?= $(VIEWS_FROM)
+TOP_PLAN := $(ORFS) DESIGN_CONFIG=flow/ananas_sar/config.mk WORK_HOME=$(BUILD)/ananas_sar NUM_CORES=$(TOP_THREADS) \
+	CHANNEL_ABSTRACT=$(abspath $(BUILD))/sar_channel/views-$(TOP_PLAN_VIEWS)
 TOP_RESULTS := $(BUILD)/ananas_sar/results/asap7/ananas_sar/base
 TOP_STAMPS := $(BUILD)/ananas_sar/stamps
 TOP_CONFIG := flow/ananas_sar/config.mk
 
-synth-ananas_sar: abstract-sar_channel-$(VIEWS_FROM)
-	$(STAGE) $(TOP_STAMPS)/synth.sha $(CHANNEL_STAMPS)/abstract-$(VIEWS_FROM).sha $(TOP_RESULTS)/1_synth.odb \
-	  "$(TOP) do-yosys-canonicalize do-yosys do-1_synth" \
+synth-ananas_sar: abstract-sar_channel-$(TOP_PLAN_VIEWS)
+	$(STAGE) $(TOP_STAMPS)/synth.sha $(CHANNEL_STAMPS)/abstract-$(TOP_PLAN_VIEWS).sha $(TOP_RESULTS)/1_synth.odb \
+	  "$(TOP_PLAN) do-yosys-canonicalize do-yosys do-1_synth" \
 	  -- $(RTL) sdc/ananas_sar.func.sdc $(TOP_CONFIG) flow/ananas_sar/synth.mk flow/ananas_sar/canonicalize.tcl flow/ananas_sar/post_synth.tcl flow/common/scan_swap.tcl
 
 floorplan-ananas_sar: synth-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/synth.sha $(TOP_RESULTS)/2_floorplan.odb \
-	  "$(TOP) do-floorplan" \
+	  "$(TOP_PLAN) do-floorplan" \
 	  -- flow/ananas_sar/floorplan.mk flow/ananas_sar/macros.tcl flow/ananas_sar/pins.tcl flow/ananas_sar/pdn.tcl
 
 place-ananas_sar: floorplan-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/3_place.odb \
-	  "$(TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(BUILD)/ananas_sar/placed.odb" \
+	  "$(TOP_PLAN) do-place && cp $(TOP_RESULTS)/3_place.odb $(BUILD)/ananas_sar/placed.odb" \
 	  -- flow/ananas_sar/place.mk flow/ananas_sar/post_global_place.tcl flow/ananas_sar/band_place.tcl flow/common/scan_stitch.tcl
 
 cts-ananas_sar: place-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/4_cts.odb \
-	  "$(TOP) do-cts" \
+	  "$(TOP_PLAN) do-cts" \
 	  -- flow/ananas_sar/cts.mk flow/ananas_sar/clock_prepare.tcl flow/ananas_sar/clock_finish.tcl \
 	  flow/common/clock_pad.tcl flow/common/scan_order.tcl flow/common/post_cts.tcl sdc/ananas_sar.func.sdc
 
 grt-ananas_sar: cts-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/5_1_grt.odb \
-	  "$(TOP) do-5_1_grt" \
+	  "$(TOP_PLAN) do-5_1_grt" \
 	  -- flow/ananas_sar/route.mk flow/ananas_sar/fastroute.tcl flow/ananas_sar/layer_rc.tcl
 
 # the top's router stops after repair pass number TOP_ROUTE_PASSES and skips the antenna rounds
@@ -208,7 +223,7 @@ TOP_ROUTE_PASSES ?= 8
 
 route-ananas_sar: grt-ananas_sar
 	$(STAGE) $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.sha $(TOP_RESULTS)/5_2_route_drt.odb \
-	  "$(TOP) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route \
+	  "$(TOP_PLAN) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route \
 	  && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_drt.odb"
 
 # hold ECO on the routed database before the filler cells (flow/common/eco.tcl): the router's
@@ -230,13 +245,14 @@ else
 TOP_ECO_STEP = cp $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_RESULTS)/5_2_route.odb
 endif
 
-eco-ananas_sar: route-ananas_sar
+eco-ananas_sar: route-ananas_sar abstract-sar_channel-$(VIEWS_FROM)
 	$(STAGE) $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_route.odb \
 	  "rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_route.odb \
 	  && $(TOP_ECO_STEP) \
 	  && test -f $(TOP_RESULTS)/5_2_route.odb \
 	  && $(TOP) do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  -- flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/slew_mend.tcl flow/common/wide_wires.tcl
+	  -- flow/common/eco.tcl flow/common/hold_mend.tcl flow/common/slew_mend.tcl flow/common/wide_wires.tcl \
+	  $(CHANNEL_STAMPS)/abstract-$(VIEWS_FROM).sha
 
 # setup ECO by threshold swaps after the hold ECO and the filler cells (flow/common/eco_vt.tcl, as
 # the partition's ECO stage), timed with the project's SDC as sign-off reads it; it moves no pin or

@@ -818,7 +818,10 @@ KEYS with valid 0 leaves an open staging and the message flag in place. A row
 is loaded with another QP only after its FLUSH_DONE. While the channel is
 enabled, a FLUSH that waits for room in the send queue stops new ``mac_rx``
 frames of every QP of the channel until its marker is accepted, which needs at
-most one send queue entry taken (specification, section Flush).
+most one send queue entry taken (specification, section Flush). The port takes
+up to three beats of the next frame, which wait in the channel's ``mac_rx``
+gearbox, before ``mac_rx_ready`` falls, and takes the rest of the frame after
+the marker is accepted; a frame of three beats or fewer is taken whole.
 
 qp_out records
 ==============

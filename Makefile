@@ -43,7 +43,7 @@ synth-sar_channel:
 floorplan-sar_channel: synth-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/floorplan.sha $(CHANNEL_STAMPS)/synth.sha $(CHANNEL_RESULTS)/2_floorplan.odb \
 	  "$(CHANNEL) do-floorplan" \
-	  -- flow/sar_channel/floorplan.mk flow/sar_channel/pins.tcl flow/sar_channel/pdn.tcl
+	  -- flow/sar_channel/floorplan.mk flow/sar_channel/pins.tcl flow/sar_channel/pdn.tcl flow/sar_channel/pin_keepout.tcl
 
 place-sar_channel: floorplan-sar_channel
 	$(STAGE) $(CHANNEL_STAMPS)/place.sha $(CHANNEL_STAMPS)/floorplan.sha $(CHANNEL_RESULTS)/3_place.odb \

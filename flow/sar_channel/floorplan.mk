@@ -14,5 +14,5 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 export PDN_TCL = $(FLOW_DIR)/sar_channel/pdn.tcl
 
-# no cells in the 4 um under the MAC and QP pins (flow/sar_channel/pin_keepout.tcl)
+# global placement puts no cells in the 4 um under the MAC and QP pins (flow/sar_channel/pin_keepout.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sar_channel/pin_keepout.tcl

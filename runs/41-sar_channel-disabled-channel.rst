@@ -152,3 +152,28 @@ One buffer halfway was not enough, even behind a BUFx8, so the mend now puts
 one buffer per 150 um on such a net (three on ``scan_out_14``) and leaves the
 driver as it is. Its connections were checked on the same database; it has
 not been routed.
+
+Later mends, and the end of run 41
+----------------------------------
+
+Two more mends were tried on the capped route's database at commit
+``563e388``'s scripts, on four threads:
+
+- With a reach of 1 um and nets of more than 16 pins left routed unless
+  named, the mend unrouted 195 nets. Its router had 1,769 violations after
+  its first pass and 1,312 after its second (15 minutes and 38 GB a pass),
+  and stopped on DRT-1231 in its third at two ``u_qp_table`` pins
+  (``g_row[3].stored_dst_ip[14]`` SE and ``stored_ib_next_psn[15]`` SI). It
+  was stopped there.
+- The router stepped by hand (``detailed_route -single_step_dr``, then
+  ``drt::step_dr``): its first step, which routes the unrouted nets and
+  checks every worker, found 2,098 markers in the loaded database (398 M1
+  and 410 M2 spacing markers among them) where the router had ended with
+  six, in both of two loads. Its first marker step grew from 38 to 47 GB
+  and was ended by the kernel for memory.
+
+So any route again on the loaded database started with about 2,000 markers
+spread over the block. The cause of those markers was not traced. Run 41
+ends here without a routed database; run 42 builds the partition again with
+the cells kept out of the rows under the north pins
+(``runs/42-sar_channel-pin-keepout.rst``).

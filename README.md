@@ -11,24 +11,20 @@ ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 
 ![ananas_sar routed (run 40): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/40-ananas_sar-routed.png)
 
-The design is **not signed off**. On the current RTL (commit `69613de`)
-neither level has been signed off yet. The partition was signed off on the
-RTL of commit `e0eec9f` (run 39, SIGNOFF PASS with 27 checks,
-`runs/signoff-39.txt`), which differs from the current RTL in the channel
-enable's handling of the reassembler and the sender. Its rebuild on the
-current RTL, run 41, is placed and globally routed; its first detailed route
-held six markers beside the north pins. The route was made again with a
-pass cap, which gave the same six markers, and the scripted mend of those
-markers that the eco stage now starts with had not converged at this commit
-(`runs/41-sar_channel-disabled-channel.rst`). The top's figures below
-come from run 40, built at commit `abbcae9` against run 39's partition; the
-top's own RTL has not changed since. Run 40's sign-off fails on one pool read
+The design is **not signed off**. The figures below come from the RTL of
+commit `69613de` for the partition (run 42, built at commit `e70240f`) and
+from run 40 for the top (commit `abbcae9`, built against the partition of
+run 39, whose RTL differs from the current RTL in the channel enable's
+handling of the reassembler and the sender; the top's own RTL is the same).
+Run 42 routes clean; its sign-off had not reported at this commit. The top
+against run 42's views is run 43, planned on the partition's tree-stage
+views (`TOP_PLAN_VIEWS=cts`) and detail-routed at this commit; its ECO stage
+times it against the final views. Run 40's sign-off fails on one pool read
 path (-23.5 ps at SS, an estimate on the SRAM's typical-only view) and on one
-`scan_out` slew (349 ps against 320 ps). The top's ECO stage now repairs the
-read path by sizing (+4.1 ps after routing, in a trial on run 40's database)
-and gives a far port net a buffer every 150 um, which has not yet been
-routed. The clk_core insertion and skew and flat timing over both levels miss
-their limits. Every open item stands in `signoff/pending` with its figure.
+`scan_out` slew (349 ps against 320 ps), which the top's ECO stage now
+repairs by sizing and by a buffer every 150 um on a far port net. The
+clk_core insertion and skew and flat timing over both levels miss their
+limits. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -40,12 +36,12 @@ and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | met | +3.76 ps in sign-off (func; every corner and shift met), with no threshold swap | 39 |
-| Hold at FF, partition | met | +5.25 ps in sign-off, func and shift; with the flat targets from the tree stage on, hold meets the targets with the 14 ps margin at global route | 39 |
-| Partition clk_core tree at SS | within the cap with the trunk | 264.2 ps mean arrival in sign-off; 88.0 ps skew | 39 |
-| Partition routing, DRC, LVS, slew | clean | 0 router violations in 7 passes; sign-off's routing, drc, lvs and electrical pass | 39 |
-| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 125,651 placed cells in sign-off (118,749 after synthesis) | 39 |
-| Partition starting utilization | 56% | 56% at the floorplan, 60.5% routed | 39 |
+| Setup at SS, partition | met | +3.57 ps in the flow, extracted, after one threshold swap (sign-off not reported at this commit; run 39 on earlier RTL: +3.76 ps in sign-off) | 42 |
+| Hold at FF, partition | met | +6.27 ps in the flow, extracted; with the flat targets from the tree stage on, hold meets the targets with the 14 ps margin at global route | 42 |
+| Partition clk_core tree at SS | within the cap with the trunk | not yet read on run 42 (run 39 on earlier RTL: 264.2 ps mean arrival in sign-off, 88.0 ps skew) | 39 |
+| Partition routing, DRC, LVS, slew | clean | 0 router violations after 7 passes; sign-off's routing, drc, lvs and electrical not reported at this commit | 42 |
+| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 129,389 placed cells with 3,871 tap cells in the flow's final report (118,656 after synthesis) | 42 |
+| Partition starting utilization | 56% | 56% at the floorplan, 60.5% routed (19,098 um2 of cells and taps) | 42 |
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
 | Top global route | no overflow | 0 overflowing gcells at the first route | 40 |
 | Setup at SS, top | met | -23.5 ps in sign-off on one pool read path (bank 1 to a register placed at the band's east end; estimate), after 7 threshold swaps (-57.3 ps before); the ECO stage's setup repair took it to +4.1 ps in a trial on the same database | 40 |
@@ -97,11 +93,10 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, unless it is a run
 not yet made):
-- Both levels on rtl `69613de`: run 41 (the partition) has to finish the
-  mend of its route and its sign-off, and the top has to be built against its
-  views with the ECO stage's setup repair and port-net buffers, then signed
-  off. Run 40's top sign-off fails on slack and electrical (above), and its
-  sdc check stays open on its tool rows.
+- Both levels on rtl `69613de`: the partition (run 42) has to pass
+  sign-off, and the top (run 43) has to finish its ECO stage against run
+  42's final views and be signed off. Run 40's top sign-off fails on slack
+  and electrical (above), and its sdc check stays open on its tool rows.
 - Clocks, flat: clk_core insertion 654.4 ps at SS against 595 ps and skew
   115.6 ps at SS (run 40 with run 39), after three attempts (runs 15, 24 and
   26, each recorded). The partition's tree (about 265 ps at SS) and the trunk

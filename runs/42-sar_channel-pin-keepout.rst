@@ -67,3 +67,55 @@ the five markers of the fifth and sixth passes were in ``u_stage``, at
 (27.9, 184.7) and (49.0, 199.5) um, between gated clock nets and signal
 wires on M3 to M5, and the seventh pass cleared them. The route mend of the
 eco stage then writes the router's database unchanged.
+
+Eco stage, finish and views
+---------------------------
+
+The route mend found no marker (``route mend: 0 markers``) and wrote the
+router's database unchanged. The threshold swaps kept one of two tried
+(``u_roce_builder/place10899`` to SLVT): setup +3.57 ps at SS and hold
++6.27 ps at FF, extracted. The finish, the GDS and the three views, one
+corner a session, followed.
+
+Sign-off
+--------
+
+``signoff run signoff/sar_channel.toml -D build=build -j 5 --record --out
+build/signoff/sar_channel`` (signoff 1.6d, five threads beside the top's
+detailed route, 1 h 55 min). The run records its figures in
+``runs/signoff.csv`` in place of run 39's, so the record check is not
+compared in this run (``runs/signoff-42.txt``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1311 s
+   PASS  drc          3 of 3 items passed, 5426 s
+   PASS  mutants      2 of 2 items passed, 5927 s
+     survivor 97 (control): rtl/sar_roce_parser.sv:87: u_roce_parser.in_take stuck at 1 ...
+   figures: ... die_area_um2=32349 core_area_um2=31557 cell_area_um2=18985
+     power_mw=56.813 setup_slack_ns=0.003752 hold_slack_ns=0.006243 timed_endpoints=71026
+   SIGNOFF PASS sar_channel: 27 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 42
+     - Run 39 (RTL of ``e0eec9f``)
+   * - setup at SS / hold at FF
+     - +3.75 ps / +6.24 ps
+     - +3.76 ps / +5.25 ps
+   * - cell area, utilization of the core
+     - 18,985 um2, 60.2%
+     - 19,013 um2, 60.5%
+   * - die
+     - 153.4 x 210.9 um
+     - 153.5 x 211.1 um
+   * - power
+     - 56.8 mW
+     - 57.2 mW
+
+Not read from this run's reports here: the clk_core mean arrival and skew,
+and the static IR drop figures, whose checks pass. Flat timing and the clock
+figures over both levels need the top (run 43).

@@ -475,7 +475,7 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 42
      - sar_channel
      - 69613de
-     - run 41 with a soft placement blockage 4 um deep under the MAC and QP pins and router seed 7: 2,397 hold buffers at the tree, 1,277 at global route (0 overflow); detailed route 32,225, 2,986, 1,703, 39, 5, 5, 0 violations in 3 h 15 min
+     - run 41 with a soft placement blockage 4 um deep under the MAC and QP pins and router seed 7: 2,397 hold buffers at the tree, 1,277 at global route (0 overflow); detailed route 32,225, 2,986, 1,703, 39, 5, 5, 0 violations in 3 h 15 min; SIGNOFF PASS with 27 checks (setup +3.75 ps, hold +6.24 ps)
      - +3.57 (extracted, after 1 threshold swap)
      - 
      - +6.27

@@ -11,20 +11,22 @@ ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 
 ![ananas_sar routed (run 40): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/40-ananas_sar-routed.png)
 
-The design is **not signed off**. The figures below come from the RTL of
-commit `69613de` for the partition (run 42, built at commit `e70240f`) and
-from run 40 for the top (commit `abbcae9`, built against the partition of
-run 39, whose RTL differs from the current RTL in the channel enable's
-handling of the reassembler and the sender; the top's own RTL is the same).
-Run 42 routes clean; its sign-off had not reported at this commit. The top
-against run 42's views is run 43, planned on the partition's tree-stage
-views (`TOP_PLAN_VIEWS=cts`) and detail-routed at this commit; its ECO stage
-times it against the final views. Run 40's sign-off fails on one pool read
-path (-23.5 ps at SS, an estimate on the SRAM's typical-only view) and on one
-`scan_out` slew (349 ps against 320 ps), which the top's ECO stage now
-repairs by sizing and by a buffer every 150 um on a far port net. The
-clk_core insertion and skew and flat timing over both levels miss their
-limits. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The partition on the current RTL
+(commit `69613de`) signs off: run 42, built at commit `e70240f`, gives
+SIGNOFF PASS with 27 checks (`runs/signoff-42.txt`). The top is not signed
+off on it. Its build against run 42 (run 43, planned on the partition's
+tree-stage views with `TOP_PLAN_VIEWS=cts`) routes clean in eight passes;
+its ECO stage, which times it against run 42's final views, found setup
+-55.0 ps at SS on 18 endpoints and hold -10.7 ps at FF on 29 before its
+repairs and had not finished at this commit, and its sign-off has not been
+run (`runs/43-ananas_sar-run42-views.rst`). The top's figures below come from
+run 40 (commit `abbcae9`, against run 39's partition, whose RTL differs from
+the current RTL in the channel enable's handling of the reassembler and the
+sender; the top's own RTL is the same). Run 40's sign-off fails on one pool
+read path (-23.5 ps at SS, an estimate on the SRAM's typical-only view) and
+on one `scan_out` slew (349 ps against 320 ps). The clk_core insertion and
+skew and flat timing over both levels miss their limits. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -36,12 +38,12 @@ and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, partition | met | +3.57 ps in the flow, extracted, after one threshold swap (sign-off not reported at this commit; run 39 on earlier RTL: +3.76 ps in sign-off) | 42 |
-| Hold at FF, partition | met | +6.27 ps in the flow, extracted; with the flat targets from the tree stage on, hold meets the targets with the 14 ps margin at global route | 42 |
-| Partition clk_core tree at SS | within the cap with the trunk | not yet read on run 42 (run 39 on earlier RTL: 264.2 ps mean arrival in sign-off, 88.0 ps skew) | 39 |
-| Partition routing, DRC, LVS, slew | clean | 0 router violations after 7 passes; sign-off's routing, drc, lvs and electrical not reported at this commit | 42 |
-| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 129,389 placed cells with 3,871 tap cells in the flow's final report (118,656 after synthesis) | 42 |
-| Partition starting utilization | 56% | 56% at the floorplan, 60.5% routed (19,098 um2 of cells and taps) | 42 |
+| Setup at SS, partition | met | +3.75 ps in sign-off (func; every corner and shift met), after one threshold swap in the flow | 42 |
+| Hold at FF, partition | met | +6.24 ps in sign-off; with the flat targets from the tree stage on, hold meets the targets with the 14 ps margin at global route | 42 |
+| Partition clk_core tree at SS | within the cap with the trunk | sign-off's clocks check passes (16 items); the mean arrival was not read from run 42's reports (run 39: 264.2 ps, 88.0 ps skew) | 42, 39 |
+| Partition routing, DRC, LVS, slew | clean | 0 router violations after 7 passes; sign-off's routing, drc, lvs and electrical pass | 42 |
+| Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 108,913 cells counted by sign-off's size check; 129,389 placed cells with 3,871 tap cells in the flow's final report (118,656 after synthesis) | 42 |
+| Partition starting utilization | 56% | 56% at the floorplan, 60.2% routed (18,985 um2 of cells in sign-off) | 42 |
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
 | Top global route | no overflow | 0 overflowing gcells at the first route | 40 |
 | Setup at SS, top | met | -23.5 ps in sign-off on one pool read path (bank 1 to a register placed at the band's east end; estimate), after 7 threshold swaps (-57.3 ps before); the ECO stage's setup repair took it to +4.1 ps in a trial on the same database | 40 |
@@ -54,11 +56,11 @@ and are estimates.
 | Core/divided launch and capture window | 100 ps | 66.6 ps at SS, 28.5 ps at FF, flat | 40 with 39 |
 | Flat timing over both levels | met | func setup -40.2 ps at SS on 486 clk_div2 to clk_core endpoints; func hold -32.6 ps at SS on 13 clk_div2 endpoints (the `enable_div2` crossing, which the flat targets do not name), at FF -15.9 ps (clk_div2, 17 endpoints), -2.0 ps (clk_core, 11), clk_div4 met; shift met | 40 with 39 |
 | Line rate, workload on RTL | at least 100% | 100.0% with two interleaved QPs and with one QP per channel at 64, 129 and 256 bytes (bench on rtl `69613de`); a planted one-cycle bubble every 100 frames reads 99.8% | bench |
-| Die area | partition 34,000 um2, top 302,500 um2 at most | 32,409 um2 (153.5 x 211.1 um) and 239,741 um2 (664.1 x 361.0 um) | 39, 29 |
+| Die area | partition 34,000 um2, top 302,500 um2 at most | 32,349 um2 (153.4 x 210.9 um) and 239,741 um2 (664.1 x 361.0 um) | 42, 29 |
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 40 |
 | SLVT share | 28% of cells at most | 18.6% partition (23,385 of 125,651 cells), 18.8% top, 18.6% with the partitions (`make slvt-share`, on the final netlists) | 39, 40 |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.40% (VDD) and 0.38% (VSS) in sign-off (run 39); top 0.42% (VDD) and 0.32% (VSS) in sign-off's ir check alone (run 40); sum 0.83% VDD and 0.70% VSS (`scripts/ir_sum.py` on both reports) | 39, 40 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with 27 checks on rtl `e0eec9f` (run 39, `runs/signoff-39.txt`), not yet run on the current RTL; top SIGNOFF FAIL on run 40 (slack and electrical; sdc open on its tool rows; `runs/signoff-40-partial.txt`, where drc, levels, goals and record had not reported) | 39, 40 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with 27 checks on rtl `69613de` (run 42, `runs/signoff-42.txt`); top SIGNOFF FAIL on run 40 (slack and electrical; sdc open on its tool rows; `runs/signoff-40-partial.txt`, where drc, levels, goals and record had not reported), not run on run 43 | 42, 40 |
 
 ## Closed and open
 
@@ -81,9 +83,10 @@ Closed:
   The partition's mutant draw catches 30 of 30 and 19 of 20 in control
   logic, the top's 28 of 30 and 19 of 20, and the survivors are argued in
   `doc/verification.rst`. The line rate reads 100.0%.
-- The partition on rtl `e0eec9f` (run 39) signs off, with its scan chains
-  ordered along the built clock tree and the flat targets met at the tree
-  stage and global route with a 14 ps hold margin.
+- The partition on rtl `69613de` (run 42) signs off, with its scan chains
+  ordered along the built clock tree, the flat targets met at the tree
+  stage and global route with a 14 ps hold margin, and a soft placement
+  blockage 4 um deep under the MAC and QP pins.
 - The scan shift simulation passes through the four chains of run 39's
   partition (23,185 flip-flops) and all 20 chains of run 40's top with that
   partition four times (`make scan-shift`).
@@ -93,8 +96,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, unless it is a run
 not yet made):
-- Both levels on rtl `69613de`: the partition (run 42) has to pass
-  sign-off, and the top (run 43) has to finish its ECO stage against run
+- The top on rtl `69613de`: run 43 has to finish its ECO stage against run
   42's final views and be signed off. Run 40's top sign-off fails on slack
   and electrical (above), and its sdc check stays open on its tool rows.
 - Clocks, flat: clk_core insertion 654.4 ps at SS against 595 ps and skew

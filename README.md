@@ -151,15 +151,25 @@ and the Debian package `rumur` for the Murphi models.
 | `make model` | the Murphi models: four protocol runs, two with channel 0 disabled, and the pipeline |
 
 `make ci` (through `.ci/run`, on a clean clone with an empty HOME) took
-17 min 14 s at commit `186e92d` on the machine's 15 cores, beside the
-partition's detailed route: the bench and mutants of both levels run beside the partition's flow to
-placement, then the partition's checks, its early sign-off and the top's
-synthesis with its early sign-off run side by side (`scripts/ci_parts.sh`,
-which keeps each part's log in `build/ci-parts`).
+34 min 7 s at commit `e70240f` on the machine's 15 cores, beside the
+partition's flow on eight threads: the bench and mutants of both levels run
+beside the partition's flow to placement, then the partition's checks, its
+early sign-off and the top's synthesis with its early sign-off run side by
+side (`scripts/ci_parts.sh`, which keeps each part's log in
+`build/ci-parts`).
+
+`make gds-ananas_sar TOP_PLAN_VIEWS=cts TOP_THREADS=6` builds the top from
+synthesis to detailed routing against the partition's tree-stage views, so
+that it can run while the partition is routed, and times its ECO stage and
+all after it against the final views (run 43). The same two settings have to
+be given to every later `make` target of the top, or its stages run again
+against the final views.
 
 The partition's hold ECO with buffers (`CHANNEL_ECO=1` or `both`) is not
 used by the default build and stays outside CI; it last ran at commit
-`8e8aab0` (run 35).
+`8e8aab0` (run 35). The eco stage's route mend (`flow/common/route_mend.tcl`)
+runs in every build and found no marker in run 42; it last mended markers,
+without converging, at commit `563e388` (run 41).
 
 `build/` holds every result and is never committed. A stage reruns when the
 content of its inputs changes; `BUILD=` points the flow and the sign-off

@@ -205,5 +205,7 @@ flow, and their runs stand in ``runs/``:
   drops with no_space, flush markers take their entry when the FLUSH is
   accepted, a waiting FLUSH goes ahead of new frames while the channel is
   enabled, and no new packet is shown on ``link_tx`` while it is disabled.
-  Its partition build is run 41, whose route is made again with a pass cap
-  and a scripted mend of the router's last markers.
+  The partition on it, run 42, built with a soft placement blockage under
+  the MAC and QP pins, gives SIGNOFF PASS with 27 checks
+  (``runs/signoff-42.txt``). The top against its views is run 43, routed
+  and not signed off.

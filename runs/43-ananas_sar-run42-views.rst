@@ -62,8 +62,9 @@ those views and extracted:
 
 The setup repair by sizing took the slow corner from -55.0 to -47.5 ps and
 from 18 endpoints to 4; the hold repair then added cells, and the ECO's
-router was in its first pass (322 violations at 60%) when this record was
-written. The hold misses at FF before the ECO are those that the tree-stage
+router had 567 violations after its first pass (run 40's ECO: 932, then
+41, 28, 1, 1, 0) and 368 at 40% of its second, at about 15 minutes a pass,
+when the build was stopped with the end of the session. The hold misses at FF before the ECO are those that the tree-stage
 views hide: the top's trees were balanced to the partition's tree-stage
 clock latency and are timed here against the routed partition's.
 

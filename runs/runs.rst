@@ -486,7 +486,7 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 43
      - ananas_sar
      - 69613de
-     - the top against run 42, planned on its tree-stage views (TOP_PLAN_VIEWS=cts): 268 hold buffers at the tree, 108 at global route (0 overflow); detailed route 27,487, 4,964, 3,714, 185, 16, 2, 2, 0; ECO against the final views: setup -55.0 ps at SS (18 endpoints) to -47.5 ps (4) by sizing, hold -10.7 ps at FF (29) before 63 cells; ECO route not finished when recorded
+     - the top against run 42, planned on its tree-stage views (TOP_PLAN_VIEWS=cts): 268 hold buffers at the tree, 108 at global route (0 overflow); detailed route 27,487, 4,964, 3,714, 185, 16, 2, 2, 0; ECO against the final views: setup -55.0 ps at SS (18 endpoints) to -47.5 ps (4) by sizing, hold -10.7 ps at FF (29) before 63 cells; the ECO's router had 567 violations after its first pass and was stopped in its second
      - -47.5 (extracted, against the final views, before the threshold swaps)
      - 
      - -10.7 before the hold ECO

@@ -18,7 +18,7 @@ off on it. Its build against run 42 (run 43, planned on the partition's
 tree-stage views with `TOP_PLAN_VIEWS=cts`) routes clean in eight passes;
 its ECO stage, which times it against run 42's final views, found setup
 -55.0 ps at SS on 18 endpoints and hold -10.7 ps at FF on 29 before its
-repairs and had not finished at this commit, and its sign-off has not been
+repairs, and was stopped in its router's second pass; its sign-off has not been
 run (`runs/43-ananas_sar-run42-views.rst`). The top's figures below come from
 run 40 (commit `abbcae9`, against run 39's partition, whose RTL differs from
 the current RTL in the channel enable's handling of the reassembler and the

@@ -53,18 +53,23 @@ foreach entry $::sram_clock_pins {
 
 # the partitions' flip-flops sit their own tree's insertion behind their clock pins, which the tree
 # builder does not see, so each register tree and the pclk tree get a delay chain at their root
-# until their mean arrival at the slow corner meets the partitions' flip-flops
+# until their mean arrival at the slow corner meets the partitions' mean
 set ::clock_tree_built 1
 source $::env(CLOCKED_SDC)
 estimate_parasitics -placement
 
+# the mean of the view's earliest and latest rise, as the SDC's port budgets take it. Padding to
+# the latest (run 43) put the top's registers 51 ps behind the partitions' mean at SS, which the
+# link_rx input budget paid for in setup
 set library [open $::env(CHANNEL_ABSTRACT)/sar_channel_slow.lib]
 set text [read $library]
 close $library
-if {![regexp {pin\("clk_core"\).*?max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> insertion]} {
+if {![regexp {pin\("clk_core"\).*?min_clock_tree_path;.*?cell_rise[^\n]*\n[^\n]*values\("([0-9.]+)"\).*?max_clock_tree_path;.*?cell_rise[^\n]*\n[^\n]*values\("([0-9.]+)"\)} \
+  $text -> earliest latest]} {
   utl::error FLW 928 "no clk_core insertion in the partition's slow view"
 }
-utl::info FLW 939 "partition clk_core insertion in its slow view: $insertion ps"
+set insertion [expr {($earliest + $latest) / 2.0}]
+utl::info FLW 939 "partition clk_core insertion in its slow view: $earliest to $latest ps, mean $insertion ps"
 # a view written before the partition's tree holds the unbuffered net's delay (13.6 ns on the
 # placed view of run 14), which no padding can meet
 if {$insertion > 941.1765} {

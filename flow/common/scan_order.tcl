@@ -203,9 +203,19 @@ foreach item $runs {
     lappend order [lindex $members end]
     incr pinned
   }
-  # a chain never ends on a synchronizer's first stage
+  # a chain never ends on a synchronizer's first stage, so the last flip-flop that is none moves to
+  # the end. A swap with the one before it was not enough where two first stages stood last (run 43's
+  # top, chain 19: u_regs/u_running_sync.stage1 and u_regs/u_ack_sync.stage1)
   if {[string match *stage1* [[lindex $order end] getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+      if {![string match *stage1* [[lindex $order $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      utl::error FLW 955 "scan chain run from [[lindex $order 0] getName] holds only synchronizer first stages"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   }
 
   set input [[[lindex $members 0] findITerm SI] getNet]

@@ -61,17 +61,55 @@ those views and extracted:
    ECO: 161 nets new or changed, routed again
 
 The setup repair by sizing took the slow corner from -55.0 to -47.5 ps and
-from 18 endpoints to 4; the hold repair then added cells, and the ECO's
-router had 567 violations after its first pass (run 40's ECO: 932, then
-41, 28, 1, 1, 0) and 368 at 40% of its second, at about 15 minutes a pass,
-when the build was stopped with the end of the session. The hold misses at FF before the ECO are those that the tree-stage
-views hide: the top's trees were balanced to the partition's tree-stage
-clock latency and are timed here against the routed partition's.
+from 18 endpoints to 4; the hold repair then added cells. The first session
+stopped the ECO's router in its second pass. Run again from the routed
+database at commit ``7441fc9`` (the same inputs, so the same ECO), its
+router took 567, 43, 22 and 0 violations in four passes (about 60 minutes):
 
-Not run yet
------------
+.. code-block:: text
 
-The end of the ECO's route, the threshold swaps, the finish and GDS, the
-top's sign-off, flat timing, the clock figures, the scan shift simulation,
-the SLVT share and the IR sum with run 42. The endpoints of the four setup
-misses were not read in this record.
+   ECO: 0 router violations left
+   after   max   slow  worst    -47.5 ps, 4 endpoints below zero
+   after   min   slow  worst     11.2 ps, 0 endpoints below zero
+   after   min   fast  worst      4.0 ps, 0 endpoints below zero
+   after: 0 pins over their slew limit
+
+The threshold-swap stage then read -42.2 ps on the same four endpoints with
+the filler cells in, and found no cell to swap (``0 threshold swaps kept, 0
+tried``), because each path is the port, the top's input buffer and the
+partition's pin. The GDS followed.
+
+Cause of the setup misses
+-------------------------
+
+The four endpoints are ``link_rx_valid[0..3]`` into the partitions. Read
+from the routed database against run 42's final views (before the ECO):
+
+.. code-block:: text
+
+   604.8   u_regs/cfg_ib_slid[15]/CLK       reference pin of the 400 ps budget
+   400.0  1004.8   input external delay
+   1034.0   u_channel_1/link_rx_valid         after the top's input buffer
+   1215.7   u_channel_1/clk_core              capture edge, early
+   -208.5   library setup time                the partition's pin to its register
+   -55.0   slack (VIOLATED)
+
+The input budget counts from the top's mean clock arrival, which the flow pads
+to the partitions' registers. The pad took the latest rise of the partition's
+slow view (268.5 ps in the tree-stage view) and put the top's registers at a
+599.8 ps mean at SS, while the partitions' registers stand at their pins
+(317 to 322 ps) plus the view's mean (227.8 ps in the final view), about
+548 ps. The 51 ps between them comes out of the link_rx budget, where the
+partition already allows only 20 ps for the top's buffer and wire. The
+specification's clock-tree budget pads the top to the partitions' mean, and
+run 44 does that.
+
+Sign-off
+--------
+
+``signoff run`` on run 43 (``runs/signoff-43.txt``): SIGNOFF FAIL. Open:
+slack (setup at SS -42.4 ps on ``link_rx_valid[0..3]``) and sdc on its tool
+rows. Failed: crossings (chain 19 ends on ``u_regs/u_ack_sync.stage1``,
+fixed in the scan order by commit ``cc5cbca``), macros (the layout was made
+with the tree-stage LEF, 12 differences from the final one), electrical (the
+pending slew rows match no failure), levels and record. Run 44 follows.

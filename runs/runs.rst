@@ -486,7 +486,7 @@ figures rest on the SRAM's typical-only view and are estimates.
    * - 43
      - ananas_sar
      - 69613de
-     - the top against run 42, planned on its tree-stage views (TOP_PLAN_VIEWS=cts): 268 hold buffers at the tree, 108 at global route (0 overflow); detailed route 27,487, 4,964, 3,714, 185, 16, 2, 2, 0; ECO against the final views: setup -55.0 ps at SS (18 endpoints) to -47.5 ps (4) by sizing, hold -10.7 ps at FF (29) before 63 cells; the ECO's router had 567 violations after its first pass and was stopped in its second
+     - the top against run 42, planned on its tree-stage views (TOP_PLAN_VIEWS=cts): 268 hold buffers at the tree, 108 at global route (0 overflow); detailed route 27,487, 4,964, 3,714, 185, 16, 2, 2, 0; ECO against the final views: setup -55.0 ps at SS (18 endpoints) to -47.5 ps (4) by sizing, hold -10.7 ps at FF (29) before 63 cells; the ECO's router 567, 43, 22, 0; sign-off FAIL (setup -42.4 ps on link_rx_valid, crossings, macros)
      - -47.5 (extracted, against the final views, before the threshold swaps)
      - 
      - -10.7 before the hold ECO
@@ -494,6 +494,17 @@ figures rest on the SRAM's typical-only view and are estimates.
      - 0 before the ECO
      - 
      - 43-ananas_sar-run42-views.rst
+   * - 44
+     - ananas_sar
+     - 69613de
+     - the top against run 42's final views, its register and pclk trees padded to the partitions' mean: 318 hold buffers at the tree, 0 overflow and no setup miss at global route; detailed route 28,359, 5,096, 3,866, 146, 7, 2, 2, 0; ECO 42 cells, router 546, 8, 6, 0; sign-off FAIL with setup -22.7 ps at SS on link_rx_valid[0..3] (open), hold +4.1 ps
+     - -22.7 (sign-off)
+     - -0.083
+     - +4.1 (sign-off)
+     - 0 (global route)
+     - 0
+     - 5,161 (top's own cells)
+     - 44-ananas_sar-mean-pad.rst
 
 Cell counts per level
 ---------------------

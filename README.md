@@ -9,24 +9,23 @@ fragment pool of eight 256x128 SRAMs with its bank crossbar and free list, the
 register bank and the clock gates that make the divided clocks. It is built in
 ASAP7 for a 1.0625 GHz core clock with divide-by-2 and divide-by-4 clocks.
 
-![ananas_sar routed (run 40): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them and the configuration and reset copies along the partitions' north edges; top cells coloured by unit](runs/40-ananas_sar-routed.png)
+![ananas_sar routed (run 44): 664 x 361 um, the four partitions along the south edge, the SRAM pairs in the band above them; top cells coloured by unit](runs/44-ananas_sar-routed.png)
 
 The design is **not signed off**. The partition on the current RTL
-(commit `69613de`) signs off: run 42, built at commit `e70240f`, gives
-SIGNOFF PASS with 27 checks (`runs/signoff-42.txt`). The top is not signed
-off on it. Its build against run 42 (run 43, planned on the partition's
-tree-stage views with `TOP_PLAN_VIEWS=cts`) routes clean in eight passes;
-its ECO stage, which times it against run 42's final views, found setup
--55.0 ps at SS on 18 endpoints and hold -10.7 ps at FF on 29 before its
-repairs, and was stopped in its router's second pass; its sign-off has not been
-run (`runs/43-ananas_sar-run42-views.rst`). The top's figures below come from
-run 40 (commit `abbcae9`, against run 39's partition, whose RTL differs from
-the current RTL in the channel enable's handling of the reassembler and the
-sender; the top's own RTL is the same). Run 40's sign-off fails on one pool
-read path (-23.5 ps at SS, an estimate on the SRAM's typical-only view) and
-on one `scan_out` slew (349 ps against 320 ps). The clk_core insertion and
-skew and flat timing over both levels miss their limits. Every open item
-stands in `signoff/pending` with its figure.
+(commit `69613de`) signs off: run 42 gives SIGNOFF PASS with 27 checks
+(`runs/signoff-42.txt`, again in run 44's build folder in
+`runs/signoff-42-again.txt`). The top on it, run 44 (commit `cc5cbca`,
+built against run 42's final views with its register trees padded to the
+partitions' mean), routes clean and its sign-off gives SIGNOFF FAIL
+(`runs/signoff-44.txt`): setup at SS misses by 22.7 ps on the four
+`link_rx_valid` inputs, whose window between setup at SS and hold at FF
+is narrower than the top's input buffer (`runs/44-ananas_sar-mean-pad.rst`);
+sdc stays open on its tool rows; levels and record failed because the
+partition's own run was still running when the top's read it. Crossings,
+macros, drc, lvs, routing, electrical, ir and the rest pass. Rows below
+marked 40 or 40 with 39 come from run 40 (commit `abbcae9`, an older
+partition RTL) and have not been measured again. Every open item stands
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -45,11 +44,11 @@ and are estimates.
 | Partition size | 240,000 cells at most (twice the corrected plan of 120,000) | 108,913 cells counted by sign-off's size check; 129,389 placed cells with 3,871 tap cells in the flow's final report (118,656 after synthesis) | 42 |
 | Partition starting utilization | 56% | 56% at the floorplan, 60.2% routed (18,985 um2 of cells in sign-off) | 42 |
 | Top trunk, longest (590 um) | 220 ps planned | 147 ps at SS routed and extracted alone (156 ps between neighbours) | 12 |
-| Top global route | no overflow | 0 overflowing gcells at the first route | 40 |
-| Setup at SS, top | met | -23.5 ps in sign-off on one pool read path (bank 1 to a register placed at the band's east end; estimate), after 7 threshold swaps (-57.3 ps before); the ECO stage's setup repair took it to +4.1 ps in a trial on the same database | 40 |
-| Hold at FF, top | met | +2.73 ps in the flow after one swap to a slower threshold | 40 |
-| Top routing | clean | 0 router violations after eight passes and after the hold ECO (63 hold buffers, 15 slew buffers) | 40 |
-| Top slew | 320 ps at every pin | one pin over in sign-off, `scan_out_14_buffer/Y` at 349 ps, func and shift | 40 |
+| Top global route | no overflow | 0 overflowing gcells | 44 |
+| Setup at SS, top | met | -22.7 ps in sign-off on `link_rx_valid[0..3]`, 4 of 13,445 endpoints | 44 |
+| Hold at FF, top | met | +4.1 ps in sign-off | 44 |
+| Top routing | clean | 0 router violations after eight passes and after the ECO (42 cells added); sign-off's routing, drc and lvs pass | 44 |
+| Top slew | 320 ps at every pin | no pin over in sign-off | 44 |
 | Insertion delay, clk_core | 595 ps | 654.4 ps at SS, 443.9 ps at FF, flat | 40 with 39 |
 | Insertion delay, divided clocks | 714 ps | clk_div2 672.9 ps and clk_div4 609.5 ps at SS, flat | 40 with 39 |
 | Skew per domain | 100 ps | clk_core 115.6 ps at SS and 78.4 ps at FF; clk_div2 73.2 ps, clk_div4 16.3 ps at SS, flat | 40 with 39 |
@@ -58,9 +57,9 @@ and are estimates.
 | Line rate, workload on RTL | at least 100% | 100.0% with two interleaved QPs and with one QP per channel at 64, 129 and 256 bytes (bench on rtl `69613de`); a planted one-cycle bubble every 100 frames reads 99.8% | bench |
 | Die area | partition 34,000 um2, top 302,500 um2 at most | 32,349 um2 (153.4 x 210.9 um) and 239,741 um2 (664.1 x 361.0 um) | 42, 29 |
 | Channels between partitions | 12 um at most | 10.2 um (`make check-floorplan-final`) | 40 |
-| SLVT share | 28% of cells at most | 18.6% partition (23,385 of 125,651 cells), 18.8% top, 18.6% with the partitions (`make slvt-share`, on the final netlists) | 39, 40 |
+| SLVT share | 28% of cells at most | 18.9% partition (23,709 of 125,518 cells), 18.8% top (7,043 of 37,378), 18.9% with the partitions (`make slvt-share`, on the final netlists) | 42, 44 |
 | Static IR drop | 2% per rail (1.2% partition, 0.8% top) | partition 0.40% (VDD) and 0.38% (VSS) in sign-off (run 39); top 0.42% (VDD) and 0.32% (VSS) in sign-off's ir check alone (run 40); sum 0.83% VDD and 0.70% VSS (`scripts/ir_sum.py` on both reports) | 39, 40 |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with 27 checks on rtl `69613de` (run 42, `runs/signoff-42.txt`); top SIGNOFF FAIL on run 40 (slack and electrical; sdc open on its tool rows; `runs/signoff-40-partial.txt`, where drc, levels, goals and record had not reported), not run on run 43 | 42, 40 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS with 27 checks on rtl `69613de` (run 42); top SIGNOFF FAIL on run 44 (slack and sdc open, levels and record failed on the order of the two runs; `runs/signoff-44.txt`) | 42, 44 |
 
 ## Closed and open
 
@@ -96,9 +95,13 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure, unless it is a run
 not yet made):
-- The top on rtl `69613de`: run 43 has to finish its ECO stage against run
-  42's final views and be signed off. Run 40's top sign-off fails on slack
-  and electrical (above), and its sdc check stays open on its tool rows.
+- The top on rtl `69613de` (run 44): setup at SS -22.7 ps on the four
+  `link_rx_valid` inputs. The partition's link_rx budget leaves 20 ps for
+  the top's input buffer and wire, which take 27 to 29 ps, and the hold at
+  FF on the same pins takes the rest; the partition has to be built again
+  with more room there. The top's sign-off has to be run again with the
+  partition's report in place, and flat timing, the clock figures, the scan
+  shift simulation and the IR sum have not been run on run 44.
 - Clocks, flat: clk_core insertion 654.4 ps at SS against 595 ps and skew
   115.6 ps at SS (run 40 with run 39), after three attempts (runs 15, 24 and
   26, each recorded). The partition's tree (about 265 ps at SS) and the trunk
@@ -158,12 +161,12 @@ early sign-off and the top's synthesis with its early sign-off run side by
 side (`scripts/ci_parts.sh`, which keeps each part's log in
 `build/ci-parts`).
 
-`make gds-ananas_sar TOP_PLAN_VIEWS=cts TOP_THREADS=6` builds the top from
-synthesis to detailed routing against the partition's tree-stage views, so
-that it can run while the partition is routed, and times its ECO stage and
-all after it against the final views (run 43). The same two settings have to
-be given to every later `make` target of the top, or its stages run again
-against the final views.
+`make gds-ananas_sar TOP_PLAN_VIEWS=cts` builds the top from synthesis to
+detailed routing against the partition's tree-stage views, so that it can
+run while the partition is routed, and times its ECO stage against the final
+views (run 43). Such a top cannot sign off, since its layout is made with the
+tree-stage LEF (sign-off's macros check), and its trees are balanced to the
+tree-stage latency; run 44 is built against the final views.
 
 The partition's hold ECO with buffers (`CHANNEL_ECO=1` or `both`) is not
 used by the default build and stays outside CI; it last ran at commit
